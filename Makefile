@@ -1,0 +1,40 @@
+# Chamois-MCFI build: make ci (what CI runs), make signoff (every level to GDS and the sign-off runs)
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+ROOT := $(CURDIR)
+BUILD := build
+THREADS ?= 4
+PYTHON ?= python3
+
+-include tools/tools.mk
+-include flow/section.mk
+-include flow/top.mk
+-include tools/top.mk
+-include tools/equivalence.mk
+
+.PHONY: ci model-test cases-check bench early check-floorplan clean-signoff
+
+# MODEL AND CASES
+model-test:
+	$(PYTHON) -m pytest -q model
+
+cases-check:
+	$(PYTHON) model/gen_cases.py --check
+
+# FUNCTION SIGN-OFF (lock, design, bench)
+bench:
+	mkdir -p $(BUILD)/signoff-ci
+	signoff run signoff/mcfi_section.toml --only lock,design,bench --out $(BUILD)/signoff-ci/mcfi_section
+	signoff run signoff/mcfi_top.toml --only lock,design,bench --out $(BUILD)/signoff-ci/mcfi_top
+
+# EARLY SIGN-OFF ON THE PLACED PARTITION AND THE TOP
+early: $(SECTION_PLACED_DEF) $(TOP_EARLY_INPUT)
+	signoff run signoff/mcfi_section.toml --early $(SECTION_PLACED_DEF) --out $(BUILD)/signoff-ci/mcfi_section.early
+	signoff run signoff/mcfi_top.toml --early $(TOP_EARLY_INPUT) --out $(BUILD)/signoff-ci/mcfi_top.early
+
+# FLOORPLAN AND SCAN TARGETS
+check-floorplan: $(SECTION_PLACED_DEF)
+	$(PYTHON) checks/floorplan.py section --def $(SECTION_PLACED_DEF) --limits signoff/mcfi_section.limits.toml --settings flow/section.mk --chains
+
+ci: model-test cases-check bench section-place eqcheck-section early check-floorplan

@@ -1,0 +1,113 @@
+set_units -time ps -capacitance fF
+
+# PIXEL CLOCK
+create_clock -name pix_clk -period 842 [get_pins u_pll/clk_out]
+# The PLL's output stage delays clk_out behind its internal oscillator.
+set_clock_latency -source 90 [get_clocks pix_clk]
+set_clock_uncertainty -setup 25 [get_clocks pix_clk]
+set_clock_uncertainty -hold 8 [get_clocks pix_clk]
+
+# Forwarded copies of pix_clk for the fetch engine, estimator and panel
+foreach bit {0 1 2} {
+    create_generated_clock -name pix_clk_out$bit -source [get_pins u_pll/clk_out] -master_clock pix_clk \
+        -divide_by 1 [get_ports "pix_clk_out\[$bit\]"]
+}
+
+# APB CLOCK
+create_clock -name pclk -period 5000 [get_ports pclk]
+set_clock_uncertainty -setup 25 [get_clocks pclk]
+set_clock_uncertainty -hold 8 [get_clocks pclk]
+
+# PLL REFERENCE
+create_clock -name refclk -period 37037 [get_ports refclk]
+set_clock_uncertainty -setup 25 [get_clocks refclk]
+set_clock_uncertainty -hold 8 [get_clocks refclk]
+
+# TEST MUXES
+# Functional mode: the clock muxes pass the PLL, pclk and refclk, and scan is off.
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+# The tester parks test_clk low outside test mode.
+set_case_analysis 0 [get_ports test_clk]
+
+# DERATES
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set pixel [at_mean_arrival pix_clk]
+set apb [at_mean_arrival pclk]
+
+# SOURCE STREAM
+set_input_delay {*}$pixel -max 460 [get_ports {src_valid src_data[*]}]
+set_input_delay {*}$pixel -min 0 [get_ports {src_valid src_data[*]}]
+set_output_delay {*}$pixel -max 420 [get_ports src_ready]
+set_output_delay {*}$pixel -min 0 [get_ports src_ready]
+
+# VECTOR STREAM
+set_input_delay {*}$pixel -max 300 [get_ports {mv_valid mv_data[*]}]
+set_input_delay {*}$pixel -min 0 [get_ports {mv_valid mv_data[*]}]
+set_output_delay {*}$pixel -max 300 [get_ports mv_ready]
+set_output_delay {*}$pixel -min 0 [get_ports mv_ready]
+
+# SECTION OUTPUTS
+set_output_delay {*}$pixel -max 380 [get_ports {sec_valid[*] sec_data[*]}]
+set_output_delay {*}$pixel -min 0 [get_ports {sec_valid[*] sec_data[*]}]
+set_input_delay {*}$pixel -max 380 [get_ports {sec_ready[*]}]
+set_input_delay {*}$pixel -min 0 [get_ports {sec_ready[*]}]
+
+# APB
+set_input_delay {*}$apb -max 2000 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
+set_input_delay {*}$apb -min 0 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
+set_output_delay {*}$apb -max 2000 [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
+set_output_delay {*}$apb -min 0 [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
+
+# RESETS AND LOCK
+# The resets are asserted at any time and enter through synchronizers, so each is bounded
+# to one period of the domain that it resets and has no hold check.
+set_input_delay 0 -clock pix_clk [get_ports pix_rst_n]
+set_max_delay 842 -ignore_clock_latency -from [get_ports pix_rst_n]
+set_false_path -hold -from [get_ports pix_rst_n]
+set_input_delay 0 -clock pclk [get_ports presetn]
+set_max_delay 5000 -ignore_clock_latency -from [get_ports presetn]
+set_false_path -hold -from [get_ports presetn]
+set_input_delay 0 -clock refclk [get_ports ref_rst_n]
+set_max_delay 37037 -ignore_clock_latency -from [get_ports ref_rst_n]
+set_false_path -hold -from [get_ports ref_rst_n]
+# Lock has no relation to any clock. Like the resets it is bounded, here by the shorter period of the
+# pix_clk and pclk synchronizers that it reaches.
+set_max_delay 842 -ignore_clock_latency -from [get_pins u_pll/lock]
+
+# CLOCK CROSSINGS
+# Configuration and status cross between pclk and pix_clk by request and acknowledge with held data.
+# Each data bit must settle within one pix_clk period, before the synchronized request can sample it.
+set_max_delay 842 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks pix_clk]
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks pix_clk]
+set_max_delay 842 -ignore_clock_latency -from [get_clocks pix_clk] -to [get_clocks pclk]
+set_false_path -hold -from [get_clocks pix_clk] -to [get_clocks pclk]
+# PLL control crosses between pclk and refclk in the same way, bounded by one pclk period.
+set_max_delay 5000 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks refclk]
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks refclk]
+set_max_delay 5000 -ignore_clock_latency -from [get_clocks refclk] -to [get_clocks pclk]
+set_false_path -hold -from [get_clocks refclk] -to [get_clocks pclk]
+
+# FORWARDED CLOCKS
+# Each copy of pix_clk must leave within 42 ps (5% of the period) of the mean arrival at the registers, so
+# the neighbours' budgets hold against it. The port's own edge is the data here and each edge is compared
+# with pix_clk's: hold on the same edge gives the early side, setup on the next edge, 842 - 42 ps on, the late side.
+set forwarded [get_ports {pix_clk_out[*]}]
+set_output_delay {*}$pixel -max 800 -rise $forwarded
+set_output_delay {*}$pixel -min 42 -rise $forwarded
+set_output_delay {*}$pixel -max 800 -fall -clock_fall -add_delay $forwarded
+set_output_delay {*}$pixel -min 42 -fall -clock_fall -add_delay $forwarded
+
+# SCAN PORTS
+# The chip's test controller ties the scan inputs low outside test mode.
+set_case_analysis 0 [get_ports {scan_in[*]}]
+# Scan outputs follow functional registers in this mode, and nothing reads them until shift.
+set_output_delay 0 -clock pix_clk [get_ports {scan_out[*]}]
+set_false_path -to [get_ports {scan_out[*]}]

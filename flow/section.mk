@@ -1,0 +1,183 @@
+SECTION_MK := $(lastword $(MAKEFILE_LIST))
+SECTION_ROOT := $(abspath $(dir $(SECTION_MK))/..)
+ifeq ($(origin pnr_run),undefined)
+include $(SECTION_ROOT)/tools/tools.mk
+endif
+
+SHELL := /bin/bash
+SECTION_BUILD ?= $(SECTION_ROOT)/build/section
+SB := $(SECTION_BUILD)
+SECTION_FLOW := $(SECTION_ROOT)/flow
+
+# KIT
+# Setup at the slow corner, SS 0.63 V 100 C, with all three thresholds; SLVT is capped in synthesis.
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+KIT_LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+KIT_VTS := LVT RVT SLVT
+kit_libs = $(foreach vt,$(KIT_VTS),\
+	$(KIT_LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+	$(KIT_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+	$(KIT_LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+	$(KIT_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+	$(KIT_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)
+KIT_SS_LIBS := $(call kit_libs,SS)
+KIT_TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+KIT_CELL_LEFS := $(foreach flavour,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
+SECTION_MACROS := fakeram_256x64 fakeram7_256x32
+SECTION_MACRO_LEFS := $(foreach macro,$(SECTION_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+SECTION_MACRO_LIBS := $(foreach macro,$(SECTION_MACROS),$(KIT_LIB_DIR)/$(macro).lib)
+
+# SOURCES
+SECTION_TOP := mcfi_section
+SECTION_RTL := $(SECTION_ROOT)/rtl/mcfi_pkg.sv \
+	$(sort $(wildcard $(SECTION_ROOT)/rtl/common/*.sv)) \
+	$(sort $(wildcard $(SECTION_ROOT)/rtl/section/*.sv))
+SECTION_FUNC_SDC := $(SECTION_ROOT)/constraints/mcfi_section.func.sdc
+SECTION_SHIFT_SDC := $(SECTION_ROOT)/constraints/mcfi_section.shift.sdc
+
+# PRODUCTS
+SECTION_NETLIST ?= $(SB)/synth/mcfi_section.v
+SECTION_STAGES := $(SB)/synth/stages
+SECTION_PLACED_ODB := $(SB)/5_detail_place.odb
+SECTION_PLACED_DEF := $(SB)/5_detail_place.def
+SECTION_PLACED_NETLIST := $(SB)/5_detail_place.v
+SECTION_PICTURE := $(SB)/mcfi_section.png
+
+# SYNTHESIS SETTINGS
+# Flops map to DFFHQN only, which the scan stage swaps for SDFH. Clock gates other than the
+# instantiated ones, latches, falling-edge and set/reset flops, and the smallest drive strengths
+# are kept out of every stage, and scan flops out of synthesis.
+SECTION_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
+SECTION_SYNTH_DONT_USE := $(SECTION_DONT_USE) SDF*
+SECTION_SYNTH_EFFORT ?= medium
+SECTION_SLVT_MAX_PCT := 32
+
+# FLOORPLAN SETTINGS
+# The width is set by the window field: eight 16.72 um columns and four 10 um channels take
+# 173.76 um, inside a core of 3218 sites (173.772 um) with 39 sites on either side, so the die is
+# 177.984 um wide. For the height, synthesis gives about 2,045 um2 of cells, the scan swap adds
+# 280 (3,843 flops of 0.073 um2 more) and the taps 85, and the macros take 17,205 um2
+# (24 x 702.24 + 351.12), 19,615 um2 in all. At 52% that is a core of 37,720 um2; we take 811 rows
+# (218.97 um) to leave about 1% for the buffers of placement, and 8 rows above and below the core
+# make the die 223.29 um high.
+SECTION_DIE_AREA := 0 0 177.984 223.29
+SECTION_CORE_AREA := 2.106 2.16 175.878 221.13
+
+# ENVIRONMENT OF THE LAYOUT STAGES
+# Every stage
+$(SB)/%: export DESIGN_NAME := $(SECTION_TOP)
+$(SB)/%: export PLATFORM_DIR := $(PLATFORM_DIR)
+$(SB)/%: export TECH_LEF := $(KIT_TECH_LEF)
+$(SB)/%: export SC_LEF := $(KIT_CELL_LEFS)
+$(SB)/%: export ADDITIONAL_LEFS := $(SECTION_MACRO_LEFS)
+$(SB)/%: export LIB_FILES := $(KIT_SS_LIBS)
+$(SB)/%: export ADDITIONAL_LIBS := $(SECTION_MACRO_LIBS)
+$(SB)/%: export DONT_USE_CELLS := $(SECTION_DONT_USE)
+$(SB)/%: export SDC_FILE := $(SECTION_FUNC_SDC)
+$(SB)/%: export SHIFT_SDC_FILE := $(SECTION_SHIFT_SDC)
+$(SB)/%: export SET_RC_TCL := $(PLATFORM_DIR)/setRC.tcl
+$(SB)/%: export RESULTS_DIR := $(SB)
+$(SB)/%: export REPORTS_DIR := $(SB)/reports
+
+# Floorplan
+$(SB)/%: export SYNTH_NETLIST_FILES := $(SECTION_NETLIST)
+$(SB)/%: export PLACE_SITE := asap7sc7p5t
+$(SB)/%: export MAKE_TRACKS := $(PLATFORM_DIR)/openRoad/make_tracks.tcl
+$(SB)/%: export DIE_AREA := $(SECTION_DIE_AREA)
+$(SB)/%: export CORE_AREA := $(SECTION_CORE_AREA)
+$(SB)/%: export MACRO_ROWS_HALO_X := 1.0
+$(SB)/%: export MACRO_ROWS_HALO_Y := 1.0
+$(SB)/%: export TAP_CELL_NAME := TAPCELL_ASAP7_75t_R
+$(SB)/%: export TAP_DISTANCE := 25
+$(SB)/%: export IO_PLACER_V := M5
+
+# Scan
+$(SB)/%: export SCAN_KEEP_OFF_END := *first_stage*
+
+# Placement
+# The cells fill about an eighth of the free rows, so a low target density spreads the adder
+# trees of the lanes and keeps their power density within the IR budget.
+$(SB)/%: export MIN_ROUTING_LAYER := M2
+$(SB)/%: export MAX_ROUTING_LAYER := M6
+$(SB)/%: export PLACE_DENSITY := 0.35
+
+SECTION_LAYOUT_WORDS = $(PNR_VERSION) $(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(SECTION_MACRO_LEFS) \
+	$(KIT_SS_LIBS) $(SECTION_MACRO_LIBS) $(SECTION_DONT_USE)
+
+# CONTENT STAMPS
+# A stamp holds a hash of its inputs' contents and of the settings, and is rewritten only when that
+# changes, so a stage runs again on a real change and not on a newer date.
+# $(call section_stamp,STAMP,FILES,WORDS)
+define section_stamp
+	@mkdir -p $(dir $(1)) $(SB)/logs $(SB)/reports
+	@{ sha256sum $(2); echo '$(3)'; } | sha256sum > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+# $(call section_timed,NAME,COMMAND): runs a stage and notes its wall time
+define section_timed
+	@echo "section: $(1)"
+	@start=$$(date +%s); $(2); echo "$(1) $$(( $$(date +%s) - start )) s" > $(SB)/logs/$(1).time
+endef
+
+# SYNTHESIS
+$(SB)/synth.stamp: $(SECTION_RTL) $(SECTION_FUNC_SDC) $(SYNTH_SCRIPT) FORCE
+	$(call section_stamp,$@,$(filter-out FORCE,$^),$(SYNTH_VERSION) $(KIT_SS_LIBS) $(SECTION_MACRO_LIBS) \
+		$(KIT_CELL_LEFS) $(SECTION_SYNTH_DONT_USE) $(SECTION_SYNTH_EFFORT) $(SECTION_SLVT_MAX_PCT))
+
+$(SB)/synth/mcfi_section.v: $(SB)/synth.stamp
+	@mkdir -p $(SB)/synth $(SB)/logs
+	@printf '%s\n' $(SECTION_RTL) > $(SB)/synth/files.f
+	$(call section_timed,0_synth,\
+	SYNTH_TOP=$(SECTION_TOP) SYNTH_FILES=$(SB)/synth/files.f SYNTH_SDC=$(SECTION_FUNC_SDC) \
+	SYNTH_SDC_DIR=/opt/signoff SYNTH_LIBS="$(KIT_SS_LIBS) $(SECTION_MACRO_LIBS)" \
+	SYNTH_LEFS="$(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(SECTION_MACRO_LEFS)" \
+	SYNTH_DONT_USE="$(SECTION_SYNTH_DONT_USE)" SYNTH_BLACKBOXES="" SYNTH_EFFORT=$(SECTION_SYNTH_EFFORT) \
+	SYNTH_NETLIST=$@.tmp SYNTH_STAGES=$(SECTION_STAGES) SYNTH_REPORTS=$(SB)/synth \
+	SYNTH_SLVT_MAX_PCT=$(SECTION_SLVT_MAX_PCT) \
+	$(call synth_run,$(SB)/logs/0_synth.log))
+	@$(call synth_estimate,$(SB)/logs/0_synth.log) >> $(SB)/synth/summary.txt
+	@mv $@.tmp $@
+	@cat $(SB)/synth/summary.txt
+
+# LAYOUT STAGES
+# $(call section_stage,NUMBER_NAME,SCRIPT,INPUTS,SETTINGS)
+define section_stage
+$(SB)/$(1).stamp: $(3) $(SECTION_FLOW)/section/$(2) $(wildcard $(SECTION_FLOW)/common/*.tcl) \
+		$(SECTION_FUNC_SDC) $(SECTION_SHIFT_SDC) FORCE
+	$$(call section_stamp,$$@,$$(filter-out FORCE,$$^),$$(SECTION_LAYOUT_WORDS) \
+		$$(foreach name,$(4),$$(name)=$$($$(name))))
+
+$(SB)/$(1).odb: $(SB)/$(1).stamp
+	$$(call section_timed,$(1),$$(call pnr_run,$(SECTION_FLOW)/section/$(2),$(SB)/logs/$(1).log))
+endef
+
+$(eval $(call section_stage,1_floorplan,floorplan.tcl,$(SECTION_NETLIST),SYNTH_NETLIST_FILES PLACE_SITE \
+	DIE_AREA CORE_AREA MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y TAP_CELL_NAME TAP_DISTANCE IO_PLACER_V))
+$(eval $(call section_stage,2_power,power.tcl,$(SB)/1_floorplan.odb,))
+$(eval $(call section_stage,3_scan,scan.tcl,$(SB)/2_power.odb,))
+$(eval $(call section_stage,4_global_place,global_place.tcl,$(SB)/3_scan.odb,SCAN_KEEP_OFF_END \
+	MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY))
+$(eval $(call section_stage,5_detail_place,detail_place.tcl,$(SB)/4_global_place.odb,MIN_ROUTING_LAYER \
+	MAX_ROUTING_LAYER))
+
+$(SECTION_PLACED_DEF) $(SECTION_PLACED_NETLIST): $(SECTION_PLACED_ODB)
+
+# PICTURE
+$(SECTION_PICTURE): $(SECTION_PLACED_DEF) $(SECTION_FLOW)/common/picture.tcl
+	$(call section_timed,6_picture,PICTURE_DEF=$< PICTURE_FILE=$@ \
+	$(call view_run,$(SECTION_FLOW)/common/picture.tcl,$(SB)/logs/6_picture.log))
+
+# TARGETS
+.PHONY: section-synth section-floorplan section-power section-scan section-global-place section-place \
+	section-times FORCE
+section-synth: $(SECTION_NETLIST)
+section-floorplan: $(SB)/1_floorplan.odb
+section-power: $(SB)/2_power.odb
+section-scan: $(SB)/3_scan.odb
+section-global-place: $(SB)/4_global_place.odb
+section-place: $(SECTION_PLACED_ODB) $(SECTION_PICTURE)
+	@cat $(SB)/reports/5_detail_place.summary $(SB)/logs/*.time
+section-times:
+	@cat $(SB)/logs/*.time
+FORCE:

@@ -1,0 +1,177 @@
+# Top flow of mcfi_top, from RTL to detailed placement.
+# Standalone: make -f flow/top.mk top-place
+
+TOP_MK := $(lastword $(MAKEFILE_LIST))
+TOP_ROOT := $(abspath $(dir $(TOP_MK))/..)
+ifeq ($(origin pnr_run),undefined)
+include $(TOP_ROOT)/tools/tools.mk
+endif
+ifeq ($(origin ports_run),undefined)
+include $(TOP_ROOT)/tools/top.mk
+endif
+
+SHELL := /bin/bash
+TOP_BUILD ?= $(TOP_ROOT)/build/top
+TB := $(TOP_BUILD)
+TOP_FLOW := $(TOP_ROOT)/flow
+
+# KIT
+# Setup at the slow corner, SS 0.63 V 100 C, with all three thresholds; SLVT is capped in synthesis.
+TOP_PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+TOP_LIB_DIR := $(TOP_PLATFORM_DIR)/lib/NLDM
+TOP_VTS := LVT RVT SLVT
+top_kit_libs = $(foreach vt,$(TOP_VTS),\
+	$(TOP_LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+	$(TOP_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+	$(TOP_LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+	$(TOP_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+	$(TOP_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)
+TOP_SS_LIBS := $(call top_kit_libs,SS)
+TOP_TECH_LEF := $(TOP_PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+TOP_CELL_LEFS := $(foreach flavour,R L SL,$(TOP_PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
+
+# PLL VIEWS
+TOP_PLL_GENERATOR := $(TOP_FLOW)/views/make_pll_views.py
+TOP_PLL_LEF := $(TOP_ROOT)/views/disp_pll.lef
+TOP_PLL_SS_LIB := $(TOP_ROOT)/views/disp_pll_ss.lib
+
+# PARTITION VIEWS
+# The partition flow's own abstract is taken once it exists; until then an early abstract of the
+# planned outline stands in, built here from the partition's ports.
+TOP_SECTION_VIEWS ?= $(TOP_ROOT)/build/section
+TOP_SECTION_WIDTH := 178
+TOP_SECTION_HEIGHT := 222
+TOP_ABSTRACT := $(TB)/abstract
+TOP_SECTION_LEF := $(firstword $(wildcard $(TOP_SECTION_VIEWS)/mcfi_section.lef) $(TOP_ABSTRACT)/mcfi_section.lef)
+TOP_SECTION_SS_LIB := $(firstword $(wildcard $(TOP_SECTION_VIEWS)/mcfi_section_ss.lib) $(TOP_ABSTRACT)/mcfi_section_ss.lib)
+TOP_SECTION_PORT_RTL := $(TOP_ROOT)/rtl/mcfi_pkg.sv $(TOP_ROOT)/rtl/section/mcfi_section.sv
+
+# SOURCES
+# The partitions and the PLL are black boxes, known to synthesis by their Liberty cells alone.
+TOP_DESIGN := mcfi_top
+TOP_RTL := $(TOP_ROOT)/rtl/mcfi_pkg.sv \
+	$(sort $(wildcard $(TOP_ROOT)/rtl/common/*.sv)) \
+	$(sort $(wildcard $(TOP_ROOT)/rtl/top/*.sv))
+TOP_FUNC_SDC := $(TOP_ROOT)/constraints/mcfi_top.func.sdc
+TOP_SHIFT_SDC := $(TOP_ROOT)/constraints/mcfi_top.shift.sdc
+TOP_MACRO_LEFS = $(TOP_PLL_LEF) $(TOP_SECTION_LEF)
+TOP_MACRO_LIBS = $(TOP_PLL_SS_LIB) $(TOP_SECTION_SS_LIB)
+
+# PRODUCTS
+TOP_NETLIST ?= $(TB)/synth/mcfi_top.v
+TOP_PLACED_ODB := $(TB)/2_place.odb
+TOP_PLACED_DEF := $(TB)/2_place.def
+TOP_PICTURE := $(TB)/mcfi_top.png
+TOP_EARLY_INPUT := $(TOP_PLACED_DEF)
+
+# SYNTHESIS SETTINGS
+# As in the partition, but the two reset synchronizers need flops with an asynchronous reset.
+TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQ* DHL* DLL*
+TOP_SYNTH_DONT_USE := $(TOP_DONT_USE) SDF*
+TOP_SYNTH_EFFORT ?= medium
+TOP_SLVT_MAX_PCT := 32
+
+# ENVIRONMENT OF THE LAYOUT STAGES
+$(TB)/%: export DESIGN_NAME := $(TOP_DESIGN)
+$(TB)/%: export PLATFORM_DIR := $(TOP_PLATFORM_DIR)
+$(TB)/%: export TECH_LEF := $(TOP_TECH_LEF)
+$(TB)/%: export SC_LEF := $(TOP_CELL_LEFS)
+$(TB)/%: export ADDITIONAL_LEFS = $(TOP_MACRO_LEFS)
+$(TB)/%: export LIB_FILES := $(TOP_SS_LIBS)
+$(TB)/%: export ADDITIONAL_LIBS = $(TOP_MACRO_LIBS)
+$(TB)/%: export SDC_FILE := $(TOP_FUNC_SDC)
+$(TB)/%: export SET_RC_TCL := $(TOP_PLATFORM_DIR)/setRC.tcl
+$(TB)/%: export MAKE_TRACKS := $(TOP_PLATFORM_DIR)/openRoad/make_tracks.tcl
+$(TB)/%: export SYNTH_NETLIST_FILES := $(TOP_NETLIST)
+$(TB)/%: export RESULTS_DIR := $(TB)
+$(TB)/%: export REPORTS_DIR := $(TB)/reports
+$(TB)/%: export PLACE_SITE := asap7sc7p5t
+$(TB)/%: export TAP_CELL_NAME := TAPCELL_ASAP7_75t_R
+$(TB)/%: export DONT_USE_CELLS := $(TOP_DONT_USE)
+
+TOP_LAYOUT_WORDS = $(PNR_VERSION) $(TOP_SS_LIBS) $(TOP_DONT_USE)
+
+# CONTENT STAMPS
+# A stamp holds a hash of its inputs' contents and of the settings, and is rewritten only when that
+# changes, so a stage runs again on a real change and not on a newer date.
+# $(call top_stamp,STAMP,FILES,WORDS)
+define top_stamp
+	@mkdir -p $(dir $(1)) $(TB)/logs $(TB)/reports
+	@{ sha256sum $(2); echo '$(3)'; } | sha256sum > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+# $(call top_timed,NAME,COMMAND): runs a stage and notes its wall time
+define top_timed
+	@echo "top: $(1)"
+	@start=$$(date +%s); $(2); echo "$(1) $$(( $$(date +%s) - start )) s" > $(TB)/logs/$(1).time
+endef
+
+# EARLY ABSTRACT OF THE PARTITION
+$(TB)/abstract.stamp: $(TOP_SECTION_PORT_RTL) $(TOP_FLOW)/top/section_abstract.tcl $(TOP_FLOW)/top/settings.tcl \
+		$(TOP_MK) FORCE
+	$(call top_stamp,$@,$(filter-out FORCE,$^),$(SYNTH_VERSION) $(TOP_SECTION_WIDTH) $(TOP_SECTION_HEIGHT))
+
+$(TOP_ABSTRACT)/mcfi_section.lef $(TOP_ABSTRACT)/mcfi_section_ss.lib &: $(TB)/abstract.stamp
+	@mkdir -p $(TOP_ABSTRACT)
+	$(call top_timed,0_abstract,\
+	$(call ports_run,mcfi_section,$(TOP_ABSTRACT)/ports.json,$(TB)/logs/0_abstract.log,$(TOP_SECTION_PORT_RTL)) \
+	&& tclsh $(TOP_FLOW)/top/section_abstract.tcl $(TOP_ABSTRACT)/ports.json $(TOP_ABSTRACT) \
+		$(TOP_SECTION_WIDTH) $(TOP_SECTION_HEIGHT))
+
+# SYNTHESIS
+$(TB)/synth.stamp: $(TOP_RTL) $(TOP_FUNC_SDC) $(TOP_MACRO_LEFS) $(TOP_MACRO_LIBS) $(SYNTH_SCRIPT) $(TOP_MK) FORCE
+	$(call top_stamp,$@,$(filter-out FORCE,$^),$(SYNTH_VERSION) $(TOP_SS_LIBS) \
+		$(TOP_SYNTH_DONT_USE) $(TOP_SYNTH_EFFORT) $(TOP_SLVT_MAX_PCT))
+
+$(TOP_NETLIST): $(TB)/synth.stamp
+	@mkdir -p $(TB)/synth $(TB)/logs
+	@printf '%s\n' $(TOP_RTL) > $(TB)/synth/files.f
+	$(call top_timed,0_synth,\
+	SYNTH_TOP=$(TOP_DESIGN) SYNTH_FILES=$(TB)/synth/files.f SYNTH_SDC=$(TOP_FUNC_SDC) \
+	SYNTH_SDC_DIR=/opt/signoff SYNTH_LIBS="$(TOP_SS_LIBS) $(TOP_MACRO_LIBS)" \
+	SYNTH_LEFS="$(TOP_TECH_LEF) $(TOP_CELL_LEFS) $(TOP_MACRO_LEFS)" \
+	SYNTH_DONT_USE="$(TOP_SYNTH_DONT_USE)" SYNTH_BLACKBOXES="" SYNTH_EFFORT=$(TOP_SYNTH_EFFORT) \
+	SYNTH_NETLIST=$@.tmp SYNTH_STAGES=$(TB)/synth/stages SYNTH_REPORTS=$(TB)/synth \
+	SYNTH_SLVT_MAX_PCT=$(TOP_SLVT_MAX_PCT) \
+	$(call synth_run,$(TB)/logs/0_synth.log))
+	@$(call synth_estimate,$(TB)/logs/0_synth.log) >> $(TB)/synth/summary.txt
+	@mv $@.tmp $@
+	@cat $(TB)/synth/summary.txt
+
+# LAYOUT STAGES
+# $(call top_stage,NUMBER_NAME,SCRIPT,INPUTS)
+define top_stage
+$(TB)/$(1).stamp: $(3) $(TOP_FLOW)/top/$(2) $(wildcard $(TOP_FLOW)/top/*.tcl) $(wildcard $(TOP_FLOW)/common/*.tcl) \
+		$(TOP_FUNC_SDC) $(TOP_MACRO_LEFS) $(TOP_MACRO_LIBS) $(TOP_MK) FORCE
+	$$(call top_stamp,$$@,$$(filter-out FORCE,$$^),$$(TOP_LAYOUT_WORDS))
+
+$(TB)/$(1).odb: $(TB)/$(1).stamp
+	$$(call top_timed,$(1),$$(call pnr_run,$(TOP_FLOW)/top/$(2),$(TB)/logs/$(1).log))
+endef
+
+$(eval $(call top_stage,1_floorplan,floorplan.tcl,$(TOP_NETLIST)))
+$(eval $(call top_stage,2_place,place.tcl,$(TB)/1_floorplan.odb))
+
+$(TOP_PLACED_DEF): $(TOP_PLACED_ODB)
+
+# PICTURE
+$(TOP_PICTURE): $(TOP_PLACED_DEF) $(TOP_FLOW)/common/picture.tcl
+	$(call top_timed,3_picture,PICTURE_DEF=$< PICTURE_FILE=$@ \
+	$(call view_run,$(TOP_FLOW)/common/picture.tcl,$(TB)/logs/3_picture.log))
+
+# PLL VIEWS
+# The committed views are written by their generator; this target writes them again.
+pll-views:
+	python3 $(TOP_PLL_GENERATOR)
+
+# TARGETS
+.PHONY: top-abstract top-synth top-floorplan top-place top-times pll-views FORCE
+top-abstract: $(TOP_ABSTRACT)/mcfi_section.lef
+top-synth: $(TOP_NETLIST)
+top-floorplan: $(TB)/1_floorplan.odb
+top-place: $(TOP_PLACED_ODB) $(TOP_PICTURE)
+	@cat $(TB)/reports/2_place.summary
+top-times:
+	@cat $(TB)/logs/*.time
+FORCE:

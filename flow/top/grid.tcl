@@ -1,0 +1,52 @@
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+
+# TOP GRID
+# Rails join the M9 straps by via stacks. The straps run out to the die edge, so they also cross the PLL's ring.
+define_pdn_grid -name top -pins {M9}
+add_pdn_stripe -grid top -layer M1 -followpins -width $supply(rail_width)
+add_pdn_stripe -grid top -layer M2 -followpins -width $supply(rail_width)
+add_pdn_stripe -grid top -layer M9 -width $supply(strap_width) -pitch $supply(m9_pitch) -offset $supply(m9_offset) \
+    -extend_to_boundary
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M9} -cut_pitch $supply(stack_cut_pitch)
+
+# PARTITIONS
+# Their M6 supply pins meet the M9 straps through stacks.
+define_pdn_grid -name sections -macro -cells mcfi_section
+add_pdn_connect -grid sections -layers {M6 M9} -cut_pitch $supply(stack_cut_pitch)
+
+# PLL
+# Its own M9 straps continue those of the top, VDD over VDD, and land on its M8 pins.
+set pll_offset [expr {fmod($supply(m9_offset) + $supply(m9_pitch) / 2.0 - $pll_x, $supply(m9_pitch))}]
+if {$pll_offset < 0} { set pll_offset [expr {$pll_offset + $supply(m9_pitch)}] }
+define_pdn_grid -name pll -macro -cells disp_pll
+add_pdn_stripe -grid pll -layer M9 -width $supply(strap_width) -pitch $supply(m9_pitch) -offset $pll_offset -starts_with POWER
+add_pdn_connect -grid pll -layers {M8 M9} -cut_pitch $supply(m8_m9_cut_pitch)
+
+# Left untrimmed, the PLL's straps keep their full height, for the bridges below to meet.
+pdngen -skip_trim
+
+# The top's straps stop short of the PLL's, so each of its straps is carried on across the ring.
+set m9 [$tech findLayer M9]
+set pll_box [$pll getBBox]
+set bridge_top [ord::microns_to_dbu [expr {$pll_y + $pll_height + $keepout}]]
+foreach net_name {VDD VSS} {
+    set net [$block findNet $net_name]
+    set bridges {}
+    foreach wire [$net getSWires] {
+        foreach box [$wire getWires] {
+            if {[$box getTechLayer] ne $m9 || [$box isVia]} continue
+            if {[$box xMin] < [$pll_box xMin] || [$box xMax] > [$pll_box xMax] + [$box getDX]} continue
+            if {[$box yMin] < [$pll_box yMin] || [$box yMax] > [$pll_box yMax]} continue
+            lappend bridges [list [$box xMin] [$box yMax] [$box xMax]]
+        }
+    }
+    set wire [odb::dbSWire_create $net ROUTED]
+    foreach bridge $bridges {
+        lassign $bridge x0 y0 x1
+        odb::dbSBox_create $wire $m9 $x0 $y0 $x1 $bridge_top STRIPE
+    }
+}
