@@ -90,14 +90,14 @@ package mcfi_pkg;
   // interface pins sit at x = 99, 289, 479, 669 and 859 um, on the spine at y = 228 um (lower
   // row) and 278 um (upper row). Each constant counts the registers on the path, so all eight
   // partitions see the same depth.
-  localparam int SRC_STAGES = 1;         // distributor at x ~ 480 um to the pins at either end, ~410 um
+  localparam int SRC_STAGES = 1;         // distributor near mid spine to the pins at either end, 400 to 500 um
   localparam int SRC_CREDIT_STAGES = 1;  // the same wire back
   localparam int VEC_STAGES = 2;         // vector input at x ~ 980 um to partition 0, ~910 um
   localparam int VEC_CREDIT_STAGES = 2;
   localparam int CTL_STAGES = 1;         // row timing at mid spine, ~410 um
   localparam int STAT_STAGES = 1;
-  localparam int SEC_STAGES = 1;         // partition 4 to the west edge ~880 um: one register midway, then the buffer
-  localparam int QUAD_READY_STAGES = 2;  // the same wire from the west edge, issuing register included
+  localparam int SEC_STAGES = 1;         // ~880 um from x = 859 um to the west edge, one register midway, then the buffer
+  localparam int QUAD_READY_STAGES = 2;  // the same wire from the west edge, granting register included
   localparam int RST_STAGES = 2;         // ~500 um from mid spine to the farthest unit, then a cycle for its fanout
   localparam int RST_STRETCH = 32;       // covers RST_STAGES and both credit returns with room to spare
 
