@@ -12,6 +12,8 @@ PYTHON ?= python3
 -include flow/top.mk
 -include tools/top.mk
 -include tools/equivalence.mk
+-include tools/simulate.mk
+-include checks/checks.mk
 
 .PHONY: ci model-test cases-check bench early check-floorplan clean-signoff
 

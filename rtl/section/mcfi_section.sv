@@ -311,7 +311,7 @@ module mcfi_section
   assign first_read = read_made && slot_cycle == 4'd0;
 
   /* verilator lint_off TICKCOUNT */
-  a_quad_latency: assert property (@(posedge clk) disable iff (!rst_n) $past(first_read, QUAD_LATENCY) |-> quad_valid);
+  a_quad_latency: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $past(first_read, QUAD_LATENCY) |-> quad_valid);
   /* verilator lint_on TICKCOUNT */
 
 endmodule

@@ -61,6 +61,6 @@ module mcfi_section_bank (
   end
 
   // CHECKS
-  a_read_write_apart: assert property (@(posedge clk) disable iff (!rst_n) !(read_enable && write_enable));
+  a_read_write_apart: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(read_enable && write_enable));
 
 endmodule

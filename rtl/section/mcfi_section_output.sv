@@ -95,6 +95,6 @@ module mcfi_section_output (
   assign quad_data = {4'b0000, port_data};
 
   // CHECKS
-  a_queue_room: assert property (@(posedge clk) disable iff (!rst_n) to_queue |-> queue_count < 2'(QUEUE_DEPTH) || from_queue);
+  a_queue_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) to_queue |-> queue_count < 2'(QUEUE_DEPTH) || from_queue);
 
 endmodule

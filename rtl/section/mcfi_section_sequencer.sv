@@ -238,8 +238,8 @@ module mcfi_section_sequencer #(
   end
 
   // CHECKS
-  a_start_when_ready: assert property (@(posedge clk) disable iff (!rst_n) ctl_row_start |-> stat_ready);
-  a_in_flight_bound: assert property (@(posedge clk) disable iff (!rst_n) in_flight <= 3'(OUT_DEPTH));
+  a_start_when_ready: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) ctl_row_start |-> stat_ready);
+  a_in_flight_bound: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) in_flight <= 3'(OUT_DEPTH));
 
   // FUNCTIONS
   // A value mod 3 is the sum of its base-4 digits mod 3.

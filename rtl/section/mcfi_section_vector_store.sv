@@ -142,7 +142,7 @@ module mcfi_section_vector_store (
   end
 
   // CHECKS
-  a_read_write_apart: assert property (@(posedge clk) disable iff (!rst_n) !(read_enable && take));
-  a_buffer_room: assert property (@(posedge clk) disable iff (!rst_n) vec_valid |-> count < 3'(DEPTH) || take);
+  a_read_write_apart: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(read_enable && take));
+  a_buffer_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) vec_valid |-> count < 3'(DEPTH) || take);
 
 endmodule

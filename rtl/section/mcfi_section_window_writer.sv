@@ -114,6 +114,6 @@ module mcfi_section_window_writer #(
   end
 
   // CHECKS
-  a_buffer_room: assert property (@(posedge clk) disable iff (!rst_n) win_valid |-> count < 4'(DEPTH) || take);
+  a_buffer_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) win_valid |-> count < 4'(DEPTH) || take);
 
 endmodule

@@ -1,0 +1,87 @@
+CHECKS_MK := $(lastword $(MAKEFILE_LIST))
+CHECKS_ROOT := $(abspath $(dir $(CHECKS_MK))/..)
+ifeq ($(origin sim_run),undefined)
+include $(CHECKS_ROOT)/tools/simulate.mk
+endif
+ifeq ($(origin ports_run),undefined)
+include $(CHECKS_ROOT)/tools/top.mk
+endif
+ifeq ($(origin SECTION_RTL),undefined)
+include $(CHECKS_ROOT)/flow/section.mk
+endif
+ifeq ($(origin TOP_RTL),undefined)
+include $(CHECKS_ROOT)/flow/top.mk
+endif
+
+SHELL := /bin/bash
+PYTHON ?= python3
+CHECKS_BUILD ?= build/checks
+CHECK_SCAN_SECONDS ?= 180
+CHECK_UNKNOWN_SECONDS ?= 600
+CHECK_SLVT_MAX_PCT ?= 32
+
+# INPUTS
+# Any of these may name another netlist or RTL folder, such as a damaged copy of a fault test.
+CHECK_SECTION_NETLIST ?= $(SECTION_PLACED_NETLIST)
+CHECK_SECTION_SCAN_REPORT ?= $(SB)/reports/scan_chains.txt
+CHECK_TOP_NETLIST ?= $(TB)/2_place.v
+CHECK_RTL_DIR ?= $(CHECKS_ROOT)/rtl
+CHECK_SECTION_RTL = $(patsubst $(CHECKS_ROOT)/rtl/%,$(CHECK_RTL_DIR)/%,$(SECTION_RTL))
+CHECK_TOP_RTL = $(patsubst $(CHECKS_ROOT)/rtl/%,$(CHECK_RTL_DIR)/%,$(TOP_RTL) $(SECTION_RTL))
+CHECK_CLOCK_GATE_MODEL := $(CHECKS_ROOT)/checks/models/ICGx1_ASAP7_75t_R.v
+CHECK_SRAM_MODELS := $(CHECKS_ROOT)/tb/models/fakeram_256x64.sv $(CHECKS_ROOT)/tb/models/fakeram7_256x32.sv
+CHECK_PLL_MODEL := $(CHECKS_ROOT)/tb/models/disp_pll.sv
+
+# $(call check_models,LEVEL,LIBS): cell models of a level's kit libraries in its build folder
+check_models = mkdir -p $(CHECKS_BUILD)/$(1) && \
+	$(call sim_cell_models,$(CHECKS_BUILD)/$(1)/models.v,$(CHECKS_BUILD)/$(1)/models.json,$(CHECKS_BUILD)/$(1)/models.log,$(2))
+
+# $(call check_present,FILES): stops with a plain message on the first missing input
+check_present = for file in $(1); do [ -f $$file ] || { echo "missing input: $$file"; exit 1; }; done
+
+# SCAN SHIFT
+# The chains are flushed in shift mode with clk as the test clock and the SRAMs idle.
+CHECK_SCAN_DIR := $(CHECKS_BUILD)/section/scan
+check-scan-section:
+	@$(call check_present,$(CHECK_SECTION_NETLIST) $(CHECK_SECTION_SCAN_REPORT))
+	@$(call check_models,section,$(KIT_SS_LIBS))
+	$(PYTHON) $(CHECKS_ROOT)/checks/scan_shift.py prepare --netlist $(CHECK_SECTION_NETLIST) --top $(SECTION_TOP) \
+		--models $(CHECKS_BUILD)/section/models.v --models-json $(CHECKS_BUILD)/section/models.json \
+		$(foreach model,$(CHECK_CLOCK_GATE_MODEL) $(CHECK_SRAM_MODELS),--extra-model $(model)) \
+		--clock clk --hold scan_en=1 --hold test_mode=1 --hold rst_n=1 \
+		--report $(CHECK_SECTION_SCAN_REPORT) --out $(CHECK_SCAN_DIR)
+	@$(call sim_run,$(CHECK_SCAN_DIR)/files.f,scan_shift_bench,$(CHECK_SCAN_DIR)/simulation.log,$(CHECK_SCAN_SECONDS))
+	$(PYTHON) $(CHECKS_ROOT)/checks/scan_shift.py judge --out $(CHECK_SCAN_DIR)
+
+# UNKNOWN OUTPUTS AFTER RESET
+# $(call check_unknown,LEVEL,TOP,SOURCES,MODELS,LIBS)
+define check_unknown
+	@$(call check_present,$(3) $(4))
+	@$(call check_models,$(1),$(5))
+	@mkdir -p $(CHECKS_BUILD)/$(1)/unknown
+	@$(call ports_run,$(2),$(CHECKS_BUILD)/$(1)/unknown/ports.json,$(CHECKS_BUILD)/$(1)/unknown/ports.log,$(3))
+	$(PYTHON) $(CHECKS_ROOT)/checks/unknown_outputs.py prepare --level $(1) --ports $(CHECKS_BUILD)/$(1)/unknown/ports.json \
+		$(foreach source,$(3),--source $(source)) \
+		$(foreach model,$(CHECKS_BUILD)/$(1)/models.v $(4),--model $(model)) --out $(CHECKS_BUILD)/$(1)/unknown
+	@$(call sim_run,$(CHECKS_BUILD)/$(1)/unknown/files.f,unknown_outputs_bench,$(CHECKS_BUILD)/$(1)/unknown/simulation.log,$(CHECK_UNKNOWN_SECONDS),$(CHECKS_BUILD)/$(1)/unknown/status)
+	$(PYTHON) $(CHECKS_ROOT)/checks/unknown_outputs.py judge --level $(1) --ports $(CHECKS_BUILD)/$(1)/unknown/ports.json \
+		--out $(CHECKS_BUILD)/$(1)/unknown
+endef
+
+check-unknown-section:
+	$(call check_unknown,section,$(SECTION_TOP),$(CHECK_SECTION_RTL),$(CHECK_CLOCK_GATE_MODEL) $(CHECK_SRAM_MODELS),$(KIT_SS_LIBS))
+
+check-unknown-top:
+	$(call check_unknown,top,$(TOP_DESIGN),$(CHECK_TOP_RTL),$(CHECK_CLOCK_GATE_MODEL) $(CHECK_SRAM_MODELS) $(CHECK_PLL_MODEL),$(TOP_SS_LIBS))
+
+# SLVT SHARE
+check-vt-section:
+	@$(call check_present,$(CHECK_SECTION_NETLIST))
+	$(PYTHON) $(CHECKS_ROOT)/checks/vt_share.py --max-percent $(CHECK_SLVT_MAX_PCT) --top $(SECTION_TOP) $(CHECK_SECTION_NETLIST)
+
+check-vt-top:
+	@$(call check_present,$(CHECK_TOP_NETLIST) $(CHECK_SECTION_NETLIST))
+	$(PYTHON) $(CHECKS_ROOT)/checks/vt_share.py --max-percent $(CHECK_SLVT_MAX_PCT) --top $(TOP_DESIGN) $(CHECK_TOP_NETLIST) \
+		--block $(CHECK_SECTION_NETLIST)
+
+.PHONY: check-scan-section check-unknown-section check-unknown-top check-vt-section check-vt-top
