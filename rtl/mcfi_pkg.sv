@@ -7,6 +7,7 @@ package mcfi_pkg;
 
   // STREAM WIDTHS
   localparam int QUAD_W = 64;
+  localparam int SAMPLES_W = 60;         // quad word below the marker bits
   localparam int BEAT_W = 128;
   localparam int MV_W = 32;
   localparam int PIX_W = 10;

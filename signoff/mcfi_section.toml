@@ -44,3 +44,34 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by the layout flow after synthesis"
+
+# FAULTS OF THE OWN CHECKS
+[[fault]]
+name = "window_macro_out_of_column"
+build = "python3 tests/faults/window_macro_shift.py build/section/5_detail_place.def build/section/5_detail_place.def"
+command = "python3 checks/floorplan.py section --def build/section/5_detail_place.def --limits signoff/mcfi_section.limits.toml"
+says = "8 of three expected"
+
+[[fault]]
+name = "placed_netlist_gate_swapped"
+build = "python3 tests/faults/netlist_gate_swap.py build/section/5_detail_place.v build/section/5_detail_place.v"
+command = "make eqcheck-section"
+says = "equivalence check failed"
+
+[[fault]]
+name = "scan_enable_cut"
+build = "python3 tests/faults/scan_enable_cut.py build/section/5_detail_place.v build/section/5_detail_place.v"
+command = "make check-scan-section"
+says = "samples wrong"
+
+[[fault]]
+name = "slvt_over_limit"
+build = "python3 tests/faults/slvt_swap.py build/section/5_detail_place.v build/section/5_detail_place.v"
+command = "make check-vt-section"
+says = "above 32%"
+
+[[fault]]
+name = "credit_counter_unreset"
+build = "python3 tests/faults/credit_count_unreset.py rtl build/checks/faults/rtl"
+command = "make check-unknown-section CHECK_RTL_DIR=build/checks/faults/rtl"
+says = "unknown samples"

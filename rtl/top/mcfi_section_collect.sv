@@ -33,12 +33,12 @@ module mcfi_section_collect
   for (genvar k = 0; k < SECTIONS; k++) begin : g_section
 
     logic arrive_valid;
-    logic [QUAD_W-1:0] arrive_data;
+    logic [SAMPLES_W-1:0] arrive_data;
     logic ready_grant;
     logic [TRAIL-1:0] trail;
     logic transfer;
     logic spare_full;
-    logic [QUAD_W-1:0] spare_data;
+    logic [SAMPLES_W-1:0] spare_data;
     logic port_busy;
     logic move;
     logic [1:0] occupied;
@@ -56,14 +56,15 @@ module mcfi_section_collect
       .data_out(arrive_valid)
     );
 
+    // Markers are zero on the output, so only the samples travel.
     mcfi_pipe #(
-      .WIDTH(QUAD_W),
+      .WIDTH(SAMPLES_W),
       .STAGES(SEC_STAGES),
       .CLEAR(1'b0)
     ) u_data_pipe (
       .clk(clk),
       .rst_n(rst_n),
-      .data_in(quad_data[k]),
+      .data_in(quad_data[k][SAMPLES_W-1:0]),
       .data_out(arrive_data)
     );
 
@@ -110,7 +111,7 @@ module mcfi_section_collect
     assign move = spare_full && !port_busy;
 
     mcfi_gated_reg #(
-      .WIDTH(QUAD_W)
+      .WIDTH(SAMPLES_W)
     ) u_spare_reg (
       .clk(clk),
       .scan_en(scan_en),
@@ -120,14 +121,16 @@ module mcfi_section_collect
     );
 
     mcfi_gated_reg #(
-      .WIDTH(QUAD_W)
+      .WIDTH(SAMPLES_W)
     ) u_port_reg (
       .clk(clk),
       .scan_en(scan_en),
       .load(move),
       .data_in(spare_data),
-      .data_out(sec_data[k*QUAD_W +: QUAD_W])
+      .data_out(sec_data[k*QUAD_W +: SAMPLES_W])
     );
+
+    assign sec_data[k*QUAD_W+SAMPLES_W +: QUAD_W-SAMPLES_W] = '0;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
