@@ -21,6 +21,8 @@ kit_libs = $(foreach vt,$(KIT_VTS),\
 	$(KIT_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
 	$(KIT_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)
 KIT_SS_LIBS := $(call kit_libs,SS)
+KIT_TT_LIBS := $(call kit_libs,TT)
+KIT_FF_LIBS := $(call kit_libs,FF)
 KIT_TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 KIT_CELL_LEFS := $(foreach flavour,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
 SECTION_MACROS := fakeram_256x64 fakeram7_256x32
@@ -101,6 +103,31 @@ $(SB)/%: export MIN_ROUTING_LAYER := M2
 $(SB)/%: export MAX_ROUTING_LAYER := M6
 $(SB)/%: export PLACE_DENSITY := 0.35
 
+# Pin access
+$(SB)/%: export WINDOW_MACRO := fakeram_256x64
+$(SB)/%: export PIN_ACCESS_ROOM := 2.0
+
+# Clock tree
+# Hold is repaired at SS and FF together. LVT buffers keep the insertion delay short, and with it
+# the uncommon clock path at the top. The SRAM advance is set at SS and comes out near half of it
+# at FF. The SRAMs' own tree is built to a looser clock slew limit than the register tree,
+# because their timing does not depend on clock slew, and fewer levels let it come early enough.
+# Its edges (about 55 ps at SS) stay under the 60 ps that sign-off allows at TT. The hold margin
+# covers what flat timing loses at the top.
+$(SB)/%: export FAST_LIB_FILES := $(KIT_FF_LIBS)
+$(SB)/%: export CTS_WIRE_LAYER := M5
+$(SB)/%: export CTS_BUF_LIST := $(foreach size,4f 6f 8 10 12f 16f 24,BUFx$(size)_ASAP7_75t_L)
+$(SB)/%: export SRAM_CLOCK_ADVANCE := 40
+$(SB)/%: export SRAM_CLOCK_BUFFER := BUFx12f_ASAP7_75t_L
+$(SB)/%: export SRAM_CLOCK_SLEW := 70
+$(SB)/%: export SETUP_SLACK_MARGIN := 0
+$(SB)/%: export HOLD_SLACK_MARGIN := 10
+
+# Finishing
+# Plain fillers only, because decaps put in after routing can break spacing to the wires.
+$(SB)/%: export FILL_CELLS := $(foreach flavour,R L SL,FILLERxp5_ASAP7_75t_$(flavour) FILLER_ASAP7_75t_$(flavour))
+$(SB)/%: export RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
+
 SECTION_LAYOUT_WORDS = $(PNR_VERSION) $(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(SECTION_MACRO_LEFS) \
 	$(KIT_SS_LIBS) $(SECTION_MACRO_LIBS) $(SECTION_DONT_USE)
 
@@ -161,6 +188,30 @@ $(eval $(call section_stage,4_global_place,global_place.tcl,$(SB)/3_scan.odb,SCA
 $(eval $(call section_stage,5_detail_place,detail_place.tcl,$(SB)/4_global_place.odb,MIN_ROUTING_LAYER \
 	MAX_ROUTING_LAYER))
 
+$(eval $(call section_stage,6_1_cts,cts.tcl,$(SB)/5_detail_place.odb,FAST_LIB_FILES WINDOW_MACRO PIN_ACCESS_ROOM \
+	CTS_WIRE_LAYER CTS_BUF_LIST SRAM_CLOCK_ADVANCE SRAM_CLOCK_BUFFER SRAM_CLOCK_SLEW SETUP_SLACK_MARGIN \
+	HOLD_SLACK_MARGIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER))
+$(eval $(call section_stage,6_2_route,route.tcl,$(SB)/6_1_cts.odb,FAST_LIB_FILES CTS_WIRE_LAYER SETUP_SLACK_MARGIN \
+	HOLD_SLACK_MARGIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER))
+$(eval $(call section_stage,6_final,finish.tcl,$(SB)/6_2_route.odb,FAST_LIB_FILES FILL_CELLS RCX_RULES))
+
+$(SB)/6_final.def $(SB)/6_final.v $(SB)/6_final.spef: $(SB)/6_final.odb
+
+# GDS
+# The open layout viewer merges the kit's cell layouts into the final DEF, with the layer map of the
+# kit's technology file. The SRAMs have no layout in the kit and stay empty cells.
+KLAYOUT_EXE ?= klayout
+SECTION_CELL_GDS := $(foreach flavour,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+SECTION_GDS := $(SB)/6_final.gds
+
+$(SECTION_GDS): $(SB)/6_final.def $(SECTION_FLOW)/common/gds_merge.py
+	$(call section_timed,6_gds,$(KLAYOUT_EXE) -zz -r $(SECTION_FLOW)/common/gds_merge.py \
+		-rd def_file=$< -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+		-rd lef_files="$(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(SECTION_MACRO_LEFS)" -rd cell_gds="$(SECTION_CELL_GDS)" \
+		-rd allow_empty="fakeram.*" -rd out_file=$@.tmp > $(SB)/logs/6_gds.log 2>&1 \
+		|| { tail -n 20 $(SB)/logs/6_gds.log; echo "GDS merge failed: $(SB)/logs/6_gds.log"; exit 1; })
+	@mv $@.tmp $@
+
 $(SECTION_PLACED_DEF) $(SECTION_PLACED_NETLIST): $(SECTION_PLACED_ODB)
 
 # PICTURE
@@ -168,9 +219,34 @@ $(SECTION_PICTURE): $(SECTION_PLACED_DEF) $(SECTION_FLOW)/common/picture.tcl
 	$(call section_timed,6_picture,PICTURE_DEF=$< PICTURE_FILE=$@ \
 	$(call view_run,$(SECTION_FLOW)/common/picture.tcl,$(SB)/logs/6_picture.log))
 
+# VIEWS
+# The abstract and one timing model a corner, each corner in a run of its own, so that no
+# view takes another corner's delays. They come from the routed database, or from the stage that
+# SECTION_VIEWS_FROM names for an early set (5_detail_place, 6_1_cts).
+SECTION_VIEWS_FROM ?= 6_final
+SECTION_VIEWS_DB := $(SB)/$(SECTION_VIEWS_FROM).odb
+SECTION_VIEWS_SPEF := $(if $(filter 6_final,$(SECTION_VIEWS_FROM)),$(SB)/6_final.spef)
+SECTION_VIEWS_TREE := $(if $(filter 1_% 2_% 3_% 4_% 5_%,$(SECTION_VIEWS_FROM)),0,1)
+SECTION_LEF := $(SB)/mcfi_section.lef
+SECTION_VIEW_LIBS := $(foreach corner,ss tt ff,$(SB)/mcfi_section_$(corner).lib)
+
+# $(call section_view,CORNER,LIBS,LEF)
+section_view = VIEWS_CORNER=$(1) LIB_FILES="$(2)" VIEWS_LEF=$(3) VIEWS_DB=$(SECTION_VIEWS_DB) \
+	VIEWS_SPEF=$(SECTION_VIEWS_SPEF) VIEWS_CLOCK_TREE=$(SECTION_VIEWS_TREE) \
+	$(call pnr_run,$(SECTION_FLOW)/section/views.tcl,$(SB)/logs/7_views_$(1).log)
+
+$(SB)/views.stamp: $(SECTION_VIEWS_DB) $(SECTION_VIEWS_SPEF) $(SECTION_FLOW)/section/views.tcl \
+		$(wildcard $(SECTION_FLOW)/common/*.tcl) $(SECTION_FUNC_SDC) FORCE
+	$(call section_stamp,$@,$(filter-out FORCE,$^),$(SECTION_LAYOUT_WORDS) $(KIT_TT_LIBS) $(KIT_FF_LIBS) \
+		$(SECTION_VIEWS_FROM))
+
+$(SECTION_LEF) $(SECTION_VIEW_LIBS) &: $(SB)/views.stamp
+	$(call section_timed,7_views,$(call section_view,ss,$(KIT_SS_LIBS),$(SECTION_LEF)) \
+	&& $(call section_view,tt,$(KIT_TT_LIBS),) && $(call section_view,ff,$(KIT_FF_LIBS),))
+
 # TARGETS
 .PHONY: section-synth section-floorplan section-power section-scan section-global-place section-place \
-	section-times FORCE
+	section-cts section-route section-final section-views section-times FORCE
 section-synth: $(SECTION_NETLIST)
 section-floorplan: $(SB)/1_floorplan.odb
 section-power: $(SB)/2_power.odb
@@ -178,6 +254,13 @@ section-scan: $(SB)/3_scan.odb
 section-global-place: $(SB)/4_global_place.odb
 section-place: $(SECTION_PLACED_ODB) $(SECTION_PICTURE)
 	@cat $(SB)/reports/5_detail_place.summary $(SB)/logs/*.time
+section-cts: $(SB)/6_1_cts.odb
+	@cat $(SB)/reports/6_1_cts.summary $(SB)/logs/6_1_cts.time
+section-route: $(SB)/6_2_route.odb
+	@cat $(SB)/reports/6_2_global_route.summary $(SB)/reports/6_2_route.summary $(SB)/logs/6_2_route.time
+section-final: $(SB)/6_final.odb $(SECTION_GDS)
+	@cat $(SB)/reports/6_final.summary $(SB)/logs/6_final.time $(SB)/logs/6_gds.time
+section-views: $(SECTION_LEF) $(SECTION_VIEW_LIBS)
 section-times:
 	@cat $(SB)/logs/*.time
 FORCE:

@@ -19,6 +19,8 @@ proc stage_report {name} {
             set macro_area [expr {$macro_area + $area}]
         } elseif {[$master getType] eq "CORE_WELLTAP"} {
             set tap_area [expr {$tap_area + $area}]
+        } elseif {[$master getType] eq "CORE_SPACER"} {
+            continue
         } else {
             incr cells
             set cell_area [expr {$cell_area + $area}]

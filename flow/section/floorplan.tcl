@@ -39,6 +39,10 @@ set window_master [[$block findInst [lindex $window 0]] getMaster]
 set macro_width [expr {double([$window_master getWidth]) / $dbu}]
 set macro_height [expr {double([$window_master getHeight]) / $dbu}]
 set channel 10.0
+
+# Stacked macros stand 96 nm apart: abutted, the lowest rd_out pin of the upper macro lies 48 nm
+# from the obstruction of the one below, where M4 needs 72 nm.
+set stack_gap 0.096
 set pair_width [expr {2 * $macro_width + $channel}]
 set index 0
 foreach name $window {
@@ -51,11 +55,11 @@ foreach name $window {
     } else {
         set orientation MY
     }
-    set y [expr {$core_y + $level * $macro_height}]
+    set y [expr {$core_y + $level * ($macro_height + $stack_gap)}]
     place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
     incr index
 }
-set field_top [expr {$core_y + 3 * $macro_height}]
+set field_top [expr {$core_y + 3 * $macro_height + 2 * $stack_gap}]
 
 # VECTOR MACRO
 # Above the lane boundary, between the window field and the interface edge, pins facing lane 0.
