@@ -31,16 +31,28 @@ module mcfi_apb_regs
   input  logic                  pll_lock
 );
 
-  logic setup;
-  logic access;
+  logic decided;
+  logic decide;
+  logic complete;
   logic [9:0] word;
 
   // Every access is decided in its setup phase and registered, so the access phase drives
-  // prdata and pslverr from flops and never waits.
-  assign setup = apb_psel && !apb_penable;
-  assign access = apb_psel && apb_penable;
+  // prdata and pslverr from flops and never waits. An access whose setup phase fell in reset is
+  // decided in its first access cycle after the release and completes one cycle later.
+  assign decide = apb_psel && !decided;
+  assign complete = apb_psel && apb_penable && decided;
   assign word = apb_paddr[11:2];
-  assign apb_pready = rst_n;
+  assign apb_pready = rst_n && decided;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      decided <= 1'b0;
+    end else if (decide) begin
+      decided <= 1'b1;
+    end else if (complete) begin
+      decided <= 1'b0;
+    end
+  end
 
   // WRITE CHECKS
   logic [SECQ_W-1:0] new_secq;
@@ -80,7 +92,7 @@ module mcfi_apb_regs
   logic write_pll_divider;
   logic is_write;
 
-  assign is_write = setup && apb_pwrite;
+  assign is_write = decide && apb_pwrite;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -109,7 +121,7 @@ module mcfi_apb_regs
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       apb_prdata <= '0;
-    end else if (setup) begin
+    end else if (decide) begin
       unique case (word)
         ADDR_ID[11:2]: apb_prdata <= ID_VALUE;
         ADDR_CTRL[11:2]: apb_prdata <= {31'd0, master_config.run};
@@ -139,23 +151,23 @@ module mcfi_apb_regs
       config_start <= 1'b0;
       pll_start <= 1'b0;
     end else begin
-      config_start <= access && (write_ctrl || write_geom || write_phase || write_thresh);
-      pll_start <= access && write_pll;
-      if (access && write_ctrl) begin
+      config_start <= complete && (write_ctrl || write_geom || write_phase || write_thresh);
+      pll_start <= complete && write_pll;
+      if (complete && write_ctrl) begin
         master_config.run <= apb_pwdata[0];
       end
-      if (access && write_geom) begin
+      if (complete && write_geom) begin
         master_config.frame.secq <= new_secq;
         master_config.frame.qrows <= new_qrows;
       end
-      if (access && write_phase) begin
+      if (complete && write_phase) begin
         master_config.frame.phase <= new_phase;
       end
-      if (access && write_thresh) begin
+      if (complete && write_thresh) begin
         master_config.frame.thr_mis <= apb_pwdata[9:0];
         master_config.frame.thr_cost <= apb_pwdata[23:16];
       end
-      if (access && write_pll) begin
+      if (complete && write_pll) begin
         pll_enable <= new_enable;
         if (write_pll_divider) begin
           pll_div <= new_div;
