@@ -1,0 +1,1166 @@
+// Self-checking testbench of the interpolator top, one test and case per run.
+`timescale 1ns/1ps
+module mcfi_top_tb;
+
+  // REGISTER MAP
+  localparam logic [11:0] ADDR_ID = 12'h000;
+  localparam logic [11:0] ADDR_CTRL = 12'h004;
+  localparam logic [11:0] ADDR_GEOM = 12'h008;
+  localparam logic [11:0] ADDR_PHASE = 12'h00C;
+  localparam logic [11:0] ADDR_THRESH = 12'h010;
+  localparam logic [11:0] ADDR_PLL_CTRL = 12'h020;
+  localparam logic [11:0] ADDR_PLL_STATUS = 12'h024;
+  localparam logic [11:0] ADDR_STATUS = 12'h028;
+  localparam logic [11:0] ADDR_ERRORS = 12'h030;
+  localparam logic [31:0] ID_VALUE = 32'h4D43_4649;
+  localparam int DIVIDER = 44;
+  localparam int OTHER_DIVIDER = 40;
+
+  // PORTS OF THE DESIGN
+  logic pclk;
+  logic presetn;
+  logic refclk;
+  logic ref_rst_n;
+  logic pix_rst_n;
+  logic test_clk;
+  logic test_mode;
+  logic scan_en;
+  logic [35:0] scan_in;
+  wire [35:0] scan_out;
+  logic apb_psel;
+  logic apb_penable;
+  logic apb_pwrite;
+  logic [11:0] apb_paddr;
+  logic [31:0] apb_pwdata;
+  wire [31:0] apb_prdata;
+  wire apb_pready;
+  wire apb_pslverr;
+  wire src_valid;
+  wire src_ready;
+  wire [127:0] src_data;
+  wire mv_valid;
+  wire mv_ready;
+  wire [31:0] mv_data;
+  wire [7:0] sec_valid;
+  wire [7:0] sec_ready;
+  wire [511:0] sec_data;
+  wire [2:0] pix_clk_out;
+
+  mcfi_top dut (
+    .src_valid   (src_valid),
+    .src_ready   (src_ready),
+    .src_data    (src_data),
+    .mv_valid    (mv_valid),
+    .mv_ready    (mv_ready),
+    .mv_data     (mv_data),
+    .sec_valid   (sec_valid),
+    .sec_ready   (sec_ready),
+    .sec_data    (sec_data),
+    .pix_clk_out (pix_clk_out),
+    .pclk        (pclk),
+    .presetn     (presetn),
+    .apb_psel    (apb_psel),
+    .apb_penable (apb_penable),
+    .apb_pwrite  (apb_pwrite),
+    .apb_paddr   (apb_paddr),
+    .apb_pwdata  (apb_pwdata),
+    .apb_prdata  (apb_prdata),
+    .apb_pready  (apb_pready),
+    .apb_pslverr (apb_pslverr),
+    .refclk      (refclk),
+    .ref_rst_n   (ref_rst_n),
+    .pix_rst_n   (pix_rst_n),
+    .test_clk    (test_clk),
+    .test_mode   (test_mode),
+    .scan_en     (scan_en),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+
+  // TEST SELECTION
+  string test_name;
+  string case_name;
+  int seed;
+  realtime pclk_period;
+  logic [31:0] config_words [26];
+  int secq;
+  int qrows;
+  int phase;
+  int thr_mis;
+  int thr_cost;
+  int case_frames;
+
+  initial begin
+    string text;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("case=%s", case_name)) case_name = "basic";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    pclk_period = 5.0;
+    if ($value$plusargs("period_ns=%s", text)) pclk_period = text.atoreal();
+    $readmemh({"tests/cases/", case_name, "/cfg.hex"}, config_words);
+    secq = config_words[0];
+    qrows = config_words[1];
+    phase = config_words[2];
+    thr_mis = config_words[3];
+    thr_cost = config_words[4];
+    case_frames = config_words[5];
+  end
+
+  // CLOCKS
+  bit test_clock_on;
+
+  initial begin
+    pclk = 0;
+    #0;
+    forever #(pclk_period / 2.0) pclk = ~pclk;
+  end
+
+  // 37.037 ns does not halve on the 1 ps grid, so the two phases differ by 1 ps.
+  initial begin
+    refclk = 0;
+    forever begin
+      #18.518 refclk = 1;
+      #18.519 refclk = 0;
+    end
+  end
+
+  initial begin
+    test_clk = 0;
+    forever begin
+      #5.0;
+      if (test_clock_on) test_clk = ~test_clk;
+    end
+  end
+
+  wire bus_clock = test_mode ? test_clk : pclk;
+
+  // FAILURE REPORT
+  int errors;
+
+  task automatic fail(input string message);
+    errors++;
+    if (errors <= 40) $display("BENCH FAIL %t %s", $realtime, message);
+  endtask
+
+  // RANDOM SOURCE
+  int unsigned random_state;
+
+  function automatic int unsigned next_random();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  function automatic int random_range(input int low, input int high);
+    return low + int'(next_random() % (high - low + 1));
+  endfunction
+
+  // STREAMS
+  logic stream_enable;
+  int source_stall;
+  int vector_stall;
+  int vector_delay;
+  int frame_limit;
+  int source_hold;
+  logic random_ready;
+  int source_starts;
+  int source_frame;
+  int source_offered;
+  longint source_items;
+  int vector_starts;
+  int vector_frame;
+  int vector_offered;
+  longint vector_items;
+
+  top_stream_driver #(
+    .WIDTH(128), .STREAM("src"), .CAPACITY(32768), .START_BIT(61), .LINE_BIT(60), .NUMBER_LSB(62), .SALT(1)
+  ) u_source (
+    .clk           (pix_clk_out[0]),
+    .ready         (src_ready),
+    .valid         (src_valid),
+    .data          (src_data),
+    .enable        (stream_enable),
+    .stall_percent (source_stall),
+    .delay_cycles  (0),
+    .frame_limit   (frame_limit),
+    .hold_frame    (source_hold),
+    .seed          (seed),
+    .starts_taken  (source_starts),
+    .start_frame   (source_frame),
+    .frame_offered (source_offered),
+    .items_taken   (source_items)
+  );
+
+  top_stream_driver #(
+    .WIDTH(32), .STREAM("mv"), .CAPACITY(4096), .START_BIT(31), .LINE_BIT(-1), .NUMBER_LSB(28), .SALT(2)
+  ) u_vectors (
+    .clk           (pix_clk_out[1]),
+    .ready         (mv_ready),
+    .valid         (mv_valid),
+    .data          (mv_data),
+    .enable        (stream_enable),
+    .stall_percent (vector_stall),
+    .delay_cycles  (vector_delay),
+    .frame_limit   (frame_limit),
+    .hold_frame    (-1),
+    .seed          (seed),
+    .starts_taken  (vector_starts),
+    .start_frame   (vector_frame),
+    .frame_offered (vector_offered),
+    .items_taken   (vector_items)
+  );
+
+  // SECTION OUTPUTS
+  bit known_armed;                        // the reset has had pix_clk edges to act
+  logic hold;
+  int epochs;
+  int frames_done;
+  int monitor_errors;
+  longint quads_taken;
+  longint pix_cycles;
+  longint measure_first;
+  longint measure_last;
+  int measure_rows;
+  int expected_frame;
+
+  top_section_monitor #(.CAPACITY(8192), .SKIP_ROWS(2)) u_monitor (
+    .clk            (pix_clk_out[2]),
+    .valid          (sec_valid),
+    .data           (sec_data),
+    .ready          (sec_ready),
+    .random_ready   (random_ready),
+    .seed           (seed),
+    .armed          (known_armed),
+    .hold           (hold),
+    .epochs         (epochs),
+    .source_starts  (source_starts),
+    .source_frame   (source_frame),
+    .vector_starts  (vector_starts),
+    .vector_frame   (vector_frame),
+    .frames_done    (frames_done),
+    .errors         (monitor_errors),
+    .quads_taken    (quads_taken),
+    .cycles         (pix_cycles),
+    .measure_first  (measure_first),
+    .measure_last   (measure_last),
+    .measure_rows   (measure_rows),
+    .expected_frame (expected_frame)
+  );
+
+  // PIX CLOCK PERIOD
+  // Gaps where the PLL stopped are left out.
+  realtime pix_last_edge;
+  realtime pix_period;
+  longint pix_edges;
+
+  initial begin
+    pix_last_edge = 0;
+    pix_period = 0;
+    pix_edges = 0;
+  end
+
+  always @(posedge pix_clk_out[2]) begin
+    if (pix_edges > 0 && $realtime - pix_last_edge < 5.0) pix_period = $realtime - pix_last_edge;
+    pix_last_edge = $realtime;
+    pix_edges++;
+  end
+
+  // RESET WINDOWS
+  // A pin reset closes the stream ports by the fourth pix_clk edge after it falls, and keeps them
+  // closed for the 2-flop synchronizer and the 32-cycle stretch after it rises. The counters hold
+  // rising edges; the checks run at the falling edge for the rising edge that follows.
+  localparam int CLOSE_EDGES = 4;
+  localparam int OPEN_EDGES = 33;
+  localparam realtime SETTLE = 0.05;
+  int since_fall;
+  int since_rise;
+  int epoch_countdown;
+  bit lock_window;
+  int lock_window_edges;
+  realtime lock_violation;
+  bit hold_sequence;
+  longint closed_samples;                 // port samples checked closed in reset
+
+  initial begin
+    closed_samples = 0;
+    since_fall = 1000;
+    since_rise = 1000;
+    epoch_countdown = 0;
+    epochs = 0;
+    lock_window = 0;
+    lock_window_edges = 0;
+    lock_violation = 0;
+    hold_sequence = 0;
+    known_armed = 0;
+  end
+
+  always @(negedge pix_rst_n) since_fall = 0;
+  always @(posedge pix_rst_n) since_rise = 0;
+
+  wire pin_window = (since_fall + 1 >= CLOSE_EDGES) && (pix_rst_n !== 1'b1 || since_rise + 1 <= OPEN_EDGES);
+  wire lock_closed = lock_window && lock_window_edges + 1 >= CLOSE_EDGES;
+
+  assign hold = hold_sequence || (pix_rst_n !== 1'b1) || (since_rise + 1 <= OPEN_EDGES) || lock_window;
+
+  always @(posedge pix_clk_out[0]) begin
+    if (since_fall < 1000) since_fall++;
+    if (since_rise < 1000) since_rise++;
+    if (since_fall == CLOSE_EDGES) epochs++;
+    if (epoch_countdown > 0) begin
+      epoch_countdown--;
+      if (epoch_countdown == 0) epochs++;
+    end
+    if (lock_window && lock_window_edges < 1000) lock_window_edges++;
+    if (pix_edges >= 8) known_armed = 1;
+  end
+
+  // Nothing is judged before pix_clk has run long enough for the reset to act.
+  always @(negedge pix_clk_out[0]) begin
+    #(SETTLE);
+    if (known_armed) begin
+      if ($isunknown(src_ready)) fail($sformatf("src_ready %b unknown", src_ready));
+      if (pin_window || lock_closed) closed_samples++;
+      if (pin_window && src_ready !== 1'b0) fail("src_ready open while the pix side is in reset");
+      if (lock_closed && src_ready !== 1'b0 && lock_violation == 0) lock_violation = $realtime;
+    end
+  end
+
+  always @(negedge pix_clk_out[1]) begin
+    #(SETTLE);
+    if (known_armed) begin
+      if ($isunknown(mv_ready)) fail($sformatf("mv_ready %b unknown", mv_ready));
+      if (pin_window && mv_ready !== 1'b0) fail("mv_ready open while the pix side is in reset");
+      if (lock_closed && mv_ready !== 1'b0 && lock_violation == 0) lock_violation = $realtime;
+    end
+  end
+
+  always @(negedge pix_clk_out[2]) begin
+    #(SETTLE);
+    if (known_armed) begin
+      if (pin_window && sec_valid !== 8'h00) fail($sformatf("sec_valid %b while the pix side is in reset", sec_valid));
+      if (lock_closed && sec_valid !== 8'h00 && lock_violation == 0) lock_violation = $realtime;
+    end
+  end
+
+  // A lock loss is seen only through PLL_STATUS, so the ports are checked from the first unlocked read.
+  task automatic start_lock_window();
+    lock_violation = 0;
+    lock_window_edges = 0;
+    lock_window = 1;
+    hold_sequence = 0;
+    epoch_countdown = CLOSE_EDGES;
+  endtask
+
+  // APB MASTER
+  // Phases are driven at the falling edge and the slave is sampled just after it. An access
+  // returns at the rising edge that completes it, and the bus goes idle at the next falling edge
+  // unless another access starts there.
+  int bus_since_preset;
+  bit bus_known_armed;
+  bit bus_release;
+
+  initial begin
+    bus_since_preset = 0;
+    bus_known_armed = 0;
+    bus_release = 0;
+  end
+
+  always @(posedge bus_clock) begin
+    if (presetn !== 1'b1) bus_since_preset = 0;
+    else if (bus_since_preset < 1000) bus_since_preset++;
+  end
+
+  always @(negedge bus_clock) begin
+    #(SETTLE);
+    if (bus_release) begin
+      apb_psel = 0;
+      apb_penable = 0;
+      bus_release = 0;
+    end
+    if (presetn === 1'b0) bus_known_armed = 1;
+    if (bus_known_armed && bus_since_preset >= 4 && ($isunknown(apb_pready) || $isunknown(apb_pslverr))) begin
+      fail($sformatf("apb_pready %b or apb_pslverr %b unknown", apb_pready, apb_pslverr));
+    end
+  end
+
+  task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] value,
+                            output logic [31:0] result, output logic error);
+    int waits = 0;
+    @(negedge bus_clock);
+    bus_release = 0;
+    apb_psel = 1;
+    apb_penable = 0;
+    apb_pwrite = write;
+    apb_paddr = address;
+    apb_pwdata = value;
+    @(negedge bus_clock);
+    apb_penable = 1;
+    #(SETTLE);
+    while (apb_pready !== 1'b1 && waits < 64) begin
+      waits++;
+      @(negedge bus_clock);
+      #(SETTLE);
+    end
+    if (apb_pready !== 1'b1) fail($sformatf("APB access to %03h got no apb_pready in %0d cycles", address, waits));
+    else if (waits > 0 && bus_since_preset > 6) fail($sformatf("APB access to %03h waited %0d cycles", address, waits));
+    result = apb_prdata;
+    error = apb_pslverr;
+    if ($test$plusargs("trace")) $display("%t APB %s %03h %08h -> %08h err %b waits %0d", $realtime, write ? "write" : "read", address, value, result, error, waits);
+    if ($isunknown(error)) fail($sformatf("apb_pslverr unknown on an access to %03h", address));
+    if (!write && $isunknown(result)) fail($sformatf("apb_prdata %h unknown from %03h", result, address));
+    @(posedge bus_clock);
+    bus_release = 1;
+  endtask
+
+  task automatic write_register(input logic [11:0] address, input logic [31:0] value, input bit error_expected);
+    logic [31:0] unused;
+    logic error;
+    apb_access(1, address, value, unused, error);
+    if (error !== error_expected) begin
+      fail($sformatf("write of %08h to %03h gave apb_pslverr %b, expected %b", value, address, error, error_expected));
+    end
+  endtask
+
+  task automatic read_register(input logic [11:0] address, output logic [31:0] value);
+    logic error;
+    apb_access(0, address, 0, value, error);
+    if (error !== 1'b0) fail($sformatf("read of %03h gave apb_pslverr %b", address, error));
+  endtask
+
+  task automatic expect_register(input logic [11:0] address, input logic [31:0] mask, input logic [31:0] value);
+    logic [31:0] actual;
+    read_register(address, actual);
+    if ((actual & mask) !== (value & mask)) begin
+      fail($sformatf("register %03h reads %08h, expected %08h under mask %08h", address, actual, value, mask));
+    end
+  endtask
+
+  // Polls a register until the masked value appears, within a time limit.
+  task automatic wait_register(input logic [11:0] address, input logic [31:0] mask, input logic [31:0] value,
+                               input realtime limit, input string what);
+    realtime start = $realtime;
+    logic [31:0] actual;
+    forever begin
+      read_register(address, actual);
+      if ((actual & mask) === (value & mask)) return;
+      if ($realtime - start > limit) begin
+        fail($sformatf("%s: register %03h still %08h after %0.0f ns", what, address, actual, limit));
+        return;
+      end
+      repeat (2) @(posedge bus_clock);
+    end
+  endtask
+
+  function automatic logic [31:0] pll_word(input bit enable, input int divider);
+    return (32'(divider) << 16) | 32'(enable);
+  endfunction
+
+  function automatic logic [31:0] geometry_word();
+    return (32'(qrows) << 16) | 32'(secq);
+  endfunction
+
+  function automatic logic [31:0] threshold_word();
+    return (32'(thr_cost) << 16) | 32'(thr_mis);
+  endfunction
+
+  // CONFIGURATION
+  // CTRL goes last, so a pix side that copies the registers between these writes stays stopped.
+  task automatic program_case();
+    write_register(ADDR_GEOM, geometry_word(), 0);
+    write_register(ADDR_PHASE, 32'(phase), 0);
+    write_register(ADDR_THRESH, threshold_word(), 0);
+    write_register(ADDR_CTRL, 1, 0);
+    expect_register(ADDR_GEOM, 32'h07FF_00FF, geometry_word());
+    expect_register(ADDR_PHASE, 32'h0000_007F, 32'(phase));
+    expect_register(ADDR_THRESH, 32'h00FF_03FF, threshold_word());
+    expect_register(ADDR_CTRL, 32'h0000_0001, 1);
+  endtask
+
+  // Reset values, illegal values and the unmapped space, all before the PLL runs.
+  task automatic check_register_space();
+    expect_register(ADDR_CTRL, 32'h0000_0001, 0);
+    expect_register(ADDR_GEOM, 32'h07FF_00FF, (32'd1080 << 16) | 32'd240);
+    expect_register(ADDR_PHASE, 32'h0000_007F, 32);
+    expect_register(ADDR_THRESH, 32'h00FF_03FF, (32'd255 << 16) | 32'd64);
+    expect_register(ADDR_PLL_CTRL, 32'h07FF_0001, pll_word(0, DIVIDER));
+    expect_register(ADDR_PLL_STATUS, 32'h0000_0003, 0);
+    expect_register(ADDR_STATUS, 32'h0000_0001, 0);
+    expect_register(ADDR_ERRORS, 32'h00FF_FFFF, 0);
+
+    write_register(ADDR_GEOM, (32'd24 << 16) | 32'd10, 1);
+    write_register(ADDR_GEOM, (32'd24 << 16) | 32'd4, 1);
+    write_register(ADDR_GEOM, (32'd24 << 16) | 32'd244, 1);
+    write_register(ADDR_GEOM, (32'd18 << 16) | 32'd16, 1);
+    write_register(ADDR_GEOM, (32'd0 << 16) | 32'd16, 1);
+    write_register(ADDR_GEOM, (32'd1092 << 16) | 32'd16, 1);
+    expect_register(ADDR_GEOM, 32'h07FF_00FF, (32'd1080 << 16) | 32'd240);
+    write_register(ADDR_PHASE, 65, 1);
+    write_register(ADDR_PHASE, 127, 1);
+    expect_register(ADDR_PHASE, 32'h0000_007F, 32);
+
+    expect_register(12'h014, 32'hFFFF_FFFF, 0);
+    expect_register(12'h02C, 32'hFFFF_FFFF, 0);
+    expect_register(12'hFFC, 32'hFFFF_FFFF, 0);
+    write_register(12'h018, 32'hFFFF_FFFF, 0);
+    expect_register(12'h018, 32'hFFFF_FFFF, 0);
+  endtask
+
+  // PLL
+  realtime lock_limit;
+
+  initial lock_limit = 5000.0;
+
+  task automatic expect_pll_period(input int divider);
+    realtime want = 37.037 / divider;
+    @(posedge pix_clk_out[2]);
+    @(posedge pix_clk_out[2]);
+    if (pix_period < want * 0.99 || pix_period > want * 1.01) begin
+      fail($sformatf("pix_clk period %0.4f ns, divider %0d gives %0.4f ns", pix_period, divider, want));
+    end
+  endtask
+
+  // Waits for lock, checks that the ports stayed closed until then, and waits for the configuration copy.
+  task automatic wait_locked(input int divider);
+    realtime start = $realtime;
+    realtime last_unlocked = $realtime;
+    logic [31:0] status;
+    forever begin
+      read_register(ADDR_PLL_STATUS, status);
+      if (status[0] === 1'b1) break;
+      last_unlocked = $realtime;
+      if ($realtime - start > lock_limit) begin
+        fail($sformatf("no PLL lock after %0.0f ns (PLL_STATUS %08h)", lock_limit, status));
+        break;
+      end
+      repeat (2) @(posedge bus_clock);
+    end
+    if (lock_window && lock_violation != 0 && lock_violation <= last_unlocked) begin
+      fail($sformatf("a stream port was open at %0.3f ns while the PLL was unlocked", lock_violation));
+    end
+    lock_window = 0;
+    wait_register(ADDR_PLL_STATUS, 32'h4, 32'h0, 20000.0, "PLL_CTRL transfer done");
+    wait_register(ADDR_STATUS, 32'h3, 32'h1, 20000.0, "pix side running with its configuration");
+    expect_pll_period(divider);
+  endtask
+
+  task automatic pll_enable(input int divider);
+    write_register(ADDR_PLL_CTRL, pll_word(1, divider), 0);
+    wait_locked(divider);
+  endtask
+
+  task automatic wait_unlocked(input string what);
+    wait_register(ADDR_PLL_STATUS, 32'h1, 32'h0, 20000.0, what);
+    start_lock_window();
+  endtask
+
+  // A disable is always accepted.
+  task automatic pll_disable(input int divider);
+    hold_sequence = 1;
+    write_register(ADDR_PLL_CTRL, pll_word(0, divider), 0);
+    wait_unlocked("lock after the PLL was disabled");
+    wait_register(ADDR_PLL_STATUS, 32'h6, 32'h0, 20000.0, "refclk side disabled and no transfer pending");
+  endtask
+
+  // Registers written again after presetn while the pix side is in reset reach it as several
+  // copies, the first of them with run 0, and the output restarts at whatever frame start follows
+  // the last copy. The streams are withdrawn until STATUS shows the last copy taken, and the
+  // restart is counted from there.
+  task automatic reprogram_in_reset();
+    stream_enable = 0;
+    program_case();
+    pll_enable(DIVIDER);
+    epochs++;
+    stream_enable = 1;
+  endtask
+
+  // STREAM CONTROL
+  function automatic realtime frame_limit_ns(input int count);
+    return (count + 2) * secq * qrows * 16 * 3.0 + 20000.0;
+  endfunction
+
+  task automatic start_streams();
+    stream_enable = 1;
+  endtask
+
+  task automatic wait_frames(input int count, input string what);
+    int target = frames_done + count;
+    realtime start = $realtime;
+    realtime limit = frame_limit_ns(count);
+    while (frames_done < target && $realtime - start < limit) #100;
+    if (frames_done < target) begin
+      fail($sformatf("%s: %0d of %0d frames in %0.0f ns (source %0d beats, vectors %0d, quads %0d)",
+                     what, frames_done - target + count, count, limit, source_items, vector_items, quads_taken));
+    end
+    hold_sequence = 0;
+  endtask
+
+  // The drivers stop at the end of the frame they are in, and the output drains, so that the
+  // registers can be written again with no frame start in between.
+  task automatic pause_streams();
+    realtime start = $realtime;
+    int last = (source_offered > vector_offered) ? source_offered : vector_offered;
+    frame_limit = last + 1;
+    while (expected_frame != frame_limit && $realtime - start < frame_limit_ns(2)) #100;
+    if (expected_frame != frame_limit) fail($sformatf("output did not drain to frame %0d", frame_limit));
+  endtask
+
+  task automatic resume_streams();
+    frame_limit = 0;
+  endtask
+
+  task automatic wait_mid_frame(input int low_percent, input int high_percent);
+    wait (expected_frame >= 0);
+    repeat (secq * qrows * 16 * random_range(low_percent, high_percent) / 100) @(posedge pix_clk_out[2]);
+  endtask
+
+  // RESET PULSES
+  // Each pin changes early in a high phase of its own clock, so that the falling-edge samples
+  // already see its effect, and covers exactly its minimum count of rising edges.
+  function automatic realtime early_high(input realtime period);
+    return period * random_range(10, 40) / 100.0;
+  endfunction
+
+  task automatic pulse_pix(input int edges);
+    @(posedge pix_clk_out[0]);
+    #(early_high(pix_period));
+    pix_rst_n = 0;
+    repeat (edges) @(posedge pix_clk_out[0]);
+    #(early_high(pix_period));
+    pix_rst_n = 1;
+  endtask
+
+  task automatic pulse_preset();
+    @(posedge pclk);
+    #(early_high(pclk_period));
+    presetn = 0;
+    repeat (2) @(posedge pclk);
+    #(early_high(pclk_period));
+    presetn = 1;
+  endtask
+
+  task automatic pulse_ref();
+    hold_sequence = 1;
+    @(posedge refclk);
+    #(early_high(37.037));
+    ref_rst_n = 0;
+    repeat (2) @(posedge refclk);
+    #(early_high(37.037));
+    ref_rst_n = 1;
+  endtask
+
+  // All three fall together and each rises after its own minimum. The refclk side stops the PLL at
+  // once, so the pix pin is held for a time instead where its clock stops before the fourth edge.
+  task automatic pulse_all();
+    hold_sequence = 1;
+    @(posedge pix_clk_out[0]);
+    #(early_high(pix_period));
+    presetn = 0;
+    ref_rst_n = 0;
+    pix_rst_n = 0;
+    fork
+      begin
+        repeat (2) @(posedge pclk);
+        #(early_high(pclk_period));
+        presetn = 1;
+      end
+      begin
+        repeat (2) @(posedge refclk);
+        #(early_high(37.037));
+        ref_rst_n = 1;
+      end
+      begin
+        longint target = pix_edges + 4;
+        realtime start = $realtime;
+        while (pix_edges < target && $realtime - start < 20.0) #0.1;
+        pix_rst_n = 1;
+      end
+    join
+  endtask
+
+  // POWER ON
+  task automatic power_on(input bit keep_pix_reset);
+    presetn = 0;
+    ref_rst_n = 0;
+    pix_rst_n = 0;
+    repeat (4) @(posedge refclk);
+    #3.1;
+    ref_rst_n = 1;
+    presetn = 1;
+    if (!keep_pix_reset) pix_rst_n = 1;
+    repeat (4) @(posedge pclk);
+    expect_register(ADDR_ID, 32'hFFFF_FFFF, ID_VALUE);
+  endtask
+
+  task automatic start_case();
+    power_on(0);
+    program_case();
+    pll_enable(DIVIDER);
+    start_streams();
+  endtask
+
+  // RATE
+  realtime measure_start_time;
+  realtime measure_end_time;
+  longint measure_first_seen;
+
+  initial begin
+    measure_start_time = 0;
+    measure_end_time = 0;
+    measure_first_seen = -1;
+  end
+
+  always @(posedge pix_clk_out[2]) begin
+    if (measure_first >= 0 && measure_first != measure_first_seen) begin
+      measure_first_seen = measure_first;
+      measure_start_time = $realtime;
+    end
+    if (measure_last > measure_first) measure_end_time = $realtime;
+  end
+
+  // Whole rows from the end of the first rows of the first frame to the last complete row.
+  task automatic report_rate(input bit print_figure);
+    longint cycles = measure_last - measure_first;
+    longint pixels = longint'(measure_rows) * secq * 8 * 4;
+    real rate;
+    if (measure_rows < 4 || cycles <= 0) begin
+      fail($sformatf("rate not measured: %0d rows over %0d cycles", measure_rows, cycles));
+      return;
+    end
+    rate = real'(pixels) / real'(cycles);
+    $display("RATE %0d pixels over %0d pix_clk cycles in %0d rows", pixels, cycles, measure_rows);
+    if (print_figure) begin
+      $display("FIGURE pixels_per_cycle %0.3f", $floor(rate * 1000.0) / 1000.0);
+      $display("FIGURE steady_start_ns %0.1f", measure_start_time);
+      $display("FIGURE steady_end_ns %0.1f", measure_end_time);
+    end
+    if (pixels < 2 * cycles) fail($sformatf("%0.4f pixels per cycle, below 2", rate));
+  endtask
+
+  // TEST: WORKLOAD AND MOTION
+  // Source and estimator never stall and the panel is always ready, over one pass of the case.
+  task automatic test_rate(input bit print_figure);
+    frame_limit = case_frames;
+    power_on(1);
+    program_case();
+    write_register(ADDR_PLL_CTRL, pll_word(1, DIVIDER), 0);
+    wait_register(ADDR_PLL_STATUS, 32'h1, 32'h1, lock_limit, "PLL lock");
+    repeat (4) @(posedge pix_clk_out[0]);
+    #0.2;
+    pix_rst_n = 1;
+    wait_register(ADDR_STATUS, 32'h3, 32'h1, 20000.0, "pix side running");
+    start_streams();
+    wait_frames(case_frames, "frames of the case");
+    report_rate(print_figure);
+    expect_register(ADDR_ERRORS, 32'h00FF_FFFF, 0);
+  endtask
+
+  // TEST: STALLS
+  // Random stalls on both streams and random readies that differ per section.
+  task automatic test_stalls();
+    frame_limit = case_frames;
+    source_stall = 30;
+    vector_stall = 40;
+    random_ready = 1;
+    start_case();
+    wait_frames(case_frames, "frames of the case");
+    expect_register(ADDR_ERRORS, 32'h00FF_FFFF, 0);
+  endtask
+
+  // TEST: PLL
+  task automatic test_pll();
+    frame_limit = 0;
+    power_on(0);
+    check_register_space();
+
+    // Configuration written twice before the PLL runs
+    program_case();
+    write_register(ADDR_PHASE, 64, 0);
+    write_register(ADDR_PHASE, 32'(phase), 0);
+    write_register(ADDR_THRESH, threshold_word(), 0);
+    expect_register(ADDR_PHASE, 32'h0000_007F, 32'(phase));
+    expect_register(ADDR_STATUS, 32'h0000_0001, 0);
+    expect_register(ADDR_PLL_STATUS, 32'h0000_0001, 0);
+
+    pll_enable(DIVIDER);
+    expect_register(ADDR_PLL_CTRL, 32'h07FF_0001, pll_word(1, DIVIDER));
+    start_streams();
+    wait_frames(1, "first frame");
+
+    // Relock on another divider, then back
+    pll_disable(DIVIDER);
+    write_register(ADDR_PLL_CTRL, pll_word(0, OTHER_DIVIDER), 0);
+    expect_register(ADDR_PLL_CTRL, 32'h07FF_0001, pll_word(0, OTHER_DIVIDER));
+    pll_enable(OTHER_DIVIDER);
+    wait_frames(1, "frame after relock on the other divider");
+    pll_disable(OTHER_DIVIDER);
+    write_register(ADDR_PLL_CTRL, pll_word(0, DIVIDER), 0);
+    pll_enable(DIVIDER);
+    wait_frames(1, "frame after relock");
+
+    // pix_rst_n alone in mid-frame
+    wait_mid_frame(30, 70);
+    pulse_pix(4);
+    wait_register(ADDR_STATUS, 32'h3, 32'h1, 20000.0, "pix side running after pix_rst_n");
+    wait_frames(1, "frame after pix_rst_n");
+    expect_register(ADDR_PLL_STATUS, 32'h0000_0007, 32'h3);
+  endtask
+
+  // TEST: PLL CONTROL
+  // Odd gaps keep enable in the refused write, even gaps clear it, which is taken without the divider.
+  task automatic divider_after_enable(input int gap);
+    bit keep_enable = (gap % 2) == 1;
+    write_register(ADDR_PLL_CTRL, pll_word(1, DIVIDER), 0);
+    repeat (gap - 1) @(posedge bus_clock);
+    write_register(ADDR_PLL_CTRL, pll_word(keep_enable, OTHER_DIVIDER), 1);
+    expect_register(ADDR_PLL_CTRL, 32'h07FF_0001, pll_word(keep_enable, DIVIDER));
+    if (keep_enable) write_register(ADDR_PLL_CTRL, pll_word(0, DIVIDER), 0);
+    wait_register(ADDR_PLL_STATUS, 32'h6, 32'h0, 20000.0, "refclk side disabled again");
+  endtask
+
+  task automatic test_pll_control();
+    frame_limit = 0;
+    power_on(0);
+    program_case();
+
+    // Combined enable and divider write from the disabled state
+    write_register(ADDR_PLL_CTRL, pll_word(1, OTHER_DIVIDER), 0);
+    wait_locked(OTHER_DIVIDER);
+    write_register(ADDR_PLL_CTRL, pll_word(1, DIVIDER), 1);
+    expect_register(ADDR_PLL_CTRL, 32'h07FF_0001, pll_word(1, OTHER_DIVIDER));
+    pll_disable(OTHER_DIVIDER);
+
+    // A divider write in each of the 20 cycles after an enable write
+    for (int gap = 1; gap <= 20; gap++) divider_after_enable(gap);
+    write_register(ADDR_PLL_CTRL, pll_word(0, DIVIDER), 0);
+    expect_register(ADDR_PLL_CTRL, 32'h07FF_0001, pll_word(0, DIVIDER));
+
+    // A disable while the enable transfer is pending
+    write_register(ADDR_PLL_CTRL, pll_word(1, DIVIDER), 0);
+    write_register(ADDR_PLL_CTRL, pll_word(0, DIVIDER), 0);
+    wait_register(ADDR_PLL_STATUS, 32'h6, 32'h0, 20000.0, "refclk side disabled after a quick disable");
+    pll_enable(DIVIDER);
+    start_streams();
+    wait_frames(1, "first frame");
+
+    // presetn alone while the PLL runs, then a divider write in the first cycle
+    wait_mid_frame(20, 80);
+    pulse_preset();
+    write_register(ADDR_PLL_CTRL, pll_word(1, OTHER_DIVIDER), 1);
+    expect_register(ADDR_PLL_CTRL, 32'h07FF_0001, pll_word(0, DIVIDER));
+    expect_register(ADDR_PLL_STATUS, 32'h0000_0003, 32'h3);
+    write_register(ADDR_PLL_CTRL, pll_word(1, OTHER_DIVIDER), 1);
+    expect_register(ADDR_PLL_CTRL, 32'h07FF_0001, pll_word(0, DIVIDER));
+    write_register(ADDR_PLL_CTRL, pll_word(1, DIVIDER), 0);
+    wait_frames(1, "frame after presetn alone");
+    expect_pll_period(DIVIDER);
+    pause_streams();
+    program_case();
+    resume_streams();
+    wait_frames(1, "frame after the registers were written again");
+
+    // presetn alone, then a disable that also carries another divider
+    wait_mid_frame(20, 80);
+    pulse_preset();
+    hold_sequence = 1;
+    write_register(ADDR_PLL_CTRL, pll_word(0, OTHER_DIVIDER), 1);
+    expect_register(ADDR_PLL_CTRL, 32'h07FF_0001, pll_word(0, DIVIDER));
+    write_register(ADDR_PLL_CTRL, pll_word(0, DIVIDER), 0);
+    wait_unlocked("lock after a disable with another divider");
+    wait_register(ADDR_PLL_STATUS, 32'h6, 32'h0, 20000.0, "refclk side disabled");
+    reprogram_in_reset();
+    wait_frames(1, "frame after a disable with another divider");
+
+    // ref_rst_n alone, then divider writes before the refclk side runs again
+    wait_mid_frame(20, 80);
+    pulse_ref();
+    write_register(ADDR_PLL_CTRL, pll_word(1, OTHER_DIVIDER), 1);
+    wait_unlocked("lock after ref_rst_n");
+    write_register(ADDR_PLL_CTRL, pll_word(0, OTHER_DIVIDER), 1);
+    expect_register(ADDR_PLL_CTRL, 32'h07FF_0001, pll_word(0, DIVIDER));
+    wait_register(ADDR_PLL_STATUS, 32'h6, 32'h0, 20000.0, "refclk side disabled after ref_rst_n");
+    pll_enable(DIVIDER);
+    wait_frames(1, "frame after ref_rst_n alone");
+    expect_register(ADDR_PLL_CTRL, 32'h07FF_0001, pll_word(1, DIVIDER));
+  endtask
+
+  task automatic report_errors();
+    logic [31:0] counts;
+    read_register(ADDR_ERRORS, counts);
+    $display("%t step: ERRORS %0d source, %0d vector, %0d resynchronizations", $realtime,
+             counts[7:0], counts[15:8], counts[23:16]);
+  endtask
+
+  // TEST: RESETS IN TRAFFIC
+  localparam int RESET_PIX = 0;
+  localparam int RESET_PRESET = 1;
+  localparam int RESET_REF = 2;
+  localparam int RESET_ALL = 3;
+  localparam int RESET_RELOCK = 4;
+  localparam int RESET_PIX_SHORT = 5;
+
+  task automatic disturb(input int kind);
+    $display("%t step: reset kind %0d, output frame %0d, source frame %0d, vector frame %0d", $realtime, kind,
+             expected_frame, source_offered, vector_offered);
+    case (kind)
+      RESET_PIX: pulse_pix(4);
+      RESET_PRESET: pulse_preset();
+      RESET_REF: pulse_ref();
+      RESET_ALL: pulse_all();
+      RESET_RELOCK: begin
+        hold_sequence = 1;
+        write_register(ADDR_PLL_CTRL, pll_word(0, DIVIDER), 0);
+        write_register(ADDR_PLL_CTRL, pll_word(1, DIVIDER), 0);
+      end
+      RESET_PIX_SHORT: pulse_pix(1);
+      default: ;
+    endcase
+  endtask
+
+  // The first access after each release comes in the first cycle: a beat on both streams after
+  // pix_rst_n, and an APB access after presetn and ref_rst_n.
+  task automatic recover(input int kind, input int round);
+    case (kind)
+      RESET_PIX, RESET_PIX_SHORT: begin
+        write_register(ADDR_PHASE, 32'(phase), 0);
+        wait_register(ADDR_STATUS, 32'h3, 32'h1, 20000.0, "pix side running after pix_rst_n");
+      end
+      RESET_PRESET: begin
+        if (round % 2 == 0) begin
+          write_register(ADDR_PLL_CTRL, pll_word(1, DIVIDER), 0);
+          expect_register(ADDR_PLL_CTRL, 32'h07FF_0001, pll_word(1, DIVIDER));
+        end else begin
+          expect_register(ADDR_GEOM, 32'h07FF_00FF, (32'd1080 << 16) | 32'd240);
+        end
+        expect_register(ADDR_CTRL, 32'h0000_0001, 0);
+        expect_register(ADDR_PLL_STATUS, 32'h0000_0003, 32'h3);
+        wait_frames(1, "frame after presetn alone");
+        pause_streams();
+        program_case();
+        write_register(ADDR_PLL_CTRL, pll_word(1, DIVIDER), 0);
+        resume_streams();
+      end
+      RESET_REF: begin
+        write_register(ADDR_PLL_CTRL, pll_word(1, DIVIDER), 0);
+        wait_unlocked("lock after ref_rst_n");
+        wait_locked(DIVIDER);
+      end
+      RESET_ALL: begin
+        write_register(ADDR_GEOM, geometry_word(), 0);
+        wait_unlocked("lock after all resets");
+        reprogram_in_reset();
+      end
+      RESET_RELOCK: begin
+        wait_unlocked("lock after a quick disable");
+        wait_locked(DIVIDER);
+      end
+      default: ;
+    endcase
+  endtask
+
+  task automatic test_resets();
+    frame_limit = 0;
+    source_stall = 20;
+    vector_stall = 20;
+    random_ready = 1;
+    start_case();
+    wait_frames(1, "first frame");
+    for (int round = 0; round < 2; round++) begin
+      for (int kind = 0; kind < 6; kind++) begin
+        wait_mid_frame(5, 95);
+        disturb(kind);
+        recover(kind, round);
+        wait_frames(1, $sformatf("frame after reset kind %0d", kind));
+        report_errors();
+      end
+    end
+    expect_register(ADDR_PLL_STATUS, 32'h0000_0007, 32'h3);
+  endtask
+
+  // TEST: RESETS DURING TRANSFERS
+  // A PHASE write starts a transfer to pix_clk and a PLL_CTRL write one to refclk; the reset then
+  // lands in each pclk cycle of the first and each refclk cycle of the second.
+  task automatic test_transfers();
+    int kinds [4] = '{RESET_PIX, RESET_PRESET, RESET_ALL, RESET_REF};
+    frame_limit = 0;
+    start_case();
+    wait_frames(1, "first frame");
+    foreach (kinds[index]) begin
+      int kind = kinds[index];
+      bit to_refclk = (kind == RESET_REF || kind == RESET_ALL);
+      for (int offset = 0; offset < (to_refclk ? 6 : 8); offset++) begin
+        if (to_refclk) begin
+          write_register(ADDR_PLL_CTRL, pll_word(1, DIVIDER), 0);
+          repeat (offset) @(posedge refclk);
+        end else begin
+          write_register(ADDR_PHASE, 32'(phase), 0);
+          repeat (offset) @(posedge pclk);
+        end
+        disturb(kind);
+        recover(kind, offset);
+        wait_frames(1, $sformatf("frame after reset kind %0d at offset %0d", kind, offset));
+      end
+    end
+  endtask
+
+  // TEST: LATE ESTIMATOR AND FRAME NUMBERS AFTER A RESET
+  task automatic test_late();
+    realtime start;
+    frame_limit = 0;
+    vector_delay = 6000;
+    start_case();
+    wait_frames(2, "frames with late vectors");
+
+    // The source holds back its next frame start until the estimator has sent its own, then pix_rst_n
+    source_hold = source_offered + 1;
+    start = $realtime;
+    while (vector_starts == 0 || vector_frame < source_hold) begin
+      if ($realtime - start > frame_limit_ns(2)) break;
+      @(posedge pix_clk_out[1]);
+    end
+    if (vector_frame < source_hold) fail("the estimator never got a frame start ahead of the source");
+    repeat (random_range(2, 60)) @(posedge pix_clk_out[1]);
+    pulse_pix(4);
+    source_hold = -1;
+    wait_register(ADDR_STATUS, 32'h3, 32'h1, 20000.0, "pix side running after pix_rst_n");
+    wait_frames(2, "frames after a reset with the estimator ahead");
+  endtask
+
+  // TEST: TEST MODE
+  task automatic scan_burst();
+    scan_en = 1;
+    repeat (24) begin
+      @(negedge test_clk);
+      scan_in = {next_random(), 4'(next_random())};
+    end
+    @(negedge test_clk);
+    scan_en = 0;
+    scan_in = '0;
+  endtask
+
+  task automatic test_test_mode();
+    realtime start;
+    logic [31:0] status;
+    frame_limit = 0;
+    test_clock_on = 1;
+    test_mode = 1;
+    repeat (4) @(posedge test_clk);
+    #1.0;
+    ref_rst_n = 1;
+    presetn = 1;
+    pix_rst_n = 1;
+    scan_burst();
+    repeat (4) @(posedge test_clk);
+    scan_burst();
+
+    // Shifting leaves the flops at random, so every reset is applied again
+    #1.0;
+    presetn = 0;
+    ref_rst_n = 0;
+    pix_rst_n = 0;
+    repeat (4) @(posedge test_clk);
+    #1.0;
+    presetn = 1;
+    ref_rst_n = 1;
+    pix_rst_n = 1;
+    repeat (2) @(posedge test_clk);
+    expect_register(ADDR_ID, 32'hFFFF_FFFF, ID_VALUE);
+    write_register(ADDR_PLL_CTRL, pll_word(1, DIVIDER), 0);
+    expect_register(ADDR_PLL_CTRL, 32'h07FF_0001, pll_word(1, DIVIDER));
+
+    // The PLL enable stays off for several lock times
+    start = $realtime;
+    while ($realtime - start < 3000.0) begin
+      read_register(ADDR_PLL_STATUS, status);
+      if (status[0] !== 1'b0) begin
+        fail($sformatf("PLL_STATUS %08h shows lock in test mode", status));
+        break;
+      end
+      repeat (20) @(posedge test_clk);
+    end
+
+    // Back to functional mode, where the enable reaches the PLL and lock comes only after it
+    @(negedge test_clk);
+    test_mode = 0;
+    repeat (2) @(posedge pclk);
+    expect_register(ADDR_PLL_STATUS, 32'h0000_0001, 0);
+    test_clock_on = 0;
+    program_case();
+    wait_locked(DIVIDER);
+    start_streams();
+    wait_frames(1, "frame after test mode");
+  endtask
+
+  // RUN END
+  task automatic finish_run();
+    $display("RESULT test %s case %s: %0d frames, %0d quads a section, %0d pix cycles, %0.1f ns, %0d closed-port samples",
+             test_name, case_name, frames_done, quads_taken / 8, pix_cycles, $realtime, closed_samples);
+    $display("FIGURE cycles %0d", pix_cycles);
+    if (monitor_errors + errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL %0d bench and %0d monitor errors", errors, monitor_errors);
+    $finish;
+  endtask
+
+  // MAIN
+  initial begin
+    presetn = 0;
+    ref_rst_n = 0;
+    pix_rst_n = 0;
+    test_mode = 0;
+    scan_en = 0;
+    scan_in = '0;
+    test_clock_on = 0;
+    apb_psel = 0;
+    apb_penable = 0;
+    apb_pwrite = 0;
+    apb_paddr = '0;
+    apb_pwdata = '0;
+    stream_enable = 0;
+    source_stall = 0;
+    vector_stall = 0;
+    vector_delay = 0;
+    frame_limit = 0;
+    source_hold = -1;
+    random_ready = 0;
+    errors = 0;
+    #0;
+    random_state = 32'h6A09_E667 ^ (seed * 32'h9E37_79B9);
+    if (random_state == 0) random_state = 1;
+    #1;
+    case (test_name)
+      "workload": test_rate(1);
+      "motion": test_rate(0);
+      "stalls": test_stalls();
+      "pll": test_pll();
+      "pll_control": test_pll_control();
+      "resets": test_resets();
+      "transfers": test_transfers();
+      "late": test_late();
+      "test_mode": test_test_mode();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+  // WATCHDOG
+  // About three times the simulated time of each test.
+  initial begin
+    string name;
+    int limit_us;
+    if (!$value$plusargs("test=%s", name)) name = "workload";
+    case (name)
+      "workload": limit_us = 100;
+      "motion", "stalls": limit_us = 30;
+      "pll", "late", "test_mode": limit_us = 50;
+      "pll_control": limit_us = 80;
+      "resets": limit_us = 150;
+      "transfers": limit_us = 300;
+      default: limit_us = 50;
+    endcase
+    void'($value$plusargs("watchdog_us=%d", limit_us));
+    #(limit_us * 1000.0);
+    fail($sformatf("watchdog: test %s still running after %0d us", name, limit_us));
+    finish_run();
+  end
+
+endmodule
