@@ -4,131 +4,161 @@ Chamois-MCFI design review
 
 The plan was reviewed before design work by readers who had only the
 requirements and the plan. The first round found DR-1 to DR-9. The second round,
-on the plan as revised by those fixes, found R2-1 to R2-6. Each finding is a
-failing case worked through the plan, not a run. The fixes are part of
-*Chamois-MCFI design specification* and *Chamois-MCFI ports and registers*.
+on the plan as revised by those fixes, found R2-1 to R2-6. Each of these
+findings is a failing case worked through the plan, not a run, and their fixes
+are part of *Chamois-MCFI design specification* and *Chamois-MCFI ports and
+registers*. B-1 to B-4 are faults found while building the design, each by the
+run or check named with it.
 
-No covering test exists yet, so all entries in the last column is planned. The
-top testbench runs are named as they will appear in the testbench.
+The last column names what covers each case now. Top testbench runs
+(``tb/mcfi_top_tb.sv``) and partition testbench runs (``tb/mcfi_section_tb.sv``)
+are named by their arguments, as listed in ``designs/mcfi_top.json`` and
+``designs/mcfi_section.json``. Every run compares each output quad with the
+reference model's case. An entry marked planned has no covering run yet.
 
-====  ==========================  ========  ==========================  ==============================
-id    failing case                severity  fix                         covered by
-====  ==========================  ========  ==========================  ==============================
-DR-1  Each macro held two window  high      A lane reads its four       top testbench runs vmotion10
-      rows. At phase 1/4 with               banks once per (quad,       (+10 lines, phase 1/4) and
-      +10 lines of motion, every            vector) on cycles 0, 4, 8   vmotion16 (+16 lines, phase
-      lane-1 read of output row             and 12 of the slot, and     1/2) at 2 pixels per cycle
-      1 hit the macro being                 the writer owns the other
-      written, so writes got no             12.
-      cycle and rows took 4800
-      to 5760 cycles (1.33 to
-      1.6 pixels per cycle).
-DR-2  Only the conflict buffer    high      Source row ``w`` is         top testbench run nostall
-      held writes back. A source            written after output row    against the reference model,
-      at one beat per cycle                 ``w-6`` has started and     partition testbench
-      overwrote row 0 at cycle              block row ``b`` after row
-      23,040 while output rows 3            ``4*(b-2)+2``, enforced in
-      to 5 still read it, and               each partition.
-      the vector window failed
-      alike near cycle 1,440.
-DR-3  Section 0 read window       high      Taps are clamped to the     top testbench run edges
-      columns 0 to 7 (frame                 frame and the window in     (sections 0 and 7, first and
-      columns -16 to -1) and row            one clamp. A neighbour      last rows, vectors out of the
-      0 read slots still holding            outside the frame is        frame), four-state reset
-      the previous frame.                   replaced by the own         simulation
-      Partition 0's neighbour               block's vector.
-      vector at block column -1
-      did not exist.
-DR-4  Disabling the PLL to        high      The pclk registers are the  top testbench runs relock and
-      change the divider reset              master copy, the pix side   pllctrl (writes before the PLL
-      the pix side's copies to              asks for a full copy after  is enabled), run resets
-      defaults for good. A                  each release of its         (pix_rst_n alone in mid-frame)
-      second configuration write            reset, and no APB access
-      before lock waited forever            waits.
-      on an unanswered crossing.
-DR-5  Refusing all writes while   medium    The refclk side loads the   top testbench run pllctrl
-      enabled also refused the              divider only while its      (presetn alone and ref_rst_n
-      disable. After presetn                enable is 0 and raises      alone, then divider writes,
-      alone a divider write                 enable a cycle later. A     and a combined write),
-      reached the running PLL.              disable is always           assertion in the PLL model
-      One write changed enable              accepted, and enable is 0   that the divider never changes
-      and divider on the same               in test mode.               while enabled
-      refclk edge, and shift
-      toggled enable.
-DR-6  A one-cycle lock glitch     medium    Each pix reset request is   top testbench run resets
-      reset the top three cycles            stretched by 32 cycles,     (one-cycle lock loss, each
-      before the partitions.                and the top and partitions  reset alone and together at
-      Credits returned meanwhile            leave reset in one cycle    its minimum length in
-      overfilled the counters               through pipelines of equal  mid-traffic and from a random
-      and a quad was lost. Port             depth. Ports close before   start, an access in the first
-      flops still completed a               the logic enters reset      cycle after each release, an
-      transfer on the first edge            (R2-5).                     assertion that no handshake
-      of reset.                                                         completes in reset)
-DR-7  A tree rooted beside the    high      An unbranched pre-trunk     sign-off clocks check of
-      PLL put the vector                    runs to the middle of the   port-register skew at SS and
-      registers about 250 um and            spine, and branches of      FF
-      the section registers                 matched wire length start
-      about 1,190 um down the               there.
-      tree. Wire scales about
-      0.72 and buffers 0.58 from
-      SS to FF, so the east end
-      came 60 ps early at FF or
-      105 ps late at SS, against
-      42 ps.
-DR-8  Eight 16.72 um macro        medium    10 um channels, and pairs   floorplan check in CI
-      columns and four 12 um                of columns abut on their
-      channels are 181.8 um,                pinless edges (173.8 um).
-      wider than the 178 um
-      partition.
-DR-9  The SRAMs alone draw 0.92   medium    0.5% in the partition and   sign-off ir at both levels,
-      W/mm2 in a partition, so              1.5% at the top. The PLL    own script on the PLL pins
-      an even split of the IR               counts as 8.4 mW, M9
-      limit put the margin where            straps land on its M8
-      it was not needed. The                pins, and the top is fed
-      PLL's 12 mA had no place              at stated points of the
-      in the IR run.                        chip grid.
-R2-1  pix_clk never left the      high      ``pix_clk_out[2:0]``,       sign-off clocks check with the
-      block, so the fetch                   taken after the test mux    forwarded clocks included
-      engine, the estimator and             for the south, notch and
-      the panel had no clock for            west neighbours. Their
-      their synchronous                     latency against the port
-      interfaces.                           registers is specified at
-                                            SS and FF and is part of
-                                            the clock tree and its
-                                            skew check.
-R2-2  With a late estimator an    high      Row ``q`` starts only when  top testbench run latemv
-      output row could start                all partitions hold block
-      before its vectors had                rows up to ``min(q div 4 +
-      arrived and read the                  1, last)``.
-      slot's previous block row.
-R2-3  After a reset, pixels       high      2-bit frame numbers on      top testbench run resync (pix
-      could pair with the next              both streams. Both are      reset in mid-frame, streams
-      frame's vectors for good,             discarded until they are    one frame apart)
-      because neither stream                at the start of the same
-      said which frame it                   frame, and each
-      carried.                              resynchronization is
-                                            counted.
-R2-4  The top's IR run had no     medium    Each partition instance     sign-off ir at the top, and a
-      load for the eight                    counts with its own         check that its reported total
-      partitions, so the drop on            sign-off run's power in     includes all eight partitions
-      M8 and M9 was understated.            the top's IR analysis,
-                                            including its 36.5 mW of
-                                            SRAM.
-R2-5  Gating ready and valid      medium    Reset requests              top testbench run resets, with
-      with the asynchronously               synchronized to pix_clk     assertions on the port flops,
-      asserted reset changed                close the port flops at a   and sign-off timing of the
-      them at any time, also at             clock edge, one cycle       ports
-      the neighbours' clock                 before the logic behind
-      edge.                                 them enters reset. The
-                                            minimum reset length
-                                            includes this.
-R2-6  A divider write soon after  medium    A divider change is         top testbench run pllctrl (a
-      an enable write was                   refused while               divider write in each cycle
-      accepted, because the                 PLL_CTRL.enable is 1, a     after an enable write)
-      refclk side did not report            transfer is pending or the
-      enabled yet, and then                 refclk side reports
-      never reached the PLL.                enabled.
-====  ==========================  ========  ==========================  ==============================
+====  ============================  ========  ===============================  ====================================
+id    failing case                  severity  fix                              covered by
+====  ============================  ========  ===============================  ====================================
+DR-1  Each macro held two window    high      A lane reads its four banks      top ``+test=motion +case=vmotion10``
+      rows. At phase 1/4 with +10             once per (quad, vector) on       (+10 lines, phase 16) and
+      lines of motion, every                  cycles 0, 4, 8 and 12 of the     ``+test=motion +case=vmotion16``
+      lane-1 read of output row 1             slot, and the writer owns the    (+16 lines, phase 32), 2.000 pixels
+      hit the macro being written,            other 12.                        per cycle each. Partition
+      so writes got no cycle and                                               ``+case=vmotion10 +part=4
+      rows took 4800 to 5760                                                   +test=rate`` and ``+case=vmotion16
+      cycles (1.33 to 1.6 pixels                                               +part=3 +test=rate``, one quad per
+      per cycle).                                                              16 cycles.
+DR-2  Only the conflict buffer      high      Source row ``w`` is written      top ``+test=workload
+      held writes back. A source              after output row ``w-6`` has     +case=workload`` (source and
+      at one beat per cycle                   started and block row ``b``      estimator never stall, every quad
+      overwrote row 0 at cycle                after row ``4*(b-2)+2``,         against the reference model, 2.000
+      23,040 while output rows 3              enforced in each partition.      pixels per cycle). The write-rule
+      to 5 still read it, and the                                              checks of all twelve partition runs.
+      vector window failed alike
+      near cycle 1,440.
+DR-3  Section 0 read window         high      Taps are clamped to the frame    top ``+test=stalls +case=edges
+      columns 0 to 7 (frame                   and the window in one clamp. A   +seed=1``. Partition ``+case=edges
+      columns -16 to -1) and row 0            neighbour outside the frame is   +part=0`` and ``+case=edges +part=7
+      read slots still holding the            replaced by the own block's      +test=backpressure +seed=7``.
+      previous frame. Partition               vector.                          Four-state check of both levels
+      0's neighbour vector at                                                  (``make check-unknown-section
+      block column -1 did not                                                  check-unknown-top``).
+      exist.
+DR-4  Disabling the PLL to change   high      The pclk registers are the       top ``+test=pll +case=phase0
+      the divider reset the pix               master copy, the pix side asks   +seed=4`` (configuration written
+      side's copies to defaults               for a full copy after each       twice before the PLL runs, relock on
+      for good. A second                      release of its reset, and no     another divider and back, pix_rst_n
+      configuration write before              APB access waits.                alone in mid-frame) and
+      lock waited forever on an                                                ``+test=resets +case=basic
+      unanswered crossing.                                                     +seed=6``.
+DR-5  Refusing all writes while     medium    The refclk side loads the        top ``+test=pll_control
+      enabled also refused the                divider only while its enable    +case=phase64 +seed=5`` (combined
+      disable. After presetn alone            is 0 and raises enable a cycle   write, presetn alone and ref_rst_n
+      a divider write reached the             later. A disable is always       alone followed by divider writes)
+      running PLL. One write                  accepted, and enable is 0 in     and ``+test=test_mode +case=basic
+      changed enable and divider              test mode.                       +seed=9``. Assertion in the PLL
+      on the same refclk edge, and                                             model ``tb/models/disp_pll.sv`` that
+      shift toggled enable.                                                    the divider never changes while
+                                                                               enabled.
+DR-6  A one-cycle lock glitch       medium    Each pix reset request is        top ``+test=resets +case=basic
+      reset the top three cycles              stretched by 32 cycles, and the  +seed=6`` (pix_rst_n of 4 cycles and
+      before the partitions.                  top and partitions leave reset   of 1 cycle, presetn, ref_rst_n, all
+      Credits returned meanwhile              in one cycle through pipelines   three together and a relock, in
+      overfilled the counters and             of equal depth. Ports close      mid-frame with stalls, each followed
+      a quad was lost. Port flops             before the logic enters reset    by an access in its first cycle) and
+      still completed a transfer              (R2-5).                          ``+test=transfers +case=basic
+      on the first edge of reset.                                              +seed=7``. A glitch of lock itself
+                                                                               is planned, because the PLL model
+                                                                               has none.
+DR-7  A tree rooted beside the PLL  high      An unbranched pre-trunk runs to  planned: sign-off clocks check of
+      put the vector registers                the middle of the spine, and     port-register skew at SS and FF,
+      about 250 um and the section            branches of matched wire length  after the top's clock tree
+      registers about 1,190 um                start there.
+      down the tree. Wire scales
+      about 0.72 and buffers 0.58
+      from SS to FF, so the east
+      end came 60 ps early at FF
+      or 105 ps late at SS,
+      against 42 ps.
+DR-8  Eight 16.72 um macro columns  medium    10 um channels, and pairs of     floorplan check in CI (``make
+      and four 12 um channels are             columns abut on their pinless    check-floorplan``). The routed
+      181.8 um, wider than the 178            edges (173.76 um).               partition is 177.984 um wide.
+      um partition.
+DR-9  The SRAMs alone draw 0.92     medium    0.5% in the partition and 1.5%   partition sign-off ir, 0.32% against
+      W/mm2 in a partition, so an             at the top. The PLL counts as    0.5%. Planned: sign-off ir at the
+      even split of the IR limit              8.4 mW, M9 straps land on its    top and the script on the PLL pins.
+      put the margin where it was             M8 pins, and the top is fed at
+      not needed. The PLL's 12 mA             stated points of the chip grid.
+      had no place in the IR run.
+R2-1  pix_clk never left the        high      ``pix_clk_out[2:0]``, taken      every top testbench run clocks each
+      block, so the fetch engine,             after the test mux for the       neighbour from its own
+      the estimator and the panel             south, notch and west            ``pix_clk_out`` bit. Planned:
+      had no clock for their                  neighbours. Their latency        sign-off clocks check of the
+      synchronous interfaces.                 against the port registers is    forwarded clocks, which needs the
+                                              specified at SS and FF and is    top's clock tree.
+                                              part of the clock tree and its
+                                              skew check.
+R2-2  With a late estimator an      high      Row ``q`` starts only when all   top ``+test=late +case=basic
+      output row could start                  partitions hold block rows up    +seed=8`` (vectors 6,000 cycles
+      before its vectors had                  to ``min(q div 4 + 1, last)``.   late)
+      arrived and read the slot's
+      previous block row.
+R2-3  After a reset, pixels could   high      2-bit frame numbers on both      top ``+test=late +case=basic
+      pair with the next frame's              streams. Both are discarded      +seed=8`` (pix_rst_n while the
+      vectors for good, because               until they are at the start of   estimator is a frame ahead) and
+      neither stream said which               the same frame, and each         ``+test=resets +case=basic +seed=6``
+      frame it carried.                       resynchronization is counted.
+R2-4  The top's IR run had no load  medium    Each partition instance counts   planned: sign-off ir at the top, and
+      for the eight partitions, so            with its own sign-off run's      a check that its reported total
+      the drop on M8 and M9 was               power in the top's IR analysis,  includes all eight partitions
+      understated.                            including its 36.5 mW of SRAM.
+R2-5  Gating ready and valid with   medium    The reset request closes the     top ``+test=resets +case=basic
+      the asynchronously asserted             port flops at a pix_clk edge,    +seed=6`` and ``+test=transfers
+      reset changed them at any               as an input of their logic, two  +case=basic +seed=7``, which check
+      time, also at the                       cycles before the logic behind   the stream ports closed from the
+      neighbours' clock edge.                 them enters reset. The minimum   fourth pix_clk edge of each reset
+                                              reset length includes this.      and while the PLL is unlocked.
+                                                                               Planned: sign-off timing of the
+                                                                               ports.
+R2-6  A divider write soon after    medium    A divider change is refused      top ``+test=pll_control
+      an enable write was                     while PLL_CTRL.enable is 1, a    +case=phase64 +seed=5`` (a divider
+      accepted, because the refclk            transfer is pending or the       write in each of the 20 pclk cycles
+      side did not report enabled             refclk side reports enabled.     after an enable write)
+      yet, and then never reached
+      the PLL.
+B-1   An APB access whose setup     high      Such an access is decided in     found by the top testbench. Top
+      phase fell in the two pclk              its first access cycle after     ``+test=pll_control +case=phase64
+      cycles in which the reset               the release and completes one    +seed=5``, ``+test=resets
+      synchronizer still held the             cycle later                      +case=basic +seed=6`` and
+      logic after presetn rose saw            (``rtl/top/mcfi_apb_regs.sv``,   ``+test=transfers +case=basic
+      ``apb_pready`` 0 for one                commit b35800e).                 +seed=7``.
+      cycle and then completed
+      without effect. Reads
+      returned 0 and writes were
+      dropped with ``apb_pslverr``
+      0.
+B-2   The partition's assertions    low       The assertions are disabled      four-state check of the top (``make
+      fired in the four-state                 while ``rst_n`` is not 1         check-unknown-top``), and all twelve
+      check, because the top's                (commit 24bde82).                partition runs
+      reset pipeline to the
+      partitions is unknown for
+      its first edges after the
+      PLL starts.
+B-3   The partition ties the        medium    Only the 60 sample bits travel   early sign-off of the top in CI.
+      marker bits of its quads                from each partition, and the     Every top testbench run compares all
+      low, so its timing view has             top drives bits [63:60] of       64 bits of each quad.
+      no arc on them, and the                 every section 0 (commit
+      top's collection registers              46253ea).
+      for those bits were
+      unconstrained endpoints.
+B-4   Abutted SRAM stacks left 16   medium    Stacked SRAMs stand 96 nm apart  router and sign-off drc of the
+      M4 spacing violations after             (commit 1381ebf).                partition, no violations
+      routing. The lowest
+      ``rd_out`` pin of each upper
+      SRAM lay 48 nm from the
+      obstruction of the one
+      below, where M4 needs 72 nm.
+====  ============================  ========  ===============================  ====================================
 
 The first round also found these sound: the bank mapping (each luma and 4:2:0
 chroma footprint hits the four banks once, also across the wrap from slot 11 to

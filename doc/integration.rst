@@ -44,11 +44,11 @@ figures, and its layout comes from the analog team.
 Outline
 =======
 
-The bounding box is 1012 x 506 um with its origin at the south-west corner. The
-notch is the north-east rectangle from x = 607.2 um and y = 253 um to the
-corners of the box, 40% of the width by half the height. The block places no
-cell, wire, pin or supply metal in the notch, which belongs to the estimator.
-Signals use M1 to M7, and the top's power grid uses M8 and M9.
+The bounding box is 1016.82 x 508.41 um with its origin at the south-west
+corner. The notch is the north-east rectangle from x = 610.092 um and
+y = 254.07 um to the corners of the box, 40% of the width by half the height.
+The block places no cell, wire, pin or supply metal in the notch, which belongs
+to the estimator. Signals use M1 to M7, and the top's power grid uses M8 and M9.
 
 
 Pins
@@ -83,12 +83,13 @@ spine's height on the west edge. The LEF gives the exact positions.
 Power
 =====
 
-The chip's grid feeds the block only on its M9. The feed points lie on a
-regular pitch of 50 um for each rail, on the block's M9 straps of that rail,
-over the whole outline except the notch. These points are the sources of the
-top's IR analysis, and the block draws no current anywhere else. The drop from
-the supply to these points belongs to the chip and lies outside the block's
-limit of 2% per rail, which is split as 0.5% in a partition and 1.5% at the top.
+The chip's grid feeds the block only on its M9. The feed points are the points
+where the chip's M9 grid meets the block, on a regular pitch of 50 um for each
+rail along the block's M9 straps of that rail, over the whole outline except the
+notch. These points are the sources of the top's IR analysis, and the block
+draws no current anywhere else. The drop from the supply to these points
+belongs to the chip and lies outside the block's limit of 2% per rail, which is
+split as 0.5% in a partition and 1.5% at the top.
 
 The PLL's core supply is on dedicated M8 pins, which the block's M9 straps reach.
 It draws 12 mA, and its static drop must stay within 1% at those pins.
@@ -131,13 +132,21 @@ the neighbour must cover that insertion delay in its hold timing.
 pix_clk_out stops while the PLL is disabled and may run outside its constraint
 while the PLL locks. The neighbours therefore stop with the block.
 
+The 42 ps window is a constraint of the block's timing, in which each
+``pix_clk_out`` is a generated clock on its port. The latencies to the port
+registers and to the three pins at SS and FF are still to be measured, after the
+block's clock tree.
+
 
 Reset sequence
 ==============
 
 1. At power-up, assert ``presetn``, ``ref_rst_n`` and ``pix_rst_n`` with pclk
    and refclk running, for at least the minimum lengths in *Chamois-MCFI ports
-   and registers*, section Resets. Their release order is free.
+   and registers*, section Resets. Their release order is free. All three are
+   asserted asynchronously inside the block and released by its own
+   synchronizers, so the chip may drive them from any clock, also while
+   pix_clk is stopped.
 2. Bring up the PLL and the configuration over APB as in that document, section
    PLL bring-up and relock.
 3. The fetch engine and the estimator need no reset with the block, because the
@@ -145,3 +154,17 @@ Reset sequence
 4. The output carries no frame markers, and after each pix reset it restarts at
    row 0 of a new frame. Reset the panel together with ``pix_rst_n``, and
    restart it after a PLL relock, which also resets the pix side.
+
+
+Open points
+===========
+
+The block is not signed off yet. The partition is routed (commit 1381ebf) and
+the top is placed (commit 46253ea). These points remain before the hand-off:
+
+* The latencies of the three forwarded clocks and of the port registers at SS
+  and FF, to be measured after the top's clock tree (see `Forwarded clocks`_).
+* The top's IR analysis from the chip's M9 feed points at 50 um per rail, with
+  each partition at its own sign-off power, and the drop at the PLL's M8 pins
+  (see Power_).
+* Flat timing of both levels with extracted parasitics, once the top is routed.

@@ -138,10 +138,10 @@ bits     field
 Section streams
 ---------------
 
-``sec_data[64k+63:64k]`` is the quad word of section ``k``, with markers 0.
-Section ``k`` covers frame quad columns ``k*SECQ`` to ``k*SECQ + SECQ - 1`` and
-sends them in raster order, row 0 first and left to right within the section.
-The output carries no frame marker.
+``sec_data[64k+63:64k]`` is the quad word of section ``k``, and the top drives
+its marker bits [63:60] 0. Section ``k`` covers frame quad columns ``k*SECQ``
+to ``k*SECQ + SECQ - 1`` and sends them in raster order, row 0 first and left
+to right within the section. The output carries no frame marker.
 
 The sections stay aligned. All eight ``sec_valid`` bits rise in the same cycle,
 with the quads of the same row and the same column within each section. Each bit
@@ -158,9 +158,10 @@ Frame alignment
 
 The top places beats and vectors by counting them against the frame's
 geometry. A line-start or frame-start bit that differs from the position given
-by the count is a marker error, counted in ``ERRORS`` (source in [7:0], vectors
-in [15:8]), and the item is used where the count puts it. The partitions
-therefore see only whole frames.
+by the count, or a frame number that differs from the frame's, is a marker
+error, counted in ``ERRORS`` (source in [7:0], vectors in [15:8]), and the item
+is used where the count puts it. The partitions therefore see only whole
+frames.
 
 At the point where the count expects a frame start, an item without one is
 discarded with the items after it up to the next frame start, and one marker
@@ -209,9 +210,11 @@ Registers
 =========
 
 The APB interface follows AMBA APB with ``apb_pready`` and ``apb_pslverr``.
-Registers are 32 bits wide, and ``apb_paddr[1:0]`` is ignored. Out of reset
-``apb_pready`` is 1 in each access phase, so no access waits, whatever the
-state of pix_clk or refclk. Reserved bits read 0 and are ignored on write.
+Registers are 32 bits wide, and ``apb_paddr[1:0]`` is ignored. Every access is
+decided in its setup phase, and ``apb_pready`` is 1 in its access phase, so no
+access waits, whatever the state of pix_clk or refclk. The one exception is an
+access that starts during the pclk reset (see `First access after a reset`_).
+Reserved bits read 0 and are ignored on write.
 
 =====  ==========  ======  ==========  =====================================================
 addr   name        access  reset       fields
@@ -311,8 +314,11 @@ Resets
 =========  ================  ==========================  ===================================
 reset      minimum length    entry and release           in reset
 =========  ================  ==========================  ===================================
-pix_rst_n  4 pix_clk cycles  two-flop sampler, then      stream ports closed, pix logic and
-                             stretched by 32 cycles      all partitions reset
+pix_rst_n  4 pix_clk cycles  asserted asynchronously     stream ports closed, pix logic and
+                             like PLL lock, released by  all partitions reset
+                             a two-flop synchronizer,
+                             then stretched by 32
+                             cycles
 presetn    2 pclk cycles     asserted asynchronously,    ``apb_pready`` 0, APB registers at
                              released by a two-flop      reset values
                              synchronizer
@@ -324,13 +330,14 @@ ref_rst_n  2 refclk cycles   asserted asynchronously,    PLL enable 0, divider 4
 pix_rst_n alone
 ---------------
 
-The pin and the PLL lock are each sampled by a two-flop synchronizer on pix_clk,
-and either one low is a reset request. Let cycle ``t`` be the first in which the
-synchronized request is 1. From the edge that ends cycle ``t``, ``src_ready``,
-``mv_ready`` and all ``sec_valid`` bits are 0. The internal reset asserts one cycle
-later, so no port can complete a transfer while the logic behind it is in reset.
-It is held for 32 cycles after the synchronized request ends and reaches the
-top's pix logic and all eight partitions in the same cycle.
+The pin and the PLL lock each enter pix_clk through a synchronizer that asserts
+asynchronously and releases on the second pix_clk edge after its input rises.
+Either one low is a reset request. ``src_ready``, ``mv_ready`` and all
+``sec_valid`` bits are 0 from the first pix_clk edge after the request, or the
+second if the request comes too close before the first. The internal reset
+reaches the top's pix logic and all eight partitions two cycles later, in the
+same cycle for all, so no port can complete a transfer while the logic behind
+it is in reset. It is held until 32 cycles after the request ends.
 
 * A beat or vector taken before the ports closed, and a quad presented but not
   taken, are dropped.
@@ -342,18 +349,18 @@ top's pix logic and all eight partitions in the same cycle.
   copy. The stream ports reopen when it has arrived (``STATUS[0]`` then
   rises), and the streams are aligned as in `Frame alignment`_.
 
-A low of 4 cycles at the pin is sampled low on at least three edges, so the
-request is seen even if one sample is metastable. The internal reset does not
-depend on the pin's length beyond that. It lasts the request plus 32 cycles,
-which covers the reset pipeline and the credit return path, so all pix logic is
-in reset at once and credits in flight are dropped. The configuration
-handshake needs no length, because its data is held and the pix side asks for a
-new copy after release.
+Any low at the pin is a request, also while pix_clk is stopped, because the
+synchronizer asserts without a clock. The minimum of 4 cycles gives its flops a
+clean reset pulse, and the internal reset does not depend on the pin's length
+beyond that. It lasts the request plus 32 cycles, which covers the reset
+pipeline and the credit return path, so all pix logic is in reset at once and
+credits in flight are dropped. The configuration handshake needs no length,
+because its data is held and the pix side asks for a new copy after release.
 
-A lock loss acts like the pin. A lock glitch that no sample sees resets nothing,
-and one that is seen gives the full stretched reset. The pin is only sampled
-while pix_clk runs, and the pix side is in reset anyway while the PLL is not
-locked.
+A lock loss acts like the pin. The PLL stops pix_clk while it is unlocked, so
+lock must assert the request without a clock. Any low on lock, even a short
+glitch, gives the full stretched reset. The request ends on the second pix_clk
+edge after lock returns. In test mode the lock term is masked.
 
 presetn alone
 -------------
@@ -404,9 +411,12 @@ First access after a reset
 --------------------------
 
 * **presetn.** The pclk logic leaves reset on the second rising pclk edge after
-  the pin rises. An access whose setup phase is in the cycle after that edge
-  completes without wait and sees the reset values. An access started earlier
-  is held by ``apb_pready`` 0 until then.
+  the pin rises, and ``apb_pready`` is 0 until then. An access whose setup
+  phase is in the cycle after that edge completes without wait and sees the
+  reset values. An access whose setup phase falls while the reset is still held
+  is decided in its first access cycle after the release and completes one
+  cycle later, so it sees one wait state. It is then performed by the normal
+  rules against the reset values.
 * **ref_rst_n.** A PLL_CTRL write in the first pclk cycle after the release is
   handled by the rules of `PLL control`_. Its transfer completes once the refclk
   side has left reset, two refclk edges after the pin rises.
@@ -470,6 +480,8 @@ APB access, pix_clk in reset or off     no wait. Writes update the registers and
                                         ``STATUS[0]`` 0 and the last ERRORS copy
 APB access, refclk side in reset        no wait. PLL_CTRL transfers stay pending and
                                         ``PLL_STATUS[1]`` reads 0
+APB access started in the pclk reset    decided in its first access cycle after the
+                                        release, completes one cycle later
 section readies that differ             the sections wait for the slowest and stay aligned
 source that never stalls                held by ``src_ready`` six rows ahead of the output,
                                         no beat lost
@@ -508,7 +520,8 @@ port                dir  width  meaning
 clk                 in   1      pix_clk (test_clk in shift)
 rst_n               in   1      synchronous reset, active low
 win_valid           in   1      a window beat
-win_data            in   128    [63:0] previous-frame quad, [127:64] next-frame quad
+win_data            in   128    [63:0] previous-frame quad, [127:64] next-frame quad,
+                                markers [63:60] and [127:124] not used
 win_col             in   8      window column ``c``
 win_slot            in   4      window row slot ``s`` (0 to 11)
 win_last            in   1      last beat of this row for this partition
@@ -531,7 +544,7 @@ ctl_thr_cost        in   8      THR_COST
 stat_ready          out  1      level, 1 while the row start queue is empty
 quad_valid          out  1      section output stream
 quad_ready          in   1      section output stream
-quad_data           out  64     section output stream
+quad_data           out  64     section output stream, bits [63:60] 0
 scan_en, test_mode  in   1      test
 scan_in             in   4      scan chains
 scan_out            out  4      scan chains, tied low in the RTL until the flow stitches
@@ -575,13 +588,17 @@ The partition behaves as follows:
 
 * It holds the beats of source row ``w`` in its buffer until output row ``w-6``
   has started, and block row ``b`` until row ``4*(b-2)+2`` has started.
-* A start is taken into the one-deep queue, and ``stat_ready`` is 0 from the
-  next cycle until the queued row begins. The row begins at the first quad slot
-  after the last slot of the running row, or at the next slot when no row is
-  running, so consecutive rows leave no idle slot.
+* ``stat_ready`` is 1 while the one-deep row start queue is empty. A start is
+  taken into the queue, and ``stat_ready`` is 0 from the next cycle. The queued
+  row moves up when the running row's last quad enters the pipeline, or at
+  once when no row is running, and ``stat_ready`` is 1 again from the cycle
+  after. Its first quad takes the slot after the running row's last, so rows
+  follow each other with no idle slot.
 * It sends the ``SECQ`` quads of each started row in order, left to right,
   by the arithmetic of *Chamois-MCFI design specification*, section Arithmetic.
   ``quad_valid`` stays 1 with its quad until the transfer.
-* With ``quad_ready`` at 1 a quad reaches ``quad_data`` at most 30 cycles after
-  its first bank read. An assertion in the partition's RTL checks this, and the
-  partition testbench runs it.
+* With ``quad_ready`` at 1 a quad reaches ``quad_data`` 28 cycles after its
+  first bank read, within the limit of 30. The assertion ``a_quad_latency`` in
+  ``rtl/section/mcfi_section.sv`` checks this in every partition testbench run.
+  It is disabled, like the partition's other assertions, while ``rst_n`` is
+  not 1.

@@ -46,30 +46,48 @@ quad. For one vector, the bilinear taps of all four pixels of a quad lie in one
 tile of 2x2 quads (see `Bank mapping`_), so a lane reads its four banks once
 per (quad, vector) on cycles 0, 4, 8 and 12 of the slot, holds that tile, and
 computes the four pixels from it in the next four cycles. The other 12 cycles of
-each slot belong to the window writer.
+each slot belong to the window writer, and a beat writes one word in each
+window in one cycle. The vector window is read in 4 cycles of each slot, one
+per vector, and written in the other 12.
 
-Cycle 0 below is the first bank read of a quad. The cycles are the planned
-schedule, and the RTL may move a stage as long as the latency limit holds.
+Cycle 0 below is the first bank read of a quad in the RTL, ``k`` the vector
+and ``n`` the pixel (both 0 to 3).
 
-========  ==========================  ============================================  ==========================
-stage     unit                        work                                          cycles of one quad
-========  ==========================  ============================================  ==========================
-H1, H2    hypothesis generator        vector read, scaling, clamp, tile address,    two cycles ahead of each F
-                                      fractions, OBMC weights
-F         fetch lane                  four bank reads, macro select, tile register  0, 4, 8, 12
-S         fetch lane                  taps of one pixel taken from the held tile    1 to 16
-B1, B2    fetch lane                  bilinear, horizontal then vertical            2 to 18
-W1, W2    weighting and accumulation  weight times prediction, sum over the four    4 to 20
-                                      vectors, mismatch term
-O1 to O3  side selection and blend    occlusion decision, blend by phase or select  18 to 23
-                                      one side
-Q         output                      quad assembly and port register               24
-========  ==========================  ============================================  ==========================
+======  ==========================  ============================================  ==============
+stage   unit                        work                                          cycles
+======  ==========================  ============================================  ==============
+L       sequencer                   launch of the slot, quad position and row     -9
+                                    parameters registered
+V       vector window               SRAM read of vector ``k``                     ``4k - 7``
+H1, H2  hypothesis generator        scaling, partial products then sum and        ``4k - 5``,
+                                    rounding shift                                ``4k - 4``
+H3      hypothesis generator        clamp to frame and window                     ``4k - 3``
+H4      hypothesis generator        tile origin in the window, fractions          ``4k - 2``
+H5      hypothesis generator        bank words and macro selects into the bank    ``4k - 1``
+                                    input registers
+F       window banks                bank read of the tile, four banks per lane    ``4k``
+M       fetch lane                  macro select into the tile register           ``4k + 1``
+S       fetch lane                  taps of pixel ``n`` (chroma Cb, then Cr)      2 to 17
+B1, B2  fetch lane                  bilinear, horizontal then vertical            3 to 19
+W1      weighting and accumulation  weight times prediction                       5 to 20
+W2      weighting and accumulation  sum over the four vectors, the mismatch one   6 to 22
+                                    cycle later
+O1      side selection and blend    both sides, their difference, nearer side     19 to 24
+O2      side selection and blend    phase product, occlusion decision             20 to 25
+O3      side selection and blend    blend or nearer side into the quad register   21 to 26
+Q       output                      quad pushed to the output buffer              27
+======  ==========================  ============================================  ==============
 
-The quad is at the partition port in cycle 25. The limit from the first fetch
-of a quad to its output at the partition port is 30 cycles with ``quad_ready``
-held at 1, so the schedule leaves 5 cycles of margin. The weighting stage keeps one
-accumulator per pixel of the quad and per lane.
+With ``quad_ready`` at 1 the quad is at the partition port in cycle 28
+(``QUAD_LATENCY`` in ``rtl/mcfi_pkg.sv``), 2 cycles inside the limit of 30 from
+its first fetch. The assertion ``a_quad_latency`` in
+``rtl/section/mcfi_section.sv`` checks this in every partition testbench run.
+The weighting keeps rotating sums, one per pixel and lane for luma, one per
+chroma sample and lane, and one per pixel for the mismatch.
+
+The output buffer holds four quads (the port register and a queue of three). A
+slot is launched only when the buffer has room for every quad in flight, so the
+fixed schedule never stops, and a ``quad_ready`` held at 0 only stops launches.
 
 
 Arithmetic
@@ -113,8 +131,7 @@ For vector ``k``, lane ``L`` and each component ``mv`` (mv_x or mv_y)::
     kL = 64 - phi     lane 1, next frame
     s  = (kL * mv + 32) >> 6
 
-The results ``sx`` and ``sy`` are in quarter pixels. ``phi = 0`` reproduces the
-previous frame at its own position and ``phi = 64`` the next.
+The results ``sx`` and ``sy`` are in quarter pixels.
 
 Clamp
 -----
@@ -198,8 +215,21 @@ The quad's chroma is occluded if any of its four pixels is. It is then the
 nearer side's ``CL``, and otherwise ``((64 - phi)*C0 + phi*C1 + 32) >> 6``. The
 cost of V0 is the own block's cost even where a neighbour was replaced.
 
-Each normalized result lies within 0 to 1023, so no saturation is needed. The output quad carries pixel ``(a, b)`` in field
-``Y{b}{a}`` and 0 in its marker bits.
+Each normalized result lies within 0 to 1023, so no saturation is needed. The
+output quad carries pixel ``(a, b)`` in field ``Y{b}{a}`` and 0 in its marker
+bits.
+
+Phase 0 and 64
+--------------
+
+At ``phi = 0`` the output reproduces the previous frame exactly, and at
+``phi = 64`` the next, except in the last quad column and the last quad row of
+the frame. A tile is two quads wide and high, so the clamp keeps its origin one
+quad inside the frame. The upper bound ``8*(colHi - x) - 1`` is -1 at the last
+column (and the row bound at the last row). The scaled vector of 0 is clamped
+to -1 quarter pixel there, and those pixels are read a quarter pixel to the
+left or up. This is the specified output, which the reference model and the
+cases phase0 and phase64 follow.
 
 
 Memories
@@ -234,7 +264,9 @@ A window quad is stored at::
     word  = {s[1], c[7:1]}      (8 bits)
 
 Each macro of a bank thus holds the quad rows of one 8-line block-row slot that
-have its row parity.
+have its row parity. The window keeps the six sample fields of each quad
+(bits [59:0]), and bits [63:60] of every word are written 0, because the
+partition never reads the source markers.
 
 Bank mapping
 ------------
@@ -256,18 +288,16 @@ and one read cycle fetches the whole tile.
 Window reach
 ------------
 
-The clamp keeps the tile inside rows ``rowLo`` to ``rowHi`` and columns
-``colLo`` to ``colHi``. ``sy >= 8*(rowLo - y)`` gives ``ty >= rowLo``, and
-``sy <= 8*(rowHi - y) - 1`` gives ``ty + 1 <= rowHi``. The columns follow in
-the same way.
+The clamp keeps the tile inside rows ``rowLo`` to ``rowHi``, because
+``sy >= 8*(rowLo - y)`` gives ``ty >= rowLo`` and ``sy <= 8*(rowHi - y) - 1``
+gives ``ty + 1 <= rowHi``, and inside columns ``colLo`` to ``colHi`` alike.
 
 * Output quad row ``q`` reads window rows ``q-5`` to ``q+5``, limited to its
   frame. That is 11 of the 12 slots, and the twelfth is free for the writer.
 * Vertically the reach is from 10 lines up (``sy = -40``) to 9.75 lines down
   (``sy = 39``). The lowest tap row is then tile row 3.
-* Horizontally the reach is bounded by the 512-pixel window. A quad at a
-  section edge reaches 16 pixels outward on the left and 15.75 on the right,
-  and quads inside the section reach further across it.
+* Horizontally the 512-pixel window bounds the reach, 16 pixels outward of the
+  section on the left and 15.75 on the right.
 * No read lands on a column or row outside the frame, so no read sees a
   location that no beat of the frame has written.
 
@@ -286,20 +316,11 @@ side is written and not read.
 Flow control
 ============
 
-Memory schedule
----------------
-
-A lane reads its four banks on cycles 0, 4, 8 and 12 of the 16-cycle slot. The
-window writer writes only in the other 12 cycles, so writes do not delay reads.
-A beat carries both frames' quads and writes one word in each window in one
-cycle. The vector window is read in 4 cycles of each slot (one per vector of the
-quad) and written in the other 12.
+Rules
+-----
 
 Rows are numbered absolutely for the rules below, counting from the last pix
 reset and continuing across frames. Rows before the first count as started.
-
-Rules
------
 
 * Writes of source row ``w`` may begin only once output row ``w-6`` has started.
 * Vector block row ``b`` may be written only once output row ``4*(b-2)+2`` has
@@ -310,10 +331,10 @@ Rules
   new row.
 * All eight partitions start each output row in the same cycle.
 
-A partition declares row ``q`` started when its first quad slot begins, which is
-after all bank and vector reads of earlier rows have been made. It does not
-declare it earlier, because the writes that the start releases overwrite rows
-that row ``q-1`` still reads.
+A partition declares row ``q`` started on the first bank read of its first
+quad, which is after all bank and vector reads of earlier rows have been made.
+It does not declare it earlier, because the writes that the start releases
+overwrite rows that row ``q-1`` still reads.
 
 Each partition enforces both write rules itself. Its window writer does not take
 a beat of row ``w`` out of the write buffer (and returns no credit for it) until
@@ -328,7 +349,7 @@ Derivation
 
 Source row ``w`` goes to slot ``w mod 12``, which held row ``w-12``. The last
 output row that reads row ``w-12`` is ``w-7``, so the write may begin once all
-reads of row ``w-7`` has been made, which is when row ``w-6`` starts.
+reads of row ``w-7`` have been made, which is when row ``w-6`` starts.
 
 Block row ``b`` goes to ``vslot = b mod 3``, which held block row ``b-3``.
 Output rows read their own block row and the neighbour row on the side of their
@@ -342,26 +363,25 @@ writes wait only for row ``q-1``. It waits for block rows up to ``q div 4 + 1``,
 whose writes wait for row ``4*(q div 4 - 1) + 2``, which is at most ``q-2``.
 
 With a source at one beat per cycle, rows never wait. An output row takes
-``16*SECQ`` cycles, while a source row is ``8*SECQ`` beats. The writer takes a
-beat in 12 of 16 cycles, so even when the stream is held to that pace a source
-row arrives in about ``10.7*SECQ`` cycles. Row ``q+6`` may begin when row ``q``
-starts and is complete before row ``q+1`` needs it. The same holds at a frame
-edge, where the first six rows of the next frame are written during the last
-six rows of the current one. With 8 credits, the credit loop from the
-distributor to a partition's buffer and back limits the source to 8 beats per
-loop, so that loop must stay well below 16 cycles. The estimator sends
-``2*SECQ`` vectors per block row, against ``64*SECQ`` cycles for the four quad
-rows of an output block row, so the vector credits set no limit.
+``16*SECQ`` cycles, and a source row of ``8*SECQ`` beats arrives in about
+``10.7*SECQ`` cycles even at the writer's pace of 12 beats in 16 cycles. Row
+``q+6`` may begin when row ``q`` starts and is complete before row ``q+1``
+needs it, also across a frame edge. The 8 credits limit the source to 8 beats
+per credit loop, so that loop must stay well below 16 cycles. The estimator
+sends ``2*SECQ`` vectors per block row against ``64*SECQ`` cycles, so the
+vector credits set no limit.
 
 Row start queue
 ---------------
 
 A partition keeps a queue of one row start, so the top can send the next row's
-start while the current row runs and consecutive rows follow each other with no
-idle quad slot. The top sends ``ctl_row_start`` for row ``q`` only when the
-conditions above hold, ``stat_ready`` is 1 in all eight partitions, and the
-previous start has had time to clear ``stat_ready`` through the pipeline stages
-that bring it back.
+start while the current row runs. ``stat_ready`` is 1 while the queue is empty.
+The queued row moves up when the running row launches its last quad, or at once
+when no row runs, and its first quad takes the slot after that last quad, so
+rows follow each other with no idle slot. The top sends ``ctl_row_start`` for
+row ``q`` only when the conditions above hold, ``stat_ready`` is 1 in all eight
+partitions, and the previous start has had time to clear ``stat_ready`` through
+the pipeline stages that bring it back (``ROW_START_GAP``, 4 cycles).
 
 
 Top logic
@@ -372,19 +392,19 @@ Top logic
   holds it. That is one or two partitions when SECQ is 16 or more, and up to
   three when SECQ is 8 or 12.
 * **Vector distributor.** Registers the vector stream at the notch's south edge
-  and sends each vector to the partitions with ``0 <= j <= SECQ/4 + 3``.
+  and sends each vector to the partitions with ``0 <= j <= SECQ/4 + 3``. That
+  is also up to three partitions when SECQ is below 16, and both distributors
+  handle three.
 * **Line and phase timing.** Aligns the two streams on frame numbers, takes the
   configuration at each frame start, and starts each output row in all eight
   partitions in one cycle.
 * **Section collection.** Pipelines the eight section outputs to the west edge
   with equal depth and keeps them aligned (see *Chamois-MCFI ports and
-  registers*, section Section streams).
-* **APB registers** on pclk, the master copy of the configuration.
-* **PLL control** on refclk, which drives the PLL's enable and divider.
-* **Reset control** with the synchronizers, the stretch counter and the reset
-  pipelines.
-* **Clock muxes** for test mode at the PLL output and at the pclk and refclk
-  roots.
+  registers*, section Section streams). Only the 60 sample bits of each quad
+  travel, and the top drives bits [63:60] of every section 0.
+* **Control.** The APB registers on pclk (the master copy of the
+  configuration), the PLL control on refclk, the reset control, and the test
+  clock muxes at the PLL output and the pclk and refclk roots.
 
 All paths from the distributors to the partitions, and from the partitions to
 the section ports, have the same number of pipeline stages for all eight
@@ -415,8 +435,9 @@ partition the clock port is ``clk``, and its constraints name the clock pix_clk
 in func and test_clk in shift, so flat timing sees one set of clock names.
 
 Configuration crosses from pclk to pix_clk and to refclk by a four-phase request
-and acknowledge with held data. Status returns the same way, and lock enters
-pclk and pix_clk through two-flop synchronizers.
+and acknowledge with held data. The ERRORS counters return the same way, and
+the running flag, the refclk side's enable and lock enter pclk through two-flop
+synchronizers. Lock enters pix_clk as a reset (see Resets_).
 
 =====  =========  =======  ======================================================
 mode   test_mode  scan_en  clocking
@@ -433,21 +454,25 @@ between clock trees.
 Resets
 ======
 
-Each domain has a reset port (``pix_rst_n``, ``presetn``,
-``ref_rst_n``). Flops behind the reset synchronizers use a synchronous reset,
-because ASAP7 scan flops have no asynchronous reset. The behaviour of
-each reset at the ports, with its minimum length, is specified in *Chamois-MCFI
-ports and registers*, section Resets.
+Each domain has a reset port (``pix_rst_n``, ``presetn``, ``ref_rst_n``),
+specified at the ports in *Chamois-MCFI ports and registers*, section Resets.
+Flops behind the reset synchronizers use a synchronous reset, because ASAP7 scan
+flops have no asynchronous reset.
 
-In the pix domain the pin and the PLL lock each pass a two-flop synchronizer,
-and either one low is a reset request. On a request the port flops close at the
-next pix_clk edge. The internal reset asserts one cycle later and is held for
-``RST_STRETCH = 32`` cycles after the request ends. It reaches the top's pix
-logic and the eight partitions' ``rst_n`` through pipelines of equal depth, so
-all of them leave reset in the same cycle, and the ports reopen only after that.
-The stretch must exceed the reset pipeline plus the credit return path. A credit
-or row-done pulse that is in flight when the reset begins then reaches the top
-while the top is still in reset, and cannot leave a counter off by one.
+In the pix domain the pin and the PLL lock each enter through a synchronizer
+that asserts asynchronously and releases on the second pix_clk edge, and either
+one low is a reset request. Lock needs the asynchronous assertion because the
+PLL stops pix_clk while it is unlocked, and a sampling synchronizer could miss
+the loss. Any low on lock, even a short glitch, gives the full stretched reset.
+
+On a request the port flops close at the next pix_clk edge, and the internal
+reset is set at the same edge. It is held for ``RST_STRETCH = 32`` cycles after
+the request ends and reaches the top's pix logic and the eight partitions'
+``rst_n`` through pipelines of equal depth (``RST_STAGES = 2``). All of them
+enter reset two cycles after the ports closed and leave it in the same cycle,
+and the ports reopen only after that. The stretch exceeds the reset pipeline
+plus the credit return path, so a credit or row-done pulse in flight reaches the
+top while the top is still in reset.
 
 In test mode the synchronizers are bypassed and follow their pins, and the lock
 term is masked, so that the disabled PLL does not hold the pix logic in reset.
@@ -464,65 +489,75 @@ Floorplan
 Die
 ---
 
-The die is an L in a 1012 x 506 um bounding box (2:1). The motion estimator's
-notch takes 40% of the width by half the height at the north-east, so nothing
-lies at x > 607.2 um and y > 253 um (0.6 x 1012 and 0.5 x 506). Coordinates
-start at the south-west corner. Nothing is placed in the notch, neither cells
-nor wires, pins or supply metal. Where a tool keeps the die as a rectangle, the
-notch is a full blockage and the top's abstract describes the L.
+The die is an L in a 1016.82 x 508.41 um bounding box (2:1). The height holds
+the two partition rows, the spine and the margins (2 x 223.29 + 50 + 6 + 6 um,
+rounded down to the row grid), and the width is twice the height. The motion
+estimator's notch takes 40% of the width by half the height at the north-east,
+so nothing lies at x > 610.092 um and y > 254.07 um (0.6 and 0.5 of the box on
+the site and row grid). Coordinates start at the south-west corner. Nothing is
+placed in the notch, neither cells nor wires, pins or supply metal. Where a tool
+keeps the die as a rectangle, the notch is a full blockage and the top's
+abstract describes the L.
 
 ===========  =======================================================================================
 item         place
 ===========  =======================================================================================
-lower row    five partitions in N at x = 10, 200, 390, 580 and 770 um, y = 6 to 228 um
-spine        full width above the lower row, y = 228 to 278 um west of the notch and y = 228 to 253
-             um under it
-upper row    three partitions in FS at x = 10, 200 and 390 um, y = 278 to 500 um
-east column  x = 948 to 1012 um under the notch, with the PLL at the south-east corner, PLL control,
-             the clock root and the vector input
+lower row    five partitions in N at x = 9.936, 199.872, 389.808, 579.744 and 769.68 um, y = 5.94
+             to 229.23 um
+spine        full width above the lower row, y = 229.23 to 278.91 um west of the notch and y =
+             229.23 to 254.07 um under it
+upper row    three partitions in FS at x = 9.936, 199.872 and 389.808 um, y = 278.91 to 502.2 um
+east column  x = 947.664 to 1016.82 um under the notch, with the PLL at the south-east corner, PLL
+             control, the clock root and the vector input
 ===========  =======================================================================================
 
-The channels between partitions of a row are 12 um, the limit for a plain
-channel. Both rows turn their interface edge to the spine, the lower row by its
-north edge and the upper row, flipped, by its south edge. The upper row ends at
-x = 568 um, west of the notch. The margins are 10 um on the west and 6 um at the
-south and north.
+The partitions of a row step by their width plus 12 um, rounded down to the
+0.144 um macro grid, so the channels are 11.952 um and stay within the 12 um
+limit for a plain channel. Both rows turn their interface edge to the spine,
+the lower row by its north edge and the upper row, flipped, by its south edge.
+The upper row ends at x = 567.792 um, west of the notch. The margins are
+9.936 um on the west, 5.94 um at the south and 6.21 um at the north.
 
 Partition
 ---------
 
-The partition outline of 178 x 222 um is an estimate, and we re-derive it from
-the first synthesized area. At 52% utilization (standard cells with taps plus macros over
-the core) it holds 20,550 um2. The macros take 17,205 um2 (24 windows of
-16.72 x 42 um and one vector macro of 8.36 x 42 um). That leaves about
-3,340 um2 for cells and taps, about 0.13 um2 per cell at the estimated 26,000
-cells.
+The outline is 177.984 x 223.29 um. The window field sets the width, and the
+area at 52% utilization (cells with taps plus macros over the core) the height::
+
+    cells after synthesis                   2,045 um2
+    scan flops, 3,843 x 0.073 um2 more        280 um2
+    taps                                       85 um2
+    macros, 24 x 702.24 + 351.12 um2       17,205 um2
+    total                                  19,615 um2, at 52% a core of 37,720 um2
+
+We take 811 rows (218.97 um) of 173.772 um, 38,051 um2, to leave about 1% for
+the buffers of placement, and eight rows and 39 sites around the core. The
+routed partition of commit 1381ebf reaches 52.4% with 2,661 um2 of cells.
 
 The 24 window macros stand in eight columns of three on the side away from the
-interface, one column a bank, 126 um high. The macros' pins are on their west
-edges on M4. Columns face each other in pairs across 10 um channels, so one
-column of each pair is mirrored, and the pairs abut on their pinless edges. Each
-channel holds the macro select and the first register of its two banks. The
-width is::
+interface, one column a bank. The macros' pins are on their west edges on M4.
+Stacked macros stand 96 nm apart, because abutted the lowest ``rd_out`` pin of
+the upper macro lies 48 nm from the obstruction of the one below, where M4 needs
+72 nm. A column is therefore 126.19 um high. Columns face each other in pairs
+across 10 um channels, so one column of each pair is mirrored, and the pairs
+abut on their pinless edges. Each channel holds the macro select and the first
+register of its two banks. The width is::
 
-    8 x 16.72 + 4 x 10 = 173.8 um of 178 um
+    8 x 16.72 + 4 x 10 = 173.76 um, in a core of 3,218 sites (173.772 um)
 
 Lane 0 takes the four western columns and lane 1 the four eastern. The lane
 logic, the hypothesis generator, the vector SRAM, the window writer and the
-output stage lie in the 96 um between the macro field and the interface edge.
+output stage lie in the 95 um between the macro field and the interface edge.
 
 All 322 partition pins are on the interface edge, one per 0.55 um of its length.
 The clock pin is at the middle of that edge, so both orientations put it on the
 trunk side.
 
-The top's pins and their edges are listed in *Chamois-MCFI chip integration*,
-section Pins.
-
 PLL
 ---
 
 The PLL is 36 x 28 um with its pins on its west side. With its 6 um keep-out
-ring it takes 48 x 40 um in the south-east corner, inside the 64 um east column.
+ring it takes 48 x 40 um in the south-east corner, inside the 69 um east column.
 The ring holds no cells, and on M1 to M7 no wire except the PLL's own nets,
 which leave through the ring's west side.
 
@@ -534,25 +569,23 @@ The PLL's clock leaves the test mux beside the PLL as one unbranched pre-trunk
 to the middle of the spine (x about 500 um). The tree starts there, with
 branches of matched wire length of about 500 um west to the section registers
 and east to the vector registers and the eastern partitions, and shorter ones
-padded to match toward the source registers and the other partitions.
-
-We match delay by wire length rather than buffer count. The wire delay scales
-by about 0.72 from SS to FF and the buffer delay by about 0.58, so a tree that
-balances buffers against wire at one corner skews at the other. The port
-registers of the three pix_clk interfaces must stay within 5% of the period
-(42 ps) of their mean at SS and at FF.
+padded to match. We match delay by wire length rather than buffer count,
+because wire delay scales by about 0.72 from SS to FF and buffer delay by about
+0.58. The port registers of the three pix_clk interfaces must stay within 5% of
+the period (42 ps) of their mean at SS and at FF.
 
 Each ``pix_clk_out[k]`` is taken after the test mux from the branch that clocks
 the port registers of its interface, and is held to the same 42 ps around their
-mean at SS and at FF. The measured latencies to the port registers and to each
-``pix_clk_out`` pin at SS and FF will be entered here after the first clock
-tree.
+mean at SS and at FF. The latencies to the port registers and to each
+``pix_clk_out`` pin are still to be measured, because the top has no clock tree
+yet.
 
-The SRAM inputs need 50 ps of hold at all corners. The macros are clocked about
-40 ps ahead of the flops that drive them, instead of padding thousands of pins
-with hold buffers. Paths between the top and the partitions are kept short
-(registered on both sides of the partition edge) so that OCV on the long
-uncommon clock path across the L does not take a large share of the cycle.
+The SRAM inputs need 50 ps of hold at all corners. The macros are clocked ahead
+of the flops that drive them, instead of padding thousands of pins with hold
+buffers. In the routed partition of commit 1381ebf they have their own tree,
+about 40 ps ahead at SS and 18 ps at FF. Paths between the top and the
+partitions are registered on both sides of the partition edge, so that OCV on
+the long uncommon clock path across the L takes little of the cycle.
 
 
 Power plan
@@ -575,7 +608,7 @@ hundreds of microns. The split is 0.5% in a partition and 1.5% at the top.
 The SRAM load sets the partition's density::
 
     24 x 1.5 mW + 1 x 0.5 mW = 36.5 mW per partition
-    36.5 mW / (0.178 mm x 0.222 mm) = 0.92 W/mm2
+    36.5 mW / (0.178 mm x 0.223 mm) = 0.92 W/mm2
 
 In the top's IR analysis each partition instance counts with the power of its
 own sign-off run, which includes its 36.5 mW of SRAM. The PLL counts as
@@ -604,31 +637,35 @@ bank read                one cycle at SS, the SRAMs' typical view      sign-off 
 static IR drop           0.5% in a partition plus 1.5% at the top      sign-off ir at each level
 PLL supply pins          at most 1% drop at 12 mA                      own script on the top's IR
                                                                        report
-SRAM power for IR        1.5 mW per 256x64, 0.5 mW per 256x32          locked limits
 SLVT                     at most 32% of cells at each level and        own script
                          overall, LVT free
-partition utilization    52%                                           floorplan check in CI
-channels                 at most 12 um                                 floorplan check in CI
-throughput               2 pixels per cycle in the workload            top testbench run workload
-quad latency             at most 30 cycles from first fetch to         partition testbench
-                         partition port
+floorplan                52% partition utilization, channels at most   floorplan check in CI
+                         12 um
+throughput               2 pixels per cycle in the workload            top testbench workload run,
+                                                                       2.000 measured
+quad latency             at most 30 cycles from first fetch to         ``a_quad_latency`` (28) in
+                         partition port                                every partition testbench run
 =======================  ============================================  ==============================
 
 The timing of the bank read rests on the SRAMs' typical-only view, so its slack
 is an estimate.
 
 
-Cell estimate
-=============
+Cell count
+==========
 
-==============  ================  =======  =========
-level           cells (estimate)  macros   instances
-==============  ================  =======  =========
-mcfi_section    26,000            25       8
-mcfi_top logic  14,000            1 (PLL)  1
-total           222,000           201
-==============  ================  =======  =========
+The specification's estimates of 26,000 cells per partition and 14,000 at the
+top were corrected by measurement. The design was neither padded nor cut, and
+the partition outline was derived from the measured area (see Floorplan_).
 
-These are estimates. The first synthesis count will be entered here. If it is
-far from them, the estimate and the partition outline are corrected, and the
-design is neither padded nor cut.
+==============  ================  ===============  =======  =========  ======
+level           after synthesis   in the layout    macros   instances  commit
+==============  ================  ===============  =======  =========  ======
+mcfi_section    12,172            15,803 routed    25       8          1381ebf
+mcfi_top logic  7,714             13,349 placed    1 (PLL)  1          46253ea
+total                             139,773 placed   201
+==============  ================  ===============  =======  =========  ======
+
+The total is ``8 x 15,803 + 13,349``, about 139,800 placed cells against
+222,000 in the estimate. The top's figure is from placement, before its clock
+tree and routing add their buffers.
