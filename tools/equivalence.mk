@@ -11,8 +11,8 @@ EQ_WALL_S ?= 1200
 EQ_DIR = $(realpath $(SB))/equivalence
 EQ_SECTION_LIBS = $(foreach lib,$(KIT_SS_LIBS) $(SECTION_MACRO_LIBS),$(EQ_DIR)/in/$(notdir $(lib:.gz=)))
 
-.PHONY: eqcheck-section
-eqcheck-section: $(SECTION_PLACED_NETLIST)
+.PHONY: equivalence-section
+equivalence-section: $(SECTION_PLACED_NETLIST)
 	@rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
 	@for lib in $(KIT_SS_LIBS) $(SECTION_MACRO_LIBS); do \
 		case $$lib in *.gz) gunzip -c $$lib > $(EQ_DIR)/in/$$(basename $$lib .gz) ;; *) cp $$lib $(EQ_DIR)/in/ ;; esac; \
