@@ -43,5 +43,5 @@ check-floorplan: $(SECTION_PLACED_DEF) $(TOP_PLACED_DEF)
 	$(PYTHON) checks/floorplan.py top --def $(TOP_PLACED_DEF) --limits signoff/mcfi_top.limits.toml \
 		--lef $(TOP_SECTION_LEF) --lef $(TOP_PLL_LEF)
 
-ci: model-test cases-check bench section-place top-place eqcheck-section early check-floorplan \
+ci: model-test cases-check bench section-place top-place equivalence-section early check-floorplan \
 	check-scan-section check-unknown-section check-unknown-top check-vt-section check-vt-top

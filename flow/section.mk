@@ -112,8 +112,9 @@ $(SB)/%: export PIN_ACCESS_ROOM := 2.0
 # the uncommon clock path at the top. The SRAM advance is set at SS and comes out near half of it
 # at FF. The SRAMs' own tree is built to a looser clock slew limit than the register tree,
 # because their timing does not depend on clock slew, and fewer levels let it come early enough.
-# Its edges (about 55 ps at SS) stay under the 60 ps that sign-off allows at TT. The hold margin
-# covers what flat timing loses at the top.
+# Its edges (about 55 ps at SS) stay under the 60 ps that sign-off allows at TT. Hold at FF comes
+# out about 12 ps worse in sign-off's extraction than at global route, and flat timing at the top
+# loses a few more, so the hold margin is 20 ps.
 $(SB)/%: export FAST_LIB_FILES := $(KIT_FF_LIBS)
 $(SB)/%: export CTS_WIRE_LAYER := M5
 $(SB)/%: export CTS_BUF_LIST := $(foreach size,4f 6f 8 10 12f 16f 24,BUFx$(size)_ASAP7_75t_L)
@@ -121,7 +122,7 @@ $(SB)/%: export SRAM_CLOCK_ADVANCE := 40
 $(SB)/%: export SRAM_CLOCK_BUFFER := BUFx12f_ASAP7_75t_L
 $(SB)/%: export SRAM_CLOCK_SLEW := 70
 $(SB)/%: export SETUP_SLACK_MARGIN := 0
-$(SB)/%: export HOLD_SLACK_MARGIN := 10
+$(SB)/%: export HOLD_SLACK_MARGIN := 20
 
 # Finishing
 # Plain fillers only, because decaps put in after routing can break spacing to the wires.
@@ -133,11 +134,13 @@ SECTION_LAYOUT_WORDS = $(PNR_VERSION) $(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(SECTION
 
 # CONTENT STAMPS
 # A stamp holds a hash of its inputs' contents and of the settings, and is rewritten only when that
-# changes, so a stage runs again on a real change and not on a newer date.
+# changes, so a stage runs again on a real change and not on a newer date. Paths inside the checkout
+# are hashed relative to it, so that a copy of the checkout with its build keeps its stamps.
 # $(call section_stamp,STAMP,FILES,WORDS)
 define section_stamp
 	@mkdir -p $(dir $(1)) $(SB)/logs $(SB)/reports
-	@{ sha256sum $(2); echo '$(3)'; } | sha256sum > $(1).new
+	@{ cd $(SECTION_ROOT) && sha256sum $(patsubst $(SECTION_ROOT)/%,%,$(2)); \
+		echo '$(subst $(SECTION_ROOT)/,,$(3))'; } | sha256sum > $(1).new
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 endef
 

@@ -38,3 +38,23 @@ own record in this folder.
      - not run
      - not run
      - 13,625 / 2,453
+   * - section-signoff-1
+     - e2a8a74
+     - partition
+     - routed, whole sign-off: FAIL (structure, slack, faults, record)
+     - +29.4
+     - 0
+     - -2.6 (FF)
+     - 0
+     - 0
+     - 15,803 / 2,661
+   * - section-signoff-2
+     - e2a8a74 with the fixes of section-signoff-1
+     - partition
+     - routed, whole sign-off: PASS
+     - +29.1
+     - 0
+     - +5.5 (FF)
+     - 0
+     - 0
+     - 16,695 / 2,732

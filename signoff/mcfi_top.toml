@@ -35,6 +35,11 @@ model = ["tb/models/fakeram_256x64.sv"]
 name = "fakeram7_256x32"
 model = ["tb/models/fakeram7_256x32.sv"]
 
+[[allow]]
+what = "constant_output"
+names = ["sec_data[60]", "sec_data[61]", "sec_data[62]", "sec_data[63]", "sec_data[124]", "sec_data[125]", "sec_data[126]", "sec_data[127]", "sec_data[188]", "sec_data[189]", "sec_data[190]", "sec_data[191]", "sec_data[252]", "sec_data[253]", "sec_data[254]", "sec_data[255]", "sec_data[316]", "sec_data[317]", "sec_data[318]", "sec_data[319]", "sec_data[380]", "sec_data[381]", "sec_data[382]", "sec_data[383]", "sec_data[444]", "sec_data[445]", "sec_data[446]", "sec_data[447]", "sec_data[508]", "sec_data[509]", "sec_data[510]", "sec_data[511]"]
+reason = "the four marker bits of every output quad are zero by the stream format"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
