@@ -267,9 +267,9 @@ module mcfi_top_tb;
   end
 
   // RESET WINDOWS
-  // A pin reset closes the stream ports by the fourth pix_clk edge after it falls, and keeps them
-  // closed for the 2-flop synchronizer and the 32-cycle stretch after it rises. The counters hold
-  // rising edges; the checks run at the falling edge for the rising edge that follows.
+  // A pin reset must close the stream ports by the fourth pix_clk edge after it falls and keep them
+  // closed through the synchronizer and the 32-cycle stretch after it rises. The counters hold rising
+  // edges, and each falling-edge check is for the rising edge that follows.
   localparam int CLOSE_EDGES = 4;
   localparam int OPEN_EDGES = 33;
   localparam realtime SETTLE = 0.05;
@@ -353,9 +353,8 @@ module mcfi_top_tb;
   endtask
 
   // APB MASTER
-  // Phases are driven at the falling edge and the slave is sampled just after it. An access
-  // returns at the rising edge that completes it, and the bus goes idle at the next falling edge
-  // unless another access starts there.
+  // Phases are driven at the falling edge and the slave is sampled just after it, to stay clear of
+  // the design's clock muxes. The bus goes idle at the next falling edge unless an access starts there.
   int bus_since_preset;
   bit bus_known_armed;
   bit bus_release;
@@ -406,7 +405,10 @@ module mcfi_top_tb;
     else if (waits > 0 && bus_since_preset > 6) fail($sformatf("APB access to %03h waited %0d cycles", address, waits));
     result = apb_prdata;
     error = apb_pslverr;
-    if ($test$plusargs("trace")) $display("%t APB %s %03h %08h -> %08h err %b waits %0d", $realtime, write ? "write" : "read", address, value, result, error, waits);
+    if ($test$plusargs("trace")) begin
+      $display("%t APB %s %03h %08h -> %08h err %b waits %0d", $realtime, write ? "write" : "read",
+               address, value, result, error, waits);
+    end
     if ($isunknown(error)) fail($sformatf("apb_pslverr unknown on an access to %03h", address));
     if (!write && $isunknown(result)) fail($sformatf("apb_prdata %h unknown from %03h", result, address));
     @(posedge bus_clock);
@@ -436,7 +438,6 @@ module mcfi_top_tb;
     end
   endtask
 
-  // Polls a register until the masked value appears, within a time limit.
   task automatic wait_register(input logic [11:0] address, input logic [31:0] mask, input logic [31:0] value,
                                input realtime limit, input string what);
     realtime start = $realtime;
@@ -477,7 +478,6 @@ module mcfi_top_tb;
     expect_register(ADDR_CTRL, 32'h0000_0001, 1);
   endtask
 
-  // Reset values, illegal values and the unmapped space, all before the PLL runs.
   task automatic check_register_space();
     expect_register(ADDR_CTRL, 32'h0000_0001, 0);
     expect_register(ADDR_GEOM, 32'h07FF_00FF, (32'd1080 << 16) | 32'd240);
@@ -520,7 +520,6 @@ module mcfi_top_tb;
     end
   endtask
 
-  // Waits for lock, checks that the ports stayed closed until then, and waits for the configuration copy.
   task automatic wait_locked(input int divider);
     realtime start = $realtime;
     realtime last_unlocked = $realtime;
@@ -554,7 +553,6 @@ module mcfi_top_tb;
     start_lock_window();
   endtask
 
-  // A disable is always accepted.
   task automatic pll_disable(input int divider);
     hold_sequence = 1;
     write_register(ADDR_PLL_CTRL, pll_word(0, divider), 0);
@@ -595,8 +593,8 @@ module mcfi_top_tb;
     hold_sequence = 0;
   endtask
 
-  // The drivers stop at the end of the frame they are in, and the output drains, so that the
-  // registers can be written again with no frame start in between.
+  // The drivers stop at the end of their frame and the output drains, so that registers can be
+  // written with no frame start in between.
   task automatic pause_streams();
     realtime start = $realtime;
     int last = (source_offered > vector_offered) ? source_offered : vector_offered;
@@ -718,7 +716,7 @@ module mcfi_top_tb;
     if (measure_last > measure_first) measure_end_time = $realtime;
   end
 
-  // Whole rows from the end of the first rows of the first frame to the last complete row.
+  // Rate over whole rows
   task automatic report_rate(input bit print_figure);
     longint cycles = measure_last - measure_first;
     longint pixels = longint'(measure_rows) * secq * 8 * 4;
@@ -738,7 +736,6 @@ module mcfi_top_tb;
   endtask
 
   // TEST: WORKLOAD AND MOTION
-  // Source and estimator never stall and the panel is always ready, over one pass of the case.
   task automatic test_rate(input bit print_figure);
     frame_limit = case_frames;
     power_on(1);
@@ -756,7 +753,6 @@ module mcfi_top_tb;
   endtask
 
   // TEST: STALLS
-  // Random stalls on both streams and random readies that differ per section.
   task automatic test_stalls();
     frame_limit = case_frames;
     source_stall = 30;
@@ -773,7 +769,7 @@ module mcfi_top_tb;
     power_on(0);
     check_register_space();
 
-    // Configuration written twice before the PLL runs
+    // Writes before the PLL runs
     program_case();
     write_register(ADDR_PHASE, 64, 0);
     write_register(ADDR_PHASE, 32'(phase), 0);
@@ -798,7 +794,7 @@ module mcfi_top_tb;
     pll_enable(DIVIDER);
     wait_frames(1, "frame after relock");
 
-    // pix_rst_n alone in mid-frame
+    // pix_rst_n alone mid-frame
     wait_mid_frame(30, 70);
     pulse_pix(4);
     wait_register(ADDR_STATUS, 32'h3, 32'h1, 20000.0, "pix side running after pix_rst_n");
@@ -823,19 +819,19 @@ module mcfi_top_tb;
     power_on(0);
     program_case();
 
-    // Combined enable and divider write from the disabled state
+    // Combined enable and divider
     write_register(ADDR_PLL_CTRL, pll_word(1, OTHER_DIVIDER), 0);
     wait_locked(OTHER_DIVIDER);
     write_register(ADDR_PLL_CTRL, pll_word(1, DIVIDER), 1);
     expect_register(ADDR_PLL_CTRL, 32'h07FF_0001, pll_word(1, OTHER_DIVIDER));
     pll_disable(OTHER_DIVIDER);
 
-    // A divider write in each of the 20 cycles after an enable write
+    // Divider writes after enable
     for (int gap = 1; gap <= 20; gap++) divider_after_enable(gap);
     write_register(ADDR_PLL_CTRL, pll_word(0, DIVIDER), 0);
     expect_register(ADDR_PLL_CTRL, 32'h07FF_0001, pll_word(0, DIVIDER));
 
-    // A disable while the enable transfer is pending
+    // Disable while enable pending
     write_register(ADDR_PLL_CTRL, pll_word(1, DIVIDER), 0);
     write_register(ADDR_PLL_CTRL, pll_word(0, DIVIDER), 0);
     wait_register(ADDR_PLL_STATUS, 32'h6, 32'h0, 20000.0, "refclk side disabled after a quick disable");
@@ -843,7 +839,7 @@ module mcfi_top_tb;
     start_streams();
     wait_frames(1, "first frame");
 
-    // presetn alone while the PLL runs, then a divider write in the first cycle
+    // presetn alone, divider write
     wait_mid_frame(20, 80);
     pulse_preset();
     write_register(ADDR_PLL_CTRL, pll_word(1, OTHER_DIVIDER), 1);
@@ -859,7 +855,7 @@ module mcfi_top_tb;
     resume_streams();
     wait_frames(1, "frame after the registers were written again");
 
-    // presetn alone, then a disable that also carries another divider
+    // presetn alone, disable with divider
     wait_mid_frame(20, 80);
     pulse_preset();
     hold_sequence = 1;
@@ -871,7 +867,7 @@ module mcfi_top_tb;
     reprogram_in_reset();
     wait_frames(1, "frame after a disable with another divider");
 
-    // ref_rst_n alone, then divider writes before the refclk side runs again
+    // ref_rst_n alone, divider writes
     wait_mid_frame(20, 80);
     pulse_ref();
     write_register(ADDR_PLL_CTRL, pll_word(1, OTHER_DIVIDER), 1);
@@ -917,8 +913,7 @@ module mcfi_top_tb;
     endcase
   endtask
 
-  // The first access after each release comes in the first cycle: a beat on both streams after
-  // pix_rst_n, and an APB access after presetn and ref_rst_n.
+  // First access after each release
   task automatic recover(input int kind, input int round);
     case (kind)
       RESET_PIX, RESET_PIX_SHORT: begin
@@ -978,8 +973,8 @@ module mcfi_top_tb;
   endtask
 
   // TEST: RESETS DURING TRANSFERS
-  // A PHASE write starts a transfer to pix_clk and a PLL_CTRL write one to refclk; the reset then
-  // lands in each pclk cycle of the first and each refclk cycle of the second.
+  // A PHASE write starts a transfer to pix_clk, and an enable of the stopped PLL one to refclk. The
+  // reset lands in each pclk cycle of the first and each refclk cycle of the second.
   task automatic test_transfers();
     int kinds [4] = '{RESET_PIX, RESET_PRESET, RESET_ALL, RESET_REF};
     frame_limit = 0;
@@ -990,6 +985,7 @@ module mcfi_top_tb;
       bit to_refclk = (kind == RESET_REF || kind == RESET_ALL);
       for (int offset = 0; offset < (to_refclk ? 6 : 8); offset++) begin
         if (to_refclk) begin
+          pll_disable(DIVIDER);
           write_register(ADDR_PLL_CTRL, pll_word(1, DIVIDER), 0);
           repeat (offset) @(posedge refclk);
         end else begin
@@ -1011,7 +1007,8 @@ module mcfi_top_tb;
     start_case();
     wait_frames(2, "frames with late vectors");
 
-    // The source holds back its next frame start until the estimator has sent its own, then pix_rst_n
+    // The source holds back its next frame start until the estimator has sent its own, then pix_rst_n.
+    // The vectors then reach a frame start one ahead of the source, which counts one resynchronization.
     source_hold = source_offered + 1;
     start = $realtime;
     while (vector_starts == 0 || vector_frame < source_hold) begin
@@ -1024,6 +1021,7 @@ module mcfi_top_tb;
     source_hold = -1;
     wait_register(ADDR_STATUS, 32'h3, 32'h1, 20000.0, "pix side running after pix_rst_n");
     wait_frames(2, "frames after a reset with the estimator ahead");
+    expect_register(ADDR_ERRORS, 32'h00FF_FFFF, 32'h0001_0000);
   endtask
 
   // TEST: TEST MODE
@@ -1068,7 +1066,7 @@ module mcfi_top_tb;
     write_register(ADDR_PLL_CTRL, pll_word(1, DIVIDER), 0);
     expect_register(ADDR_PLL_CTRL, 32'h07FF_0001, pll_word(1, DIVIDER));
 
-    // The PLL enable stays off for several lock times
+    // PLL held off
     start = $realtime;
     while ($realtime - start < 3000.0) begin
       read_register(ADDR_PLL_STATUS, status);
@@ -1079,7 +1077,7 @@ module mcfi_top_tb;
       repeat (20) @(posedge test_clk);
     end
 
-    // Back to functional mode, where the enable reaches the PLL and lock comes only after it
+    // Back to functional mode
     @(negedge test_clk);
     test_mode = 0;
     repeat (2) @(posedge pclk);
@@ -1093,8 +1091,9 @@ module mcfi_top_tb;
 
   // RUN END
   task automatic finish_run();
-    $display("RESULT test %s case %s: %0d frames, %0d quads a section, %0d pix cycles, %0.1f ns, %0d closed-port samples",
-             test_name, case_name, frames_done, quads_taken / 8, pix_cycles, $realtime, closed_samples);
+    $display("RESULT test %s case %s: %0d frames, %0d quads a section, %0d pix cycles, %0.1f ns",
+             test_name, case_name, frames_done, quads_taken / 8, pix_cycles, $realtime);
+    $display("RESULT %0d port samples checked closed in reset", closed_samples);
     $display("FIGURE cycles %0d", pix_cycles);
     if (monitor_errors + errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d bench and %0d monitor errors", errors, monitor_errors);
@@ -1143,7 +1142,7 @@ module mcfi_top_tb;
   end
 
   // WATCHDOG
-  // About three times the simulated time of each test.
+  // About three times each test's simulated time
   initial begin
     string name;
     int limit_us;
