@@ -85,3 +85,27 @@ check-vt-top:
 		--block $(CHECK_SECTION_NETLIST)
 
 .PHONY: check-scan-section check-unknown-section check-unknown-top check-vt-section check-vt-top
+
+# FLAT TIMING
+# Both levels' netlists and parasitics as the sign-off runs wrote them, one mode and corner a session.
+FLAT_TOP_RUN ?= build/signoff/mcfi_top
+FLAT_SECTION_RUN ?= build/signoff/mcfi_section
+FLAT_DIR := $(CHECKS_BUILD)/flat
+flat_corner_libs = $(call kit_libs,$(1)) $(SECTION_MACRO_LIBS) $(CHECKS_ROOT)/views/disp_pll_$(shell echo $(1) | tr A-Z a-z).lib
+FLAT_CASES := func-SS func-FF shift-SS shift-FF
+
+.PHONY: check-flat-timing
+check-flat-timing:
+	@$(call check_present,$(FLAT_TOP_RUN)/layout/final.v $(FLAT_SECTION_RUN)/layout/final.v \
+		$(FLAT_TOP_RUN)/parasitics/SS.spef $(FLAT_TOP_RUN)/parasitics/FF.spef \
+		$(FLAT_SECTION_RUN)/parasitics/SS.spef $(FLAT_SECTION_RUN)/parasitics/FF.spef)
+	@status=0; for case in $(FLAT_CASES); do \
+		mode=$${case%-*}; corner=$${case#*-}; mkdir -p $(FLAT_DIR)/$$case; \
+		FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_REPORT_DIR=$(FLAT_DIR)/$$case \
+		FLAT_LIBS="$$(if [ $$corner = SS ]; then echo '$(call flat_corner_libs,SS)'; else echo '$(call flat_corner_libs,FF)'; fi)" \
+		FLAT_TOP_NETLIST=$(FLAT_TOP_RUN)/layout/final.v FLAT_SECTION_NETLIST=$(FLAT_SECTION_RUN)/layout/final.v \
+		FLAT_TOP_SPEF=$(FLAT_TOP_RUN)/parasitics/$$corner.spef FLAT_SECTION_SPEF=$(FLAT_SECTION_RUN)/parasitics/$$corner.spef \
+		FLAT_SDC=$(CHECKS_ROOT)/constraints/mcfi_top.$$mode.sdc \
+		( $(call pnr_run,$(CHECKS_ROOT)/checks/flat_timing.tcl,$(FLAT_DIR)/$$case/flat.log) ) || status=1; \
+		grep "^flat timing" $(FLAT_DIR)/$$case/flat.log || { tail -n 5 $(FLAT_DIR)/$$case/flat.log; status=1; }; \
+	done; exit $$status
