@@ -98,7 +98,7 @@
       "+test=pll_control +case=phase64 +seed=5",
       "+test=resets +case=basic +seed=6",
       "+test=transfers +case=basic +seed=7",
-      "+test=late +case=basic +seed=8",
+      "+test=late +case=costs +seed=8",
       "+test=test_mode +case=basic +seed=9"
     ]
   },

@@ -27,7 +27,7 @@ class Case:
     object_motion: tuple = None  # None for a scene without a moving object
     thr_mis: int = 64
     thr_cost: int = 255
-    vectors: str = "true"  # true, extreme or random
+    vectors: str = "true"  # true, threshold, extreme or random
     noise: int = 2  # largest vector noise, quarter pixels
     steady_vertical: bool = False  # no noise on mv_y
 
@@ -59,6 +59,10 @@ CASES = [
     Case("phase64", "random vectors at phase 64, where the output is the next frame but for the last quad column and row",
          secq=8, qrows=12, phase=64, frames=2, first_frame_number=1, seed=107,
          background_motion=(2, 1), object_motion=(-2, -1), vectors="random"),
+    Case("costs", "true vectors whose costs all lie within 8 of THR_COST 150, with THR_MIS 12, so that both "
+         "thresholds decide the output, at phase 36",
+         secq=8, qrows=12, phase=36, frames=2, first_frame_number=2, seed=110,
+         background_motion=(2, -1), object_motion=(-5, 3), thr_mis=12, thr_cost=150, vectors="threshold", noise=3),
     Case("workload", "sustained rate with a panning and tilting background (+8 lines a frame) and a moving "
          "object over three frames at phase 28",
          secq=32, qrows=24, phase=28, frames=3, first_frame_number=3, seed=108,
@@ -197,6 +201,12 @@ def true_vectors(case, scene, geometry, index, rng):
     return model.VectorField(np.clip(mv_x, -512, 511), np.clip(mv_y, -512, 511), cost)
 
 
+def threshold_vectors(case, scene, geometry, index, rng):
+    field = true_vectors(case, scene, geometry, index, rng)
+    cost = case.thr_cost + rng.randint(-8, 9, size=field.cost.shape)
+    return model.VectorField(field.mv_x, field.mv_y, np.clip(cost, 0, 255))
+
+
 def extreme_vectors(geometry, rng):
     shape = (geometry.block_rows, geometry.block_columns)
     choices = np.array([-512, -511, -480, -300, -97, 93, 301, 479, 510, 511])
@@ -232,6 +242,8 @@ def build_case(case, folder):
             field = extreme_vectors(geometry, rng)
         elif case.vectors == "random":
             field = random_vectors(geometry, rng)
+        elif case.vectors == "threshold":
+            field = threshold_vectors(case, scene, geometry, index, rng)
         else:
             field = true_vectors(case, scene, geometry, index, rng)
 

@@ -160,10 +160,20 @@ module mcfi_top_tb;
   logic stream_enable;
   int source_stall;
   int vector_stall;
+  int source_pause;
+  int vector_pause;
   int vector_delay;
   int frame_limit;
   int source_hold;
+  int source_fault_frame;
+  int source_missing_frame;
+  int vector_fault_frame;
+  int vector_missing_frame;
+  int source_faults;
+  int vector_faults;
   logic random_ready;
+  logic long_holds;
+  int skip_frame;
   int source_starts;
   int source_frame;
   int source_offered;
@@ -182,14 +192,18 @@ module mcfi_top_tb;
     .data          (src_data),
     .enable        (stream_enable),
     .stall_percent (source_stall),
+    .pause_percent (source_pause),
     .delay_cycles  (0),
     .frame_limit   (frame_limit),
     .hold_frame    (source_hold),
+    .fault_frame   (source_fault_frame),
+    .missing_frame (source_missing_frame),
     .seed          (seed),
     .starts_taken  (source_starts),
     .start_frame   (source_frame),
     .frame_offered (source_offered),
-    .items_taken   (source_items)
+    .items_taken   (source_items),
+    .faults_taken  (source_faults)
   );
 
   top_stream_driver #(
@@ -201,14 +215,18 @@ module mcfi_top_tb;
     .data          (mv_data),
     .enable        (stream_enable),
     .stall_percent (vector_stall),
+    .pause_percent (vector_pause),
     .delay_cycles  (vector_delay),
     .frame_limit   (frame_limit),
     .hold_frame    (-1),
+    .fault_frame   (vector_fault_frame),
+    .missing_frame (vector_missing_frame),
     .seed          (seed),
     .starts_taken  (vector_starts),
     .start_frame   (vector_frame),
     .frame_offered (vector_offered),
-    .items_taken   (vector_items)
+    .items_taken   (vector_items),
+    .faults_taken  (vector_faults)
   );
 
   // SECTION OUTPUTS
@@ -230,6 +248,7 @@ module mcfi_top_tb;
     .data           (sec_data),
     .ready          (sec_ready),
     .random_ready   (random_ready),
+    .long_holds     (long_holds),
     .seed           (seed),
     .armed          (known_armed),
     .hold           (hold),
@@ -238,6 +257,7 @@ module mcfi_top_tb;
     .source_frame   (source_frame),
     .vector_starts  (vector_starts),
     .vector_frame   (vector_frame),
+    .skip_frame     (skip_frame),
     .frames_done    (frames_done),
     .errors         (monitor_errors),
     .quads_taken    (quads_taken),
@@ -353,53 +373,86 @@ module mcfi_top_tb;
   endtask
 
   // APB MASTER
-  // Phases are driven at the falling edge and the slave is sampled just after it, to stay clear of
-  // the design's clock muxes. The bus goes idle at the next falling edge unless an access starts there.
+  // Phases are driven 1 ns after the rising edge and the slave is sampled 0.1 ns before the next one,
+  // so a slave that took the falling edge would be seen. A call in the low phase waits for the next
+  // rising edge, and one in the high phase drives in that cycle. The bus goes idle 1 ns after the
+  // rising edge that ends an access, unless the next access starts there.
+  localparam realtime BUS_DRIVE = 1.0;
+  localparam realtime BUS_SAMPLE = 0.1;
   int bus_since_preset;
   bit bus_known_armed;
   bit bus_release;
+  realtime bus_rise;
 
   initial begin
     bus_since_preset = 0;
     bus_known_armed = 0;
     bus_release = 0;
+    bus_rise = 0;
   end
 
+  function automatic realtime bus_period();
+    return test_mode ? 10.0 : pclk_period;
+  endfunction
+
   always @(posedge bus_clock) begin
+    bus_rise = $realtime;
     if (presetn !== 1'b1) bus_since_preset = 0;
     else if (bus_since_preset < 1000) bus_since_preset++;
   end
 
-  always @(negedge bus_clock) begin
-    #(SETTLE);
+  always @(posedge bus_clock) begin
+    #(BUS_DRIVE);
     if (bus_release) begin
       apb_psel = 0;
       apb_penable = 0;
       bus_release = 0;
     end
+  end
+
+  always @(negedge bus_clock) begin
+    #(SETTLE);
     if (presetn === 1'b0) bus_known_armed = 1;
     if (bus_known_armed && bus_since_preset >= 4 && ($isunknown(apb_pready) || $isunknown(apb_pslverr))) begin
       fail($sformatf("apb_pready %b or apb_pslverr %b unknown", apb_pready, apb_pslverr));
     end
   end
 
+  // A call at the rising edge itself may run before the edge is recorded, which reads as a full
+  // high phase elapsed.
+  task automatic bus_drive_point();
+    realtime elapsed = $realtime - bus_rise;
+    if (bus_clock !== 1'b1) begin
+      @(posedge bus_clock);
+      elapsed = 0;
+    end else if (elapsed >= bus_period() / 2.0) begin
+      elapsed = 0;
+    end
+    if (elapsed < BUS_DRIVE) #(BUS_DRIVE - elapsed);
+  endtask
+
+  task automatic bus_sample_point();
+    @(negedge bus_clock);
+    #(bus_period() / 2.0 - BUS_SAMPLE);
+  endtask
+
   task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] value,
                             output logic [31:0] result, output logic error);
     int waits = 0;
-    @(negedge bus_clock);
     bus_release = 0;
+    bus_drive_point();
     apb_psel = 1;
     apb_penable = 0;
     apb_pwrite = write;
     apb_paddr = address;
     apb_pwdata = value;
-    @(negedge bus_clock);
+    @(posedge bus_clock);
+    #(BUS_DRIVE);
     apb_penable = 1;
-    #(SETTLE);
+    bus_sample_point();
     while (apb_pready !== 1'b1 && waits < 64) begin
       waits++;
-      @(negedge bus_clock);
-      #(SETTLE);
+      bus_sample_point();
     end
     if (apb_pready !== 1'b1) fail($sformatf("APB access to %03h got no apb_pready in %0d cycles", address, waits));
     else if (waits > 0 && bus_since_preset > 6) fail($sformatf("APB access to %03h waited %0d cycles", address, waits));
@@ -753,13 +806,17 @@ module mcfi_top_tb;
   endtask
 
   // TEST: STALLS
+  // The second pass adds long panel holds, which fill the collection and then the partitions' output
+  // buffers, and leave one section waiting while the others take.
   task automatic test_stalls();
-    frame_limit = case_frames;
+    frame_limit = 2 * case_frames;
     source_stall = 30;
     vector_stall = 40;
     random_ready = 1;
     start_case();
-    wait_frames(case_frames, "frames of the case");
+    wait_frames(case_frames, "frames with random readies");
+    long_holds = 1;
+    wait_frames(case_frames, "frames with long panel holds");
     expect_register(ADDR_ERRORS, 32'h00FF_FFFF, 0);
   endtask
 
@@ -1022,6 +1079,42 @@ module mcfi_top_tb;
     wait_register(ADDR_STATUS, 32'h3, 32'h1, 20000.0, "pix side running after pix_rst_n");
     wait_frames(2, "frames after a reset with the estimator ahead");
     expect_register(ADDR_ERRORS, 32'h00FF_FFFF, 32'h0001_0000);
+
+    // Marker faults in a running frame
+    source_fault_frame = next_fresh_frame();
+    vector_fault_frame = source_fault_frame;
+    wait_output_past(source_fault_frame, "frame with marker faults");
+    if (source_faults != 5 || vector_faults != 3) begin
+      fail($sformatf("%0d source and %0d vector marker faults taken, 5 and 3 expected", source_faults, vector_faults));
+    end
+    expect_errors(source_faults, vector_faults, 1);
+
+    // Missing frame start on the source, then on the vectors
+    source_missing_frame = next_fresh_frame();
+    skip_frame = source_missing_frame;
+    wait_output_past(source_missing_frame, "frames around a source frame without its start");
+    expect_errors(source_faults + 1, vector_faults, 2);
+    vector_missing_frame = next_fresh_frame();
+    skip_frame = vector_missing_frame;
+    wait_output_past(vector_missing_frame, "frames around a vector frame without its start");
+    expect_errors(source_faults + 1, vector_faults + 1, 3);
+  endtask
+
+  // MARKER FAULT HELPERS
+  function automatic int next_fresh_frame();
+    return ((source_offered > vector_offered) ? source_offered : vector_offered) + 1;
+  endfunction
+
+  task automatic wait_output_past(input int frame, input string what);
+    realtime start = $realtime;
+    while (expected_frame <= frame && $realtime - start < frame_limit_ns(3)) #100;
+    if (expected_frame <= frame) fail($sformatf("%s: output still at frame %0d", what, expected_frame));
+    wait_frames(1, what);
+  endtask
+
+  task automatic expect_errors(input int source_count, input int vector_count, input int resync_count);
+    report_errors();
+    expect_register(ADDR_ERRORS, 32'h00FF_FFFF, (32'(resync_count) << 16) | (32'(vector_count) << 8) | 32'(source_count));
   endtask
 
   // TEST: TEST MODE
@@ -1117,10 +1210,18 @@ module mcfi_top_tb;
     stream_enable = 0;
     source_stall = 0;
     vector_stall = 0;
+    source_pause = 0;
+    vector_pause = 0;
     vector_delay = 0;
     frame_limit = 0;
     source_hold = -1;
+    source_fault_frame = -1;
+    source_missing_frame = -1;
+    vector_fault_frame = -1;
+    vector_missing_frame = -1;
     random_ready = 0;
+    long_holds = 0;
+    skip_frame = -1;
     errors = 0;
     #0;
     random_state = 32'h6A09_E667 ^ (seed * 32'h9E37_79B9);

@@ -9,6 +9,7 @@ module top_section_monitor #(
   input  logic [511:0] data,
   output logic [7:0]   ready,
   input  logic         random_ready,
+  input  logic         long_holds,       // sections also hold ready low for hundreds of cycles
   input  int           seed,
   input  logic         armed,            // the reset has acted and outputs are judged
   input  logic         hold,             // a reset may withdraw valid
@@ -17,6 +18,7 @@ module top_section_monitor #(
   input  int           source_frame,
   input  int           vector_starts,
   input  int           vector_frame,
+  input  int           skip_frame,       // a frame that neither stream starts, -1 for none
   output int           frames_done,
   output int           errors,
   output longint       quads_taken,
@@ -67,11 +69,22 @@ module top_section_monitor #(
     return state;
   endfunction
 
+  // A hold starts about every 1500 cycles in each section and lasts 100 to 600 cycles, so holds
+  // of different sections overlap and one section often waits while the others take.
+  int hold_left [8];
+
   function automatic logic [7:0] draw_ready();
     logic [7:0] result;
     for (int section = 0; section < 8; section++) begin
       int percent = 35 + 8 * section;    // every section gets its own rate
-      result[section] = int'(next_random() % 100) < percent;
+      result[section] = !random_ready || int'(next_random() % 100) < percent;
+      if (long_holds) begin
+        if (hold_left[section] == 0 && next_random() % 1500 == 0) hold_left[section] = 100 + int'(next_random() % 501);
+        if (hold_left[section] > 0) begin
+          hold_left[section]--;
+          result[section] = 0;
+        end
+      end
     end
     return result;
   endfunction
@@ -129,7 +142,10 @@ module top_section_monitor #(
     frames_in_epoch = 0;
     measuring = 0;
     state = 32'hB529_7A4D;
-    for (int section = 0; section < 8; section++) position[section] = 0;
+    for (int section = 0; section < 8; section++) begin
+      position[section] = 0;
+      hold_left[section] = 0;
+    end
   end
 
   initial begin
@@ -160,6 +176,7 @@ module top_section_monitor #(
       frames_done++;
       frames_in_epoch++;
       expected_frame++;
+      if (expected_frame == skip_frame) expected_frame++;
       for (int section = 0; section < 8; section++) position[section] = 0;
     end
   endtask
@@ -227,7 +244,7 @@ module top_section_monitor #(
       for (int section = 0; section < 8; section++) position[section] = 0;
     end
 
-    ready = random_ready ? draw_ready() : 8'hFF;
+    ready = (random_ready || long_holds) ? draw_ready() : 8'hFF;
     #(SETTLE);
     valid_now = valid;
 

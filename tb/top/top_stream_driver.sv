@@ -15,14 +15,18 @@ module top_stream_driver #(
   output logic [WIDTH-1:0] data,
   input  logic             enable,       // offer items while set; a clear withdraws the item
   input  int               stall_percent,
+  input  int               pause_percent, // chance of a pause of 3 to 40 cycles before an item
   input  int               delay_cycles, // idle cycles after enable rises
   input  int               frame_limit,  // frames to send, 0 for no limit
   input  int               hold_frame,   // the start of this frame is not offered, -1 for none
+  input  int               fault_frame,  // this frame carries marker faults, -1 for none
+  input  int               missing_frame, // this frame has no frame start bit, -1 for none
   input  int               seed,
   output int               starts_taken,
   output int               start_frame,  // global frame index of the latest start taken
   output int               frame_offered, // frame of the latest item put on the bus
-  output longint           items_taken
+  output longint           items_taken,
+  output int               faults_taken  // items taken with a marker fault
 );
 
   // CASE DATA
@@ -91,6 +95,27 @@ module top_stream_driver #(
     return word;
   endfunction
 
+  // MARKER FAULTS
+  // Each faulty item has exactly one wrong marker, away from the frame's first and last rows.
+  function automatic bit fault_at(int offset);
+    int row = (LINE_BIT >= 0) ? offset / line_length : 0;
+    int column = (LINE_BIT >= 0) ? offset % line_length : offset;
+    if (LINE_BIT >= 0) begin
+      return (row == 1 && column == 0) || (row == 2 && column == 3) || (row == 3 && column == 5)
+             || (row == 4 && column == 7) || (row == 5 && column == 0);
+    end
+    return offset == per_frame / 3 + 1 || offset == per_frame / 2 || offset == 2 * per_frame / 3 + 2;
+  endfunction
+
+  function automatic logic [WIDTH-1:0] with_fault(logic [WIDTH-1:0] word, int offset);
+    int row = (LINE_BIT >= 0) ? offset / line_length : 0;
+    if (LINE_BIT >= 0 && (row == 1 || row == 2)) word[LINE_BIT] = ~word[LINE_BIT];
+    else if (LINE_BIT >= 0 && row == 4) word[START_BIT] = 1'b1;
+    else if (LINE_BIT < 0 && offset == per_frame / 2) word[START_BIT] = 1'b1;
+    else word[NUMBER_LSB +: 2] = word[NUMBER_LSB +: 2] + 2'(1 + row % 3);
+    return word;
+  endfunction
+
   // OFFER AND TAKE
   // Everything happens at the falling edge, where the ready of the next rising edge is already
   // settled, so the bench never races the design's own clock tree.
@@ -100,6 +125,7 @@ module top_stream_driver #(
   bit enabled_before;
   bit delayed;
   bit will_take;
+  bit faulty;
 
   initial begin
     valid = 0;
@@ -108,11 +134,13 @@ module top_stream_driver #(
     start_frame = -1;
     frame_offered = -1;
     items_taken = 0;
+    faults_taken = 0;
     next_index = 0;
     wait_count = 0;
     enabled_before = 0;
     delayed = 0;
     will_take = 0;
+    faulty = 0;
     state = 32'h9E37_79B9;
   end
 
@@ -133,6 +161,7 @@ module top_stream_driver #(
         start_frame = int'((next_index - 1) / longint'(per_frame));
       end
       items_taken = items_taken + 1;
+      if (faulty) faults_taken = faults_taken + 1;
       valid = 0;
     end
 
@@ -148,12 +177,22 @@ module top_stream_driver #(
       if (offer && wait_count > 0) begin
         wait_count--;
         offer = 0;
+      end else if (offer && pause_percent > 0 && int'(next_random() % 100) < pause_percent) begin
+        wait_count = 2 + int'(next_random() % 38);
+        offer = 0;
       end
       if (offer && stall_percent > 0 && int'(next_random() % 100) < stall_percent) offer = 0;
       if (offer) begin
+        int frame;
+        int offset;
+        frame = int'(next_index / longint'(per_frame));
+        offset = int'(next_index % longint'(per_frame));
         valid = 1;
         data = item_at(next_index);
-        frame_offered = int'(next_index / longint'(per_frame));
+        faulty = frame == fault_frame && fault_at(offset);
+        if (faulty) data = with_fault(data, offset);
+        if (frame == missing_frame && offset == 0) data[START_BIT] = 1'b0;
+        frame_offered = frame;
         next_index++;
       end
     end
