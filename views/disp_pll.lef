@@ -163,23 +163,23 @@ MACRO disp_pll
     LAYER M7 ;
       RECT 0.000 0.000 36.000 28.000 ;
     LAYER M4 ;
-      RECT 0.436 0.000 36.000 28.000 ;
-      RECT 0.000 0.000 0.436 6.204 ;
-      RECT 0.000 6.300 0.436 7.644 ;
-      RECT 0.000 7.740 0.436 8.604 ;
-      RECT 0.000 8.700 0.436 9.564 ;
-      RECT 0.000 9.660 0.436 10.524 ;
-      RECT 0.000 10.620 0.436 11.484 ;
-      RECT 0.000 11.580 0.436 12.444 ;
-      RECT 0.000 12.540 0.436 13.404 ;
-      RECT 0.000 13.500 0.436 14.364 ;
-      RECT 0.000 14.460 0.436 15.324 ;
-      RECT 0.000 15.420 0.436 16.284 ;
-      RECT 0.000 16.380 0.436 17.244 ;
-      RECT 0.000 17.340 0.436 18.204 ;
-      RECT 0.000 18.300 0.436 20.124 ;
-      RECT 0.000 20.220 0.436 23.964 ;
-      RECT 0.000 24.060 0.436 28.000 ;
+      RECT 0.472 0.000 36.000 28.000 ;
+      RECT 0.000 0.000 0.472 6.168 ;
+      RECT 0.000 6.336 0.472 7.608 ;
+      RECT 0.000 7.776 0.472 8.568 ;
+      RECT 0.000 8.736 0.472 9.528 ;
+      RECT 0.000 9.696 0.472 10.488 ;
+      RECT 0.000 10.656 0.472 11.448 ;
+      RECT 0.000 11.616 0.472 12.408 ;
+      RECT 0.000 12.576 0.472 13.368 ;
+      RECT 0.000 13.536 0.472 14.328 ;
+      RECT 0.000 14.496 0.472 15.288 ;
+      RECT 0.000 15.456 0.472 16.248 ;
+      RECT 0.000 16.416 0.472 17.208 ;
+      RECT 0.000 17.376 0.472 18.168 ;
+      RECT 0.000 18.336 0.472 20.088 ;
+      RECT 0.000 20.256 0.472 23.928 ;
+      RECT 0.000 24.096 0.472 28.000 ;
   END
 END disp_pll
 

@@ -41,7 +41,8 @@ write_timing_model -library_name $::env(DESIGN_NAME)_$corner -cell_name $::env(D
 # ABSTRACT
 # The abstract's own obstructions are replaced: M1 to M6 are closed over the whole outline, but
 # M5 keeps a pocket along the north edge around each signal pin, as deep as the pin plus the
-# clearance, so that the top can reach the pins from outside and from nowhere else.
+# clearance, so that the top can reach the pins from outside and from nowhere else. The clearance
+# is the 72 nm that M5 keeps from wide metal, which the closed parts of the layer are.
 if {$::env(VIEWS_LEF) ne ""} {
     set block [ord::get_db_block]
     [$block findBTerm clk] setSigType CLOCK
@@ -51,7 +52,7 @@ if {$::env(VIEWS_LEF) ne ""} {
     set die [$block getDieArea]
     set width [expr {double([$die xMax]) / $dbu}]
     set height [expr {double([$die yMax]) / $dbu}]
-    set clearance 0.036
+    set clearance 0.072
     set pin_layer $::env(IO_PLACER_V)
     set pockets {}
     set pocket_foot $height

@@ -12,7 +12,7 @@ TRACK_PITCH = 0.048
 PIN_LAYER = "M4"
 PIN_WIDTH = 0.024
 PIN_LENGTH = 0.4
-PIN_CLEARANCE = 0.036
+PIN_CLEARANCE = 0.072  # M4's spacing to wide metal, which the blocked parts are
 
 SIGNAL_PINS = (
     # name, direction, track
