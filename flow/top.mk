@@ -1,5 +1,5 @@
-# Top flow of mcfi_top, from RTL to detailed placement.
-# Standalone: make -f flow/top.mk top-place
+# Top flow of mcfi_top, from RTL to GDS.
+# Standalone: make -f flow/top.mk top-final
 
 TOP_MK := $(lastword $(MAKEFILE_LIST))
 TOP_ROOT := $(abspath $(dir $(TOP_MK))/..)
@@ -27,6 +27,8 @@ top_kit_libs = $(foreach vt,$(TOP_VTS),\
 	$(TOP_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
 	$(TOP_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)
 TOP_SS_LIBS := $(call top_kit_libs,SS)
+TOP_TT_LIBS := $(call top_kit_libs,TT)
+TOP_FF_LIBS := $(call top_kit_libs,FF)
 TOP_TECH_LEF := $(TOP_PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 TOP_CELL_LEFS := $(foreach flavour,R L SL,$(TOP_PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
 
@@ -34,6 +36,8 @@ TOP_CELL_LEFS := $(foreach flavour,R L SL,$(TOP_PLATFORM_DIR)/lef/asap7sc7p5t_28
 TOP_PLL_GENERATOR := $(TOP_FLOW)/views/make_pll_views.py
 TOP_PLL_LEF := $(TOP_ROOT)/views/disp_pll.lef
 TOP_PLL_SS_LIB := $(TOP_ROOT)/views/disp_pll_ss.lib
+TOP_PLL_TT_LIB := $(TOP_ROOT)/views/disp_pll_tt.lib
+TOP_PLL_FF_LIB := $(TOP_ROOT)/views/disp_pll_ff.lib
 
 # PARTITION VIEWS
 # The partition flow's own abstract is taken once it exists; until then an early abstract of the
@@ -44,6 +48,9 @@ TOP_SECTION_HEIGHT := 222
 TOP_ABSTRACT := $(TB)/abstract
 TOP_SECTION_LEF := $(firstword $(wildcard $(TOP_SECTION_VIEWS)/mcfi_section.lef) $(TOP_ABSTRACT)/mcfi_section.lef)
 TOP_SECTION_SS_LIB := $(firstword $(wildcard $(TOP_SECTION_VIEWS)/mcfi_section_ss.lib) $(TOP_ABSTRACT)/mcfi_section_ss.lib)
+TOP_SECTION_TT_LIB := $(firstword $(wildcard $(TOP_SECTION_VIEWS)/mcfi_section_tt.lib) $(TOP_ABSTRACT)/mcfi_section_tt.lib)
+TOP_SECTION_FF_LIB := $(firstword $(wildcard $(TOP_SECTION_VIEWS)/mcfi_section_ff.lib) $(TOP_ABSTRACT)/mcfi_section_ff.lib)
+TOP_SECTION_GDS := $(TOP_SECTION_VIEWS)/6_final.gds
 TOP_SECTION_PORT_RTL := $(TOP_ROOT)/rtl/mcfi_pkg.sv $(TOP_ROOT)/rtl/section/mcfi_section.sv
 
 # SOURCES
@@ -56,12 +63,18 @@ TOP_FUNC_SDC := $(TOP_ROOT)/constraints/mcfi_top.func.sdc
 TOP_SHIFT_SDC := $(TOP_ROOT)/constraints/mcfi_top.shift.sdc
 TOP_MACRO_LEFS = $(TOP_PLL_LEF) $(TOP_SECTION_LEF)
 TOP_MACRO_LIBS = $(TOP_PLL_SS_LIB) $(TOP_SECTION_SS_LIB)
+TOP_MACRO_TT_LIBS = $(TOP_PLL_TT_LIB) $(TOP_SECTION_TT_LIB)
+TOP_MACRO_FF_LIBS = $(TOP_PLL_FF_LIB) $(TOP_SECTION_FF_LIB)
 
 # PRODUCTS
 TOP_NETLIST ?= $(TB)/synth/mcfi_top.v
 TOP_PLACED_ODB := $(TB)/2_place.odb
 TOP_PLACED_DEF := $(TB)/2_place.def
 TOP_PICTURE := $(TB)/mcfi_top.png
+TOP_FINAL_PICTURE := $(TB)/mcfi_top_final.png
+TOP_FINAL_DEF := $(TB)/6_final.def
+TOP_GDS := $(TB)/6_final.gds
+TOP_POWER_SOURCES := $(TB)/power_sources.toml
 TOP_EARLY_INPUT := $(TOP_PLACED_DEF)
 
 # SYNTHESIS SETTINGS
@@ -88,8 +101,22 @@ $(TB)/%: export REPORTS_DIR := $(TB)/reports
 $(TB)/%: export PLACE_SITE := asap7sc7p5t
 $(TB)/%: export TAP_CELL_NAME := TAPCELL_ASAP7_75t_R
 $(TB)/%: export DONT_USE_CELLS := $(TOP_DONT_USE)
+$(TB)/%: export SHIFT_SDC_FILE := $(TOP_SHIFT_SDC)
 
-TOP_LAYOUT_WORDS = $(PNR_VERSION) $(TOP_SS_LIBS) $(TOP_DONT_USE)
+# Clock tree and later
+# Hold is repaired at SS and FF together, TT is loaded for the clock reports only.
+$(TB)/%: export FAST_LIB_FILES = $(TOP_FF_LIBS) $(TOP_MACRO_FF_LIBS)
+$(TB)/%: export TYPICAL_LIB_FILES = $(TOP_TT_LIBS) $(TOP_MACRO_TT_LIBS)
+$(TB)/%: export SETUP_SLACK_MARGIN := 0
+$(TB)/%: export HOLD_SLACK_MARGIN := 10
+
+# Finishing
+# Plain fillers only, because decaps put in after routing can break spacing to the wires.
+$(TB)/%: export FILL_CELLS := $(foreach flavour,R L SL,FILLERxp5_ASAP7_75t_$(flavour) FILLER_ASAP7_75t_$(flavour))
+$(TB)/%: export RCX_RULES := $(TOP_PLATFORM_DIR)/rcx_patterns.rules
+
+TOP_LAYOUT_WORDS = $(PNR_VERSION) $(TOP_SS_LIBS) $(TOP_FF_LIBS) $(TOP_TT_LIBS) $(TOP_DONT_USE) \
+	$(SETUP_SLACK_MARGIN) $(HOLD_SLACK_MARGIN)
 
 # CONTENT STAMPS
 # A stamp holds a hash of its inputs' contents and of the settings, and is rewritten only when that
@@ -112,7 +139,7 @@ $(TB)/abstract.stamp: $(TOP_SECTION_PORT_RTL) $(TOP_FLOW)/top/section_abstract.t
 		$(TOP_MK) FORCE
 	$(call top_stamp,$@,$(filter-out FORCE,$^),$(SYNTH_VERSION) $(TOP_SECTION_WIDTH) $(TOP_SECTION_HEIGHT))
 
-$(TOP_ABSTRACT)/mcfi_section.lef $(TOP_ABSTRACT)/mcfi_section_ss.lib &: $(TB)/abstract.stamp
+$(TOP_ABSTRACT)/mcfi_section.lef $(foreach corner,ss tt ff,$(TOP_ABSTRACT)/mcfi_section_$(corner).lib) &: $(TB)/abstract.stamp
 	@mkdir -p $(TOP_ABSTRACT)
 	$(call top_timed,0_abstract,\
 	$(call ports_run,mcfi_section,$(TOP_ABSTRACT)/ports.json,$(TB)/logs/0_abstract.log,$(TOP_SECTION_PORT_RTL)) \
@@ -140,25 +167,63 @@ $(TOP_NETLIST): $(TB)/synth.stamp
 	@cat $(TB)/synth/summary.txt
 
 # LAYOUT STAGES
-# $(call top_stage,NUMBER_NAME,SCRIPT,INPUTS)
+# A stage is keyed on its input database, its own scripts, the shared ones, the constraints and the views.
+TOP_SHARED_TCL := $(TOP_FLOW)/top/settings.tcl $(TOP_FLOW)/top/checks.tcl $(TOP_FLOW)/top/corners.tcl \
+	$(TOP_FLOW)/top/clock_reports.tcl $(wildcard $(TOP_FLOW)/common/*.tcl)
+
+# $(call top_stage,NUMBER_NAME,SCRIPTS,INPUTS): the first script runs the stage
 define top_stage
-$(TB)/$(1).stamp: $(3) $(TOP_FLOW)/top/$(2) $(wildcard $(TOP_FLOW)/top/*.tcl) $(wildcard $(TOP_FLOW)/common/*.tcl) \
-		$(TOP_FUNC_SDC) $(TOP_MACRO_LEFS) $(TOP_MACRO_LIBS) $(TOP_MK) FORCE
+$(TB)/$(1).stamp: $(3) $(addprefix $(TOP_FLOW)/top/,$(2)) $(TOP_SHARED_TCL) $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC) \
+		$(TOP_MACRO_LEFS) $(TOP_MACRO_LIBS) $(TOP_MACRO_TT_LIBS) $(TOP_MACRO_FF_LIBS) $(TOP_MK) FORCE
 	$$(call top_stamp,$$@,$$(filter-out FORCE,$$^),$$(TOP_LAYOUT_WORDS))
 
 $(TB)/$(1).odb: $(TB)/$(1).stamp
-	$$(call top_timed,$(1),$$(call pnr_run,$(TOP_FLOW)/top/$(2),$(TB)/logs/$(1).log))
+	$$(call top_timed,$(1),$$(call pnr_run,$(TOP_FLOW)/top/$(firstword $(2)),$(TB)/logs/$(1).log))
+
+$(TB)/$(1).def: $(TB)/$(1).odb
 endef
 
-$(eval $(call top_stage,1_floorplan,floorplan.tcl,$(TOP_NETLIST)))
-$(eval $(call top_stage,2_place,place.tcl,$(TB)/1_floorplan.odb))
+$(eval $(call top_stage,1_floorplan,floorplan.tcl pins.tcl grid.tcl,$(TOP_NETLIST)))
+$(eval $(call top_stage,2_1_scan,scan.tcl,$(TB)/1_floorplan.odb))
+$(eval $(call top_stage,2_place,place.tcl,$(TB)/2_1_scan.odb))
+$(eval $(call top_stage,3_cts,cts.tcl clock_trunk.tcl,$(TB)/2_place.odb))
+$(eval $(call top_stage,4_global_route,global_route.tcl,$(TB)/3_cts.odb))
+$(eval $(call top_stage,5_route,route.tcl,$(TB)/4_global_route.odb))
+$(eval $(call top_stage,6_final,finish.tcl,$(TB)/5_route.odb))
 
-$(TOP_PLACED_DEF): $(TOP_PLACED_ODB)
+$(TB)/6_final.v $(TB)/6_final.spef $(TOP_POWER_SOURCES): $(TB)/6_final.odb
 
-# PICTURE
+# GDS
+# The open layout viewer merges the kit's cell layouts and the partition's GDS into the final DEF. The PLL
+# is a black box and stays an empty cell, as do the partition's SRAMs.
+KLAYOUT_EXE ?= klayout
+TOP_CELL_GDS := $(foreach flavour,R L SL,$(TOP_PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+
+$(TOP_GDS): $(TOP_FINAL_DEF) $(TOP_SECTION_GDS) $(TOP_FLOW)/common/gds_merge.py
+	$(call top_timed,6_gds,$(KLAYOUT_EXE) -zz -r $(TOP_FLOW)/common/gds_merge.py \
+		-rd def_file=$< -rd tech_file=$(TOP_PLATFORM_DIR)/KLayout/asap7.lyt \
+		-rd lef_files="$(TOP_TECH_LEF) $(TOP_CELL_LEFS) $(TOP_MACRO_LEFS)" \
+		-rd cell_gds="$(TOP_CELL_GDS) $(TOP_SECTION_GDS)" \
+		-rd allow_empty="disp_pll|fakeram.*" -rd out_file=$@.tmp > $(TB)/logs/6_gds.log 2>&1 \
+		|| { tail -n 20 $(TB)/logs/6_gds.log; echo "GDS merge failed: $(TB)/logs/6_gds.log"; exit 1; })
+	@mv $@.tmp $@
+
+# PICTURES
+$(TOP_FINAL_PICTURE): $(TOP_FINAL_DEF) $(TOP_FLOW)/common/picture.tcl
+	$(call top_timed,6_picture,PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_WIRES=1 \
+	$(call view_run,$(TOP_FLOW)/common/picture.tcl,$(TB)/logs/6_picture.log))
+
 $(TOP_PICTURE): $(TOP_PLACED_DEF) $(TOP_FLOW)/common/picture.tcl
 	$(call top_timed,3_picture,PICTURE_DEF=$< PICTURE_FILE=$@ \
 	$(call view_run,$(TOP_FLOW)/common/picture.tcl,$(TB)/logs/3_picture.log))
+
+# FEED POINTS
+# The sign-off configuration keeps a copy of the feed points that the last stage writes.
+TOP_SOURCES_COPY := $(TOP_ROOT)/signoff/mcfi_top.sources.toml
+
+top-sources: $(TOP_POWER_SOURCES)
+	{ echo "# Generated by flow/top/finish.tcl into build/top/power_sources.toml and copied here by 'make top-sources'."; \
+		tail -n +2 $<; } > $(TOP_SOURCES_COPY)
 
 # PLL VIEWS
 # The committed views are written by their generator; this target writes them again.
@@ -166,12 +231,20 @@ pll-views:
 	python3 $(TOP_PLL_GENERATOR)
 
 # TARGETS
-.PHONY: top-abstract top-synth top-floorplan top-place top-times pll-views FORCE
+.PHONY: top-sources top-abstract top-synth top-floorplan top-scan top-place top-cts top-route top-final top-times pll-views FORCE
 top-abstract: $(TOP_ABSTRACT)/mcfi_section.lef
 top-synth: $(TOP_NETLIST)
 top-floorplan: $(TB)/1_floorplan.odb
+top-scan: $(TB)/2_1_scan.odb
+	@cat $(TB)/reports/2_1_scan.summary
 top-place: $(TOP_PLACED_ODB) $(TOP_PICTURE)
 	@cat $(TB)/reports/2_place.summary
+top-cts: $(TB)/3_cts.odb
+	@cat $(TB)/reports/3_cts.summary $(TB)/reports/3_cts.spread
+top-route: $(TB)/5_route.odb
+	@cat $(TB)/reports/4_global_route.summary $(TB)/reports/5_route.summary
+top-final: $(TB)/6_final.odb $(TOP_GDS) $(TOP_FINAL_PICTURE)
+	@cat $(TB)/reports/6_final.summary $(TB)/reports/6_final.spread
 top-times:
 	@cat $(TB)/logs/*.time
 FORCE:

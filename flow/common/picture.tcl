@@ -6,7 +6,13 @@ read_def $::env(PICTURE_DEF)
 
 # VIEW
 # Without -area the viewer has no window to draw from and writes nothing.
-gui::set_display_controls "Nets/*" visible false
+# A routed layout shows its signal and clock wires, a placed one its cells alone.
+if {![info exists ::env(PICTURE_WIRES)] || !$::env(PICTURE_WIRES)} {
+    gui::set_display_controls "Nets/*" visible false
+} else {
+    gui::set_display_controls "Nets/Power" visible false
+    gui::set_display_controls "Nets/Ground" visible false
+}
 gui::set_display_controls "Layers/M1" visible false
 gui::set_display_controls "Layers/M2" visible false
 gui::set_display_controls "Layers/V*" visible false

@@ -2,7 +2,8 @@ set block [ord::get_db_block]
 
 # CONSTRAINTS
 # check_setup only warns, so any gap it finds stops the stage. An endpoint that is reached only from
-# the PLL's lock pin is bounded by that pin's set_max_delay, as sign-off counts it, and is let pass.
+# the PLL's lock pin is bounded by that pin's set_max_delay, as sign-off counts it, and is let pass. So is
+# an input that drives nothing, which the timer lists once the budgets have a reference pin.
 tee -variable setup_messages {check_setup -verbose}
 set gaps {}
 set section ""
@@ -12,6 +13,11 @@ foreach line [split $setup_messages "\n"] {
     if {$name eq "" || $section eq ""} continue
     if {[string match "unconstrained endpoint*" $section] && [string first / $name] > 0
         && [llength [find_timing_paths -path_delay max -from [get_pins u_pll/lock] -to [get_pins $name]]]} {
+        continue
+    }
+    if {[string match "unconstrained endpoint*" $section] && [string first / $name] < 0
+        && [llength [get_ports -quiet $name]]
+        && ![llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects [get_ports $name]]]]} {
         continue
     }
     lappend gaps "$section: $name"

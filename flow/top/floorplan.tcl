@@ -146,31 +146,46 @@ foreach layer_name {M1 M2 M3 M4 M5 M6 M7} {
     }
 }
 
-# EAST COLUMN
-# The PLL's control, the clock muxes and the reset synchronizers fed by the PLL and the pins beside it
-# are kept in the column above the PLL ring.
-set east_margin $floorplan(east_column_margin)
-set east_box [list [expr {$lower_east + $east_margin}] [expr {$ring_y1 + $east_margin}] \
-    [expr {$die_width - $margin_x - $east_margin}] [expr {$notch_y - $margin_y - $east_margin}]]
-set region [odb::dbRegion_create $block east_column]
-$region setRegionType INCLUSIVE
-odb::dbBox_create $region {*}[lmap value $east_box { ord::microns_to_dbu $value }]
-set group [odb::dbGroup_create $region east_column]
-foreach pattern $floorplan(east_column_units) {
-    set found 0
-    foreach inst [$block getInsts] {
-        if {[string match $pattern [$inst getName]]} {
-            $group addInst $inst
-            incr found
+# PINS
+source [file dirname [info script]]/pins.tcl
+
+# PORT REGIONS
+# The PLL's control, the other clock muxes, the reset synchronizers fed by the PLL and the pins beside it, and
+# the vector port are kept in the column above the PLL ring, under the vector pins. The pix_clk mux stands just
+# west of the ring, level with the PLL's clock pin, so that the PLL drives no long wire. The source port is
+# kept at the foot of its channel, by the source pins.
+proc port_region {name box patterns} {
+    set block [ord::get_db_block]
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region {*}[lmap value $box { ord::microns_to_dbu $value }]
+    set group [odb::dbGroup_create $region $name]
+    foreach pattern $patterns {
+        set found 0
+        foreach inst [$block getInsts] {
+            if {[string match $pattern [$inst getName]]} {
+                $group addInst $inst
+                incr found
+            }
         }
-    }
-    if {!$found} {
-        error "no cell matches $pattern, which belongs in the east column"
+        if {!$found} {
+            error "no cell matches $pattern, which belongs in the region $name"
+        }
     }
 }
 
-# PINS
-source [file dirname [info script]]/pins.tcl
+set region_margin $floorplan(region_margin)
+port_region east_column [list [expr {$lower_east + $region_margin}] [expr {$ring_y1 + $region_margin}] \
+    [expr {$die_width - $margin_x - $region_margin}] [expr {$notch_y - $margin_y - $region_margin}]] \
+    $floorplan(east_column_units)
+set clock_shape [lindex [[lindex [[[$pll getMaster] findMTerm clk_out] getMPins] 0] getGeometry] 0]
+set clock_y [expr {$pll_y + [um [expr {([$clock_shape yMin] + [$clock_shape yMax]) / 2}]]}]
+port_region pll_clock [list [expr {$ring_x0 - $region_margin - $floorplan(pll_clock_width)}] \
+    [expr {$clock_y - $floorplan(pll_clock_height) / 2}] [expr {$ring_x0 - $region_margin}] \
+    [expr {$clock_y + $floorplan(pll_clock_height) / 2}]] $floorplan(pll_clock_units)
+port_region source_port [list [expr {$channel_west + $floorplan(channel_margin)}] $margin_y \
+    [expr {$channel_east - $floorplan(channel_margin)}] [expr {$margin_y + $floorplan(source_port_depth)}]] \
+    $floorplan(source_port_units)
 
 # TAPS
 tapcell -distance $floorplan(tap_distance) -tapcell_master $::env(TAP_CELL_NAME) \

@@ -5,6 +5,9 @@ set_voltage_domain -power VDD -ground VSS
 
 # TOP GRID
 # Rails join the M9 straps by via stacks. The straps run out to the die edge, so they also cross the PLL's ring.
+# M8 runs along the rails, so an M8 strap over the rows would cover rails of the other net for their whole
+# length and leave them no stack to M9 (pdngen then gives up with PDN-0179). The top's M8 straps therefore lie
+# over the partitions only, where there are no rows.
 define_pdn_grid -name top -pins {M9}
 add_pdn_stripe -grid top -layer M1 -followpins -width $supply(rail_width)
 add_pdn_stripe -grid top -layer M2 -followpins -width $supply(rail_width)
@@ -14,17 +17,38 @@ add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M9} -cut_pitch $supply(stack_cut_pitch)
 
 # PARTITIONS
-# Their M6 supply pins meet the M9 straps through stacks.
+# Each M8 pair lies on an M6 pin pair, VDD over VDD and VSS over VSS, so the stacks from the M6 pins to M9
+# pass through M8 of their own net. The pins are symmetric about the partition's mid-line, so one offset
+# serves N and FS.
+set section_master [[lindex $sections 0] getMaster]
+set section_pins {}
+foreach term [$section_master getMTerms] {
+    if {[$term getSigType] ne "POWER"} continue
+    foreach pin [$term getMPins] {
+        foreach shape [$pin getGeometry] {
+            if {[[$shape getTechLayer] getName] eq "M6"} {
+                lappend section_pins [um [expr {([$shape yMin] + [$shape yMax]) / 2}]]
+            }
+        }
+    }
+}
+set section_pins [lsort -real $section_pins]
+set m8_first [lindex $section_pins [expr {[llength $section_pins] / 2}]]
+set m8_offset [expr {fmod($m8_first, $supply(m8_pitch))}]
 define_pdn_grid -name sections -macro -cells mcfi_section
+add_pdn_stripe -grid sections -layer M8 -width $supply(strap_width) -spacing $supply(m8_spacing) \
+    -pitch $supply(m8_pitch) -offset $m8_offset -starts_with POWER
 add_pdn_connect -grid sections -layers {M6 M9} -cut_pitch $supply(stack_cut_pitch)
+add_pdn_connect -grid sections -layers {M8 M9} -cut_pitch $supply(stack_cut_pitch)
 
 # PLL
-# Its own M9 straps continue those of the top, VDD over VDD, and land on its M8 pins.
-set pll_offset [expr {fmod($supply(m9_offset) + $supply(m9_pitch) / 2.0 - $pll_x, $supply(m9_pitch))}]
+# Its own M9 straps continue those of the top, VDD over VDD, and land on its M8 pins. The top's offsets count
+# from the core's edge, the PLL's from its own.
+set pll_offset [expr {fmod($margin_x + $supply(m9_offset) + $supply(m9_pitch) / 2.0 - $pll_x, $supply(m9_pitch))}]
 if {$pll_offset < 0} { set pll_offset [expr {$pll_offset + $supply(m9_pitch)}] }
 define_pdn_grid -name pll -macro -cells disp_pll
 add_pdn_stripe -grid pll -layer M9 -width $supply(strap_width) -pitch $supply(m9_pitch) -offset $pll_offset -starts_with POWER
-add_pdn_connect -grid pll -layers {M8 M9} -cut_pitch $supply(m8_m9_cut_pitch)
+add_pdn_connect -grid pll -layers {M8 M9} -cut_pitch $supply(stack_cut_pitch)
 
 # Left untrimmed, the PLL's straps keep their full height, for the bridges below to meet.
 pdngen -skip_trim

@@ -1,4 +1,6 @@
-# Pins are spread evenly over a stretch of one edge, taking the layers in turn, each pin on a track.
+# Pins are spread evenly over a stretch of one edge, taking the layers in turn, each pin on a track. On the
+# notch's edge they stop short of it by the 72 nm that M5 keeps from wide metal, because the router takes the notch for an
+# obstruction.
 proc place_edge_pins {ports edge position from to layers} {
     global pins
     set block [ord::get_db_block]
@@ -29,8 +31,11 @@ proc place_edge_pins {ports edge position from to layers} {
         set depth [expr {$pins(length) / 2.0}]
         switch $edge {
             south { set location [list $along $depth] ; set size [list $width $pins(length)] }
-            north -
-            notch { set location [list $along [expr {$position - $depth}]] ; set size [list $width $pins(length)] }
+            north { set location [list $along [expr {$position - $depth}]] ; set size [list $width $pins(length)] }
+            notch {
+                set location [list $along [expr {$position - $depth - $pins(notch_inset)}]]
+                set size [list $width $pins(length)]
+            }
             west { set location [list $depth $along] ; set size [list $pins(length) $width] }
         }
         place_pin -pin_name $port -layer $layer_name -location $location -pin_size $size

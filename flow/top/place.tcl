@@ -1,5 +1,5 @@
 source [file dirname [info script]]/../common/libraries.tcl
-read_db $::env(RESULTS_DIR)/1_floorplan.odb
+read_db $::env(RESULTS_DIR)/2_1_scan.odb
 source [file dirname [info script]]/../common/constraints.tcl
 source [file dirname [info script]]/settings.tcl
 set_routing_layers -signal $place(signal_layers) -clock $place(clock_layers)
@@ -8,10 +8,12 @@ set_routing_layers -signal $place(signal_layers) -clock $place(clock_layers)
 buffer_ports
 
 # TIMING-DRIVEN PLACEMENT
-global_placement -timing_driven -virtual_cts -density $place(density)
+global_placement -timing_driven -routability_driven -virtual_cts -density $place(density)
 
 # REPAIR
+# scan_en and the resets reach thousands of pins, and a bound on fanout gives them buffer trees.
 estimate_parasitics -placement
+set_max_fanout $place(max_fanout) [current_design]
 repair_design
 
 # SETUP REPAIR
@@ -22,6 +24,35 @@ repair_timing -setup -skip_pin_swap
 detailed_placement
 improve_placement
 check_placement -verbose
+
+# SCAN ENABLE TREE
+# The stage stops if any net of the scan_en tree still drives too many pins.
+set block [ord::get_db_block]
+set loads 0
+set depth 0
+set nets [list [[$block findBTerm scan_en] getNet]]
+while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+        set fanout 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+                lappend next [[$inst findITerm Y] getNet]
+            } else {
+                incr loads
+            }
+            incr fanout
+        }
+        if {$fanout > $place(scan_enable_fanout)} {
+            error "scan_en net [$net getName] drives $fanout pins"
+        }
+    }
+    set nets $next
+    incr depth
+}
+puts "scan_en: $loads pins behind a buffer tree of $depth levels"
 
 # CHECKS AND REPORTS
 estimate_parasitics -placement

@@ -1,4 +1,5 @@
 # ABSTRACT OF THE PARTITION
+# Port budgets on the partition's side: 842 - 25 - 440 ps.
 array set abstract {
     pin_layer M5
     track_offset 0.012
@@ -16,7 +17,7 @@ array set abstract {
     clock_cap 2.0
     input_cap 1.0
     output_max_cap 40.0
-    input_setup 377                 ;# partition port budgets: 842 - 25 - 440 ps on the partition's side
+    input_setup 377
     input_hold 0
     output_late 377
     output_early 0
@@ -24,6 +25,7 @@ array set abstract {
 }
 
 # FLOORPLAN
+# A PLL pin's M4 lane holds one track, with the 72 nm that M4 keeps from wide metal on either side.
 array set floorplan {
     west_margin 10.0
     south_margin 6.0
@@ -42,11 +44,18 @@ array set floorplan {
     core_margin_y 0.27
     pll_keepout 6.0
     pll_track_pitch 0.048
-    pll_lane_half 0.06
+    pll_lane_half 0.096
     tap_distance 25
     row_halo 2.0
-    east_column_units {u_pix_clock_mux.* u_refclk_mux.* u_refclk_reset_sync.* u_pll_ctrl.* u_reset_gen.u_lock_sync.* u_reset_gen.u_pin_sync.*}
-    east_column_margin 2.0
+    east_column_units {u_refclk_mux.* u_refclk_reset_sync.* u_pll_ctrl.* u_reset_gen.u_lock_sync.* u_reset_gen.u_pin_sync.*
+        u_vector_dist.u_port.*}
+    source_port_units {u_stripe_dist.u_port.*}
+    pll_clock_units {u_pix_clock_mux.*}
+    pll_clock_width 8.0
+    pll_clock_height 6.0
+    region_margin 2.0
+    channel_margin 0.5
+    source_port_depth 40.0
 }
 
 # PINS
@@ -56,16 +65,33 @@ array set pins {
     pitch_tracks 2
     length 0.4
     edge_margin 0.5
+    notch_inset 0.072
 }
 
 # POWER GRID
+# Two M9 straps of each rail fall in the 50 um feed pitch. The offset keeps the straps 1.5 um clear of the
+# PLL ring's west edge, where the rail stacks would crowd the mouths of the PLL's M4 lanes. M8 lies on every other M6 pin pair of a partition,
+# with VSS 2.7 um above VDD as on M6. V8 needs a cut pitch of 0.114 um, which is wider than V6 needs, so one
+# pitch serves every stack.
 array set supply {
     rail_width 0.018
     strap_width 1.6
-    m9_pitch 20.0
-    m9_offset 5.0
-    stack_cut_pitch 0.078
-    m8_m9_cut_pitch 0.114
+    m9_pitch 25.0
+    m9_offset 3.5
+    m8_pitch 10.8
+    m8_spacing 1.1
+    stack_cut_pitch 0.114
+    feed_pitch 50.0
+}
+
+# SCAN
+# Domains by the clock mux that roots each tree in shift mode, the main tree first.
+array set scan {
+    domains {pix_clk u_pix_clock_mux.u_mux pclk u_pclk_mux.u_mux refclk u_refclk_mux.u_mux}
+    in_ports {scan_in[32] scan_in[33] scan_in[34] scan_in[35]}
+    out_ports {scan_out[32] scan_out[33] scan_out[34] scan_out[35]}
+    keep_off_end *first_stage*
+    lockup_cell DLLx1_ASAP7_75t_R
 }
 
 # PLACEMENT
@@ -73,4 +99,32 @@ array set place {
     density 0.6
     signal_layers M2-M7
     clock_layers M4-M7
+    max_fanout 40
+    scan_enable_fanout 64
+}
+
+# CLOCK TREE
+# A forwarded
+# clock aims 8 ps before the registers' mean, the middle of its window of -34 to +17 ps once the
+# uncertainties are taken off.
+array set clock {
+    mux u_pix_clock_mux.u_mux
+    other_muxes {u_pclk_mux.u_mux u_refclk_mux.u_mux}
+    trunk_buffer BUFx12f_ASAP7_75t_L
+    trunk_rule {M4:M7 *2}
+    pad_step 2.16
+    row_height 0.27
+    line_buffer BUFx12f_ASAP7_75t_L
+    line_buffers 4
+    trim_rounds 8
+    section_lead 40
+    buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+    forwarded_aim -8
+    forwarded_reach 150
+    forwarded_tries 6
+    interfaces {
+        src {{src_valid src_data[*]} src_ready}
+        mv {{mv_valid mv_data[*]} mv_ready}
+        sec {sec_ready[*] {sec_valid[*] sec_data[*]}}
+    }
 }

@@ -1,0 +1,73 @@
+set timing_corners {ss tt ff}
+source [file dirname [info script]]/corners.tcl
+read_db $::env(RESULTS_DIR)/5_route.odb
+set ::clock_tree_built 1
+source [file dirname [info script]]/../common/constraints.tcl
+source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/clock_reports.tcl
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# FILLERS
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+# FINAL DATABASE
+# Written before extraction, which drops the router's patches.
+write_db $::env(RESULTS_DIR)/6_final.odb
+write_def $::env(RESULTS_DIR)/6_final.def
+write_verilog $::env(RESULTS_DIR)/6_final.v
+
+# FEED POINTS
+# The chip's grid meets the M9 straps of each rail on a 50 um pitch, over the outline but the notch. The
+# points start at the first full-width strap of the rail and half a pitch up from the die's foot.
+set m9 [[ord::get_db_tech] findLayer M9]
+set strap [ord::microns_to_dbu $supply(strap_width)]
+set pitch [ord::microns_to_dbu $supply(feed_pitch)]
+set sources [open $::env(RESULTS_DIR)/power_sources.toml w]
+puts $sources "# Feed points of the chip's grid on the M9 straps, written by flow/top/finish.tcl."
+puts $sources "\[power.sources\]"
+foreach net_name {VDD VSS} {
+    set straps {}
+    foreach wire [[$block findNet $net_name] getSWires] {
+        foreach box [$wire getWires] {
+            if {[$box isVia] || [$box getTechLayer] ne $m9 || [$box getDX] != $strap} continue
+            lappend straps [list [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin] [$box yMax]]
+        }
+    }
+    set straps [lsort -integer -index 0 $straps]
+    set first [lindex $straps 0 0]
+    set points {}
+    foreach item $straps {
+        lassign $item x y0 y1
+        if {($x - $first) % $pitch} continue
+        for {set y [expr {$pitch / 2}]} {$y < [[$block getDieArea] yMax]} {incr y $pitch} {
+            if {$y < $y0 || $y > $y1} continue
+            lappend points [list $x $y]
+        }
+    }
+    set points [lmap point [lsort -integer -index 0 [lsort -integer -index 1 [lsort -unique $points]]] {
+        format {["M9", %.3f, %.3f]} {*}[lmap value $point { ord::dbu_to_microns $value }]
+    }]
+    if {[llength $points] < 2} {
+        error "feed points: only [llength $points] on the M9 straps of $net_name"
+    }
+    puts $sources "$net_name = \[\n    [join $points ",\n    "],\n\]"
+    puts "feed points: [llength $points] on $net_name"
+}
+close $sources
+
+# EXTRACTION
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/6_final.spef
+foreach corner $timing_corners {
+    read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+}
+
+# FINAL TIMING
+source [file dirname [info script]]/checks.tcl
+source [file dirname [info script]]/../common/reports.tcl
+stage_report 6_final
+corner_summary 6_final $timing_corners
+spread_report 6_final $clock(interfaces) $timing_corners
