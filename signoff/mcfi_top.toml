@@ -1,4 +1,4 @@
-include = "signoff/mcfi_top.limits.toml"
+include = ["signoff/mcfi_top.limits.toml", "signoff/mcfi_top.sources.toml"]
 design = "designs/mcfi_top.json"
 patience = 3
 
