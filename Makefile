@@ -36,12 +36,11 @@ early: $(SECTION_PLACED_DEF) $(TOP_PLACED_DEF)
 	signoff run signoff/mcfi_top.toml --early $(TOP_PLACED_DEF) --out $(BUILD)/signoff-ci/mcfi_top.early
 
 # FLOORPLAN AND SCAN TARGETS
-# The top's own chains are not stitched yet, so its chains are not traced (listed in signoff/pending).
 check-floorplan: $(SECTION_PLACED_DEF) $(TOP_PLACED_DEF)
 	$(PYTHON) checks/floorplan.py section --def $(SECTION_PLACED_DEF) --limits signoff/mcfi_section.limits.toml \
 		--settings flow/section.mk --chains
 	$(PYTHON) checks/floorplan.py top --def $(TOP_PLACED_DEF) --limits signoff/mcfi_top.limits.toml \
-		--lef $(TOP_SECTION_LEF) --lef $(TOP_PLL_LEF)
+		--lef $(TOP_SECTION_LEF) --lef $(TOP_PLL_LEF) --chains
 
 ci: model-test cases-check bench section-place top-place equivalence-section early check-floorplan \
-	check-scan-section check-unknown-section check-unknown-top check-vt-section check-vt-top
+	check-scan-section check-scan-top check-unknown-section check-unknown-top check-vt-section check-vt-top

@@ -25,6 +25,7 @@ CHECK_SLVT_MAX_PCT ?= 32
 CHECK_SECTION_NETLIST ?= $(SECTION_PLACED_NETLIST)
 CHECK_SECTION_SCAN_REPORT ?= $(SB)/reports/scan_chains.txt
 CHECK_TOP_NETLIST ?= $(TB)/2_place.v
+CHECK_TOP_SCAN_REPORT ?= $(TB)/reports/scan_chains.txt
 CHECK_RTL_DIR ?= $(CHECKS_ROOT)/rtl
 CHECK_SECTION_RTL = $(patsubst $(CHECKS_ROOT)/rtl/%,$(CHECK_RTL_DIR)/%,$(SECTION_RTL))
 CHECK_TOP_RTL = $(patsubst $(CHECKS_ROOT)/rtl/%,$(CHECK_RTL_DIR)/%,$(TOP_RTL) $(SECTION_RTL))
@@ -52,6 +53,22 @@ check-scan-section:
 		--report $(CHECK_SECTION_SCAN_REPORT) --out $(CHECK_SCAN_DIR)
 	@$(call sim_run,$(CHECK_SCAN_DIR)/files.f,scan_shift_bench,$(CHECK_SCAN_DIR)/simulation.log,$(CHECK_SCAN_SECONDS))
 	$(PYTHON) $(CHECKS_ROOT)/checks/scan_shift.py judge --out $(CHECK_SCAN_DIR)
+
+# All 36 chains of the top, with the partitions' netlist read beside it. pclk and refclk are held low and
+# the PLL stays disabled, as on the tester. The segments inside a partition are held to the partition's
+# scan report and the top's own flops and lockup latches to the top's.
+CHECK_TOP_SCAN_DIR := $(CHECKS_BUILD)/top/scan
+check-scan-top:
+	@$(call check_present,$(CHECK_TOP_NETLIST) $(CHECK_SECTION_NETLIST) $(CHECK_TOP_SCAN_REPORT) $(CHECK_SECTION_SCAN_REPORT))
+	@$(call check_models,top,$(TOP_SS_LIBS))
+	$(PYTHON) $(CHECKS_ROOT)/checks/scan_shift.py prepare --netlist $(CHECK_TOP_NETLIST) --netlist $(CHECK_SECTION_NETLIST) \
+		--top $(TOP_DESIGN) --models $(CHECKS_BUILD)/top/models.v --models-json $(CHECKS_BUILD)/top/models.json \
+		$(foreach model,$(CHECK_CLOCK_GATE_MODEL) $(CHECK_SRAM_MODELS) $(CHECK_PLL_MODEL),--extra-model $(model)) \
+		--clock test_clk --hold scan_en=1 --hold test_mode=1 --hold pclk=0 --hold refclk=0 \
+		--hold presetn=1 --hold pix_rst_n=1 --hold ref_rst_n=1 \
+		--report $(CHECK_TOP_SCAN_REPORT) --block-report $(SECTION_TOP)=$(CHECK_SECTION_SCAN_REPORT) --out $(CHECK_TOP_SCAN_DIR)
+	@$(call sim_run,$(CHECK_TOP_SCAN_DIR)/files.f,scan_shift_bench,$(CHECK_TOP_SCAN_DIR)/simulation.log,$(CHECK_SCAN_SECONDS))
+	$(PYTHON) $(CHECKS_ROOT)/checks/scan_shift.py judge --out $(CHECK_TOP_SCAN_DIR)
 
 # UNKNOWN OUTPUTS AFTER RESET
 # $(call check_unknown,LEVEL,TOP,SOURCES,MODELS,LIBS)
@@ -84,7 +101,7 @@ check-vt-top:
 	$(PYTHON) $(CHECKS_ROOT)/checks/vt_share.py --max-percent $(CHECK_SLVT_MAX_PCT) --top $(TOP_DESIGN) $(CHECK_TOP_NETLIST) \
 		--block $(CHECK_SECTION_NETLIST)
 
-.PHONY: check-scan-section check-unknown-section check-unknown-top check-vt-section check-vt-top
+.PHONY: check-scan-section check-scan-top check-unknown-section check-unknown-top check-vt-section check-vt-top
 
 # FLAT TIMING
 # Both levels' netlists and parasitics as the sign-off runs wrote them, one mode and corner a session.
@@ -109,3 +126,43 @@ check-flat-timing:
 		( $(call pnr_run,$(CHECKS_ROOT)/checks/flat_timing.tcl,$(FLAT_DIR)/$$case/flat.log) ) || status=1; \
 		grep "^flat timing" $(FLAT_DIR)/$$case/flat.log || { tail -n 5 $(FLAT_DIR)/$$case/flat.log; status=1; }; \
 	done; exit $$status
+
+# PORT REGISTER SKEW
+# The routed top with its extracted parasitics, one corner a session. The one extraction serves every
+# corner's libraries. The final stage writes its database before extraction, so a failed extraction
+# leaves an older SPEF beside a newer database, and the check refuses that pair.
+SKEW_ODB ?= $(TB)/6_final.odb
+SKEW_SPEF ?= $(TB)/6_final.spef
+SKEW_LIMIT_PS ?= 42
+SKEW_DIR ?= $(CHECKS_BUILD)/port_skew
+override SKEW_CORNERS := ss tt ff
+skew_libs = $(TOP_$(shell echo $(1) | tr a-z A-Z)_LIBS) $(TOP_SECTION_VIEWS)/mcfi_section_$(1).lib \
+	$(CHECKS_ROOT)/views/disp_pll_$(1).lib
+
+.PHONY: check-port-skew
+check-port-skew:
+	@rm -rf $(SKEW_DIR) && mkdir -p $(SKEW_DIR)
+	@$(call check_present,$(SKEW_ODB) $(SKEW_SPEF) $(TOP_FUNC_SDC) $(foreach corner,$(SKEW_CORNERS),$(call skew_libs,$(corner))))
+	@[ ! $(SKEW_SPEF) -ot $(SKEW_ODB) ] || { echo "$(SKEW_SPEF) is older than $(SKEW_ODB)"; exit 1; }
+	@$(foreach corner,$(SKEW_CORNERS),\
+		if ( SKEW_CORNER=$(corner) SKEW_LIBS="$(call skew_libs,$(corner))" SKEW_ODB=$(SKEW_ODB) SKEW_SPEF=$(SKEW_SPEF) \
+			SKEW_SDC=$(TOP_FUNC_SDC) SKEW_LIMIT_PS=$(SKEW_LIMIT_PS) SKEW_REPORT_DIR=$(SKEW_DIR) \
+			$(call pnr_run,$(CHECKS_ROOT)/checks/port_skew.tcl,$(SKEW_DIR)/$(corner).log) ); then \
+			cat $(SKEW_DIR)/summary_$(corner).txt; fi;)
+	@status=0; for corner in $(SKEW_CORNERS); do \
+		if grep -qx "verdict PASS" $(SKEW_DIR)/summary_$$corner.txt 2>/dev/null; then echo "$$corner PASS"; \
+		else echo "$$corner FAIL"; status=1; fi; \
+	done > $(SKEW_DIR)/verdict.txt; \
+	sed 's/^/port skew /' $(SKEW_DIR)/verdict.txt; exit $$status
+
+# Fault of the check: a copy of the routed top whose register behind mv_ready is clocked from its tap,
+# beside the unchanged SPEF. check-port-skew on the copy must fail.
+SKEW_FAULT_DIR ?= $(CHECKS_BUILD)/faults/port_skew
+.PHONY: fault-port-skew
+fault-port-skew:
+	@$(call check_present,$(SKEW_ODB) $(SKEW_SPEF))
+	@mkdir -p $(SKEW_FAULT_DIR)
+	@FAULT_SOURCE=$(SKEW_ODB) FAULT_TARGET=$(SKEW_FAULT_DIR)/6_final.odb \
+		$(call pnr_run,$(CHECKS_ROOT)/tests/faults/port_clock_move.tcl,$(SKEW_FAULT_DIR)/fault.log)
+	@cp $(SKEW_SPEF) $(SKEW_FAULT_DIR)/6_final.spef
+	@grep "^port clock move" $(SKEW_FAULT_DIR)/fault.log

@@ -21,6 +21,9 @@ UPRIGHT = {"N", "FS"}
 PASS_THROUGH = {"A": "Y", "D": "Q"}
 SCAN_FLOP = re.compile(r"^SDF")
 BUFFER_CELL = re.compile(r"^(BUF|INV|HB|CKINV|DLL)")
+# The kit has no scan flop with an asynchronous reset, so the reset synchronizers stay outside the chains.
+RESET_SYNC_FLOP = re.compile(r"^DFFASRHQN")
+RESET_SYNC_NAME = re.compile(r"(reset_sync|u_reset_gen)\.")
 
 
 class Report:
@@ -126,8 +129,13 @@ def check_chains(report, design, first, count, label):
     scan_outs = {p.name for p in design.pins.values() if re.fullmatch(r"scan_out\[\d+\]", p.name)}
     chains = trace_chains(design, scan_ins[first:first + count], scan_outs)
     flops = {c.name for c in design.components.values() if SCAN_FLOP.match(c.master)}
-    plain = [c.name for c in design.components.values() if re.match(r"^DFF", c.master)]
+    plain = [c.name for c in design.components.values() if re.match(r"^DFF", c.master)
+             and not (RESET_SYNC_FLOP.match(c.master) and RESET_SYNC_NAME.search(c.name))]
+    synchronizers = [c.name for c in design.components.values() if RESET_SYNC_FLOP.match(c.master)
+                     and RESET_SYNC_NAME.search(c.name)]
     report.expect(not plain, f"{label}: {len(plain)} flops are not scan flops (first {plain[:1]})")
+    if synchronizers:
+        print(f"{label}: {len(synchronizers)} reset synchronizer flops stay outside scan")
     covered = set()
     lengths = []
     for start, (members, end) in chains.items():
@@ -311,11 +319,42 @@ def check_top(args, report):
         print(f"top: own scan chain lengths {lengths}")
         for index in range(SECTIONS * CHAINS_SECTION):
             section, chain = divmod(index, CHAINS_SECTION)
-            for port, pin in ((f"scan_in[{index}]", f"scan_in[{chain}]"), (f"scan_out[{index}]", f"scan_out[{chain}]")):
-                joined = any(("PIN", port) in connections and any(pin == p and design.components.get(i) is not None
-                             and design.components[i].master == "mcfi_section" and i.endswith(f"_{section}") for i, p in connections)
-                             for connections in design.nets.values())
-                report.expect(joined, f"{port} does not reach {pin} of partition {section}")
+            instance = next((c.name for c in design.components.values()
+                             if c.master == "mcfi_section" and c.name.endswith(f"_{section}")), None)
+            port_in = buffered_nets(design, [net_of_port(design, f"scan_in[{index}]")])
+            report.expect(any((instance, f"scan_in[{chain}]") in design.nets[net] for net in port_in),
+                          f"scan_in[{index}] does not reach scan_in[{chain}] of partition {section}")
+            block_out = buffered_nets(design, [net for net, connections in design.nets.items()
+                                               if (instance, f"scan_out[{chain}]") in connections])
+            report.expect(any(("PIN", f"scan_out[{index}]") in design.nets[net] for net in block_out),
+                          f"scan_out[{chain}] of partition {section} does not reach scan_out[{index}]")
+
+
+# A net and the nets behind the buffers and inverters that it drives
+def net_of_port(design, port):
+    return next((net for net, connections in design.nets.items() if ("PIN", port) in connections), None)
+
+
+def buffered_nets(design, nets):
+    driven = {}
+    for net, connections in design.nets.items():
+        for instance, pin in connections:
+            driven[(instance, pin)] = net
+    found = set()
+    frontier = [net for net in nets if net is not None]
+    while frontier:
+        net = frontier.pop()
+        if net in found:
+            continue
+        found.add(net)
+        for instance, pin in design.nets.get(net, []):
+            component = design.components.get(instance)
+            if component is None or not BUFFER_CELL.match(component.master) or pin not in PASS_THROUGH:
+                continue
+            output = driven.get((instance, PASS_THROUGH[pin]))
+            if output is not None:
+                frontier.append(output)
+    return found
 
 
 def main():

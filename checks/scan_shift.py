@@ -64,10 +64,35 @@ def evaluate(model, values):
     raise CheckError("a cell model does not settle")
 
 
+def latch_stage(model, inputs, outputs, registers):
+    """A cell of one plain latch, enabled straight from a pin, as (data, output, inverts); otherwise None."""
+    if len(registers) != 1 or registers[0]["type"] not in ("$_DLATCH_P_", "$_DLATCH_N_"):
+        return None
+    ports = model["ports"]
+    latch = registers[0]["connections"]
+    enable_bit, state, next_state = latch["E"][0], latch["Q"][0], latch["D"][0]
+    enables = [pin for pin in inputs if ports[pin]["bits"][0] == enable_bit]
+    data = [pin for pin in inputs if pin not in enables]
+    if len(enables) != 1 or len(data) != 1:
+        return None
+    data_bit = ports[data[0]]["bits"][0]
+    captured = [evaluate(model, {data_bit: value, enable_bit: 0, state: 0}).get(next_state) for value in (0, 1)]
+    if captured not in ([0, 1], [1, 0]):
+        return None
+    for pin in outputs:
+        bit = ports[pin]["bits"][0]
+        responses = [evaluate(model, {state: value, data_bit: 0, enable_bit: 0}).get(bit) for value in (0, 1)]
+        if responses in ([0, 1], [1, 0]):
+            return data[0], pin, (captured == [1, 0]) != (responses == [1, 0])
+    return None
+
+
 def classify(models, scan_in_pin, scan_enable_pin):
-    """Buffers and inverters as (input, output, inverts); scan flops as (output, inverts)."""
+    """Buffers and inverters as (input, output, inverts), scan flops as (output, inverts) and latches as
+    (data, output, inverts)."""
     repeaters = {}
     scan_flops = {}
+    latches = {}
     other_registers = {}
     for cell, model in models.items():
         ports = model["ports"]
@@ -83,6 +108,9 @@ def classify(models, scan_in_pin, scan_enable_pin):
                     repeaters[cell] = (inputs[0], outputs[0], responses == [1, 0])
             continue
         if scan_in_pin not in inputs or scan_enable_pin not in inputs:
+            latch = latch_stage(model, inputs, outputs, registers)
+            if latch:
+                latches[cell] = latch
             other_registers[cell] = None
             continue
         if len(registers) != 1 or registers[0]["type"] != "$_DFF_P_":
@@ -110,7 +138,7 @@ def classify(models, scan_in_pin, scan_enable_pin):
                 break
         else:
             raise CheckError(f"scan cell {cell} has no output that follows its register")
-    return repeaters, scan_flops, other_registers
+    return repeaters, scan_flops, latches, other_registers
 
 
 def verilog_modules(paths):
@@ -134,7 +162,7 @@ def declared_indices(module, port):
     return [int(bit.rsplit("[", 1)[1][:-1]) if "[" in bit else 0 for bit in module.port_bits(port)]
 
 
-def trace_chains(cells, assigns, module, scan_in, scan_out, repeaters, scan_flops, scan_in_pin):
+def trace_chains(cells, assigns, module, scan_in, scan_out, repeaters, scan_flops, latches, scan_in_pin):
     loads = {}
     for number, (cell, _, pins) in enumerate(cells):
         for pin, bits in pins.items():
@@ -147,7 +175,7 @@ def trace_chains(cells, assigns, module, scan_in, scan_out, repeaters, scan_flop
     outputs = {bit: index for index, bit in module.indexed_bits(scan_out)}
 
     def next_stops(start):
-        """Scan inputs and scan outputs reachable from a net through buffers and inverters."""
+        """Scan inputs, latch inputs and scan outputs reachable from a net through buffers and inverters."""
         stops = []
         seen = set()
         pending = [(start, False)]
@@ -168,6 +196,8 @@ def trace_chains(cells, assigns, module, scan_in, scan_out, repeaters, scan_flop
                         pending.append((output[0], inverted != repeaters[cell][2]))
                 elif cell in scan_flops and pin == scan_in_pin:
                     stops.append(("flop", number, inverted))
+                elif cell in latches and pin == latches[cell][0]:
+                    stops.append(("latch", number, inverted))
         return stops
 
     chains = []
@@ -177,6 +207,8 @@ def trace_chains(cells, assigns, module, scan_in, scan_out, repeaters, scan_flop
         raise CheckError(f"scan inputs {scan_in} and outputs {scan_out} differ in their bits")
     for index, bit in input_bits:
         flops = []
+        chain_latches = []
+        order = []
         inverted = False
         net = bit
         where = bit
@@ -194,23 +226,32 @@ def trace_chains(cells, assigns, module, scan_in, scan_out, repeaters, scan_flop
                     raise CheckError(f"chain {index} ends at {bit_name(scan_out, target)}")
                 break
             if target in on_chain:
-                raise CheckError(f"chain {index} meets flop {plain(cells[target][1])} a second time")
+                raise CheckError(f"chain {index} meets {kind} {plain(cells[target][1])} a second time")
             on_chain.add(target)
             cell, name, pins = cells[target]
-            output_pin, flop_inverts = scan_flops[cell]
-            inverted = inverted != flop_inverts
-            flops.append(name)
-            where = f"flop {plain(name)}"
+            # A lockup latch hands the bit on within the cycle and adds nothing to the expected length. The
+            # simulation has no delays, so it catches a latch that never opens but not the hold margin it gives.
+            if kind == "latch":
+                _, output_pin, stage_inverts = latches[cell]
+                chain_latches.append(name)
+                where = f"lockup latch {plain(name)}"
+            else:
+                output_pin, stage_inverts = scan_flops[cell]
+                flops.append(name)
+                where = f"flop {plain(name)}"
+            inverted = inverted != stage_inverts
+            order.append(name)
             output = pins.get(output_pin, [])
             if not output:
                 raise CheckError(f"chain {index} breaks at {where}: its {output_pin} is open")
             net = output[0]
         if not flops:
             raise CheckError(f"chain {index} holds no flop")
-        chains.append({"index": index, "length": len(flops), "inverted": inverted, "flops": flops})
+        chains.append({"index": index, "length": len(flops), "inverted": inverted, "flops": flops,
+                       "latches": chain_latches, "order": order})
 
     scan_count = sum(1 for cell, _, _ in cells if cell in scan_flops)
-    if scan_count != len(on_chain):
+    if scan_count != sum(chain["length"] for chain in chains):
         stray = [name for number, (cell, name, _) in enumerate(cells) if cell in scan_flops and number not in on_chain]
         raise CheckError(f"{len(stray)} scan flops are on no chain, first {plain(stray[0])}")
     return chains
@@ -223,9 +264,12 @@ def describe(stop, cells, scan_out):
     return plain(cells[target][1])
 
 
-def compare_report(chains, path):
-    """Holds the traced chains to the order that the scan stage reported."""
-    reported = {}
+def read_report(path):
+    """Chains of a scan report by scan input, each the names of its flops and lockup latches in order."""
+    chains = {}
+    counts = {}
+    latches = set()
+    summary = None
     current = None
     try:
         with open(path) as handle:
@@ -234,26 +278,85 @@ def compare_report(chains, path):
                 if not fields:
                     continue
                 if fields[0] == "chain":
-                    match = re.fullmatch(r"\S+\[(\d+)\]", fields[1])
-                    if len(fields) != 4 or not match:
+                    match = re.fullmatch(r"\S+\[(\d+)\]", fields[1]) if len(fields) in (3, 4) else None
+                    if not match or (len(fields) == 4 and not fields[3].isdigit()):
                         raise CheckError(f"{path}:{number}: unparsed chain line")
-                    current = reported.setdefault(int(match.group(1)), [])
+                    current = chains.setdefault(int(match.group(1)), [])
+                    if len(fields) == 4:
+                        counts[int(match.group(1))] = int(fields[3])
+                elif fields[:2] == ["lockup", "latches"]:
+                    summary = set(fields[2:])
+                    current = None
                 elif current is not None and len(fields) == 1:
                     current.append(fields[0].replace("\\", ""))
+                elif current is not None and fields[1:] == ["(lockup", "latch)"]:
+                    current.append(fields[0].replace("\\", ""))
+                    latches.add(current[-1])
                 else:
                     raise CheckError(f"{path}:{number}: unparsed line")
     except OSError as error:
         raise CheckError(f"cannot read scan report {path}: {error.strerror}")
+    for index, count in counts.items():
+        listed = sum(1 for name in chains[index] if name not in latches)
+        if listed != count:
+            raise CheckError(f"{path}: chain {index} lists {listed} flops, its heading says {count}")
+    if summary is not None and summary != latches:
+        raise CheckError(f"{path}: the lockup latches of the chains differ from its closing list")
+    return chains
+
+
+def first_difference(traced, listed):
+    return next((step for step, pair in enumerate(zip(traced, listed)) if pair[0] != pair[1]),
+                min(len(traced), len(listed)))
+
+
+def compare_reports(chains, report, blocks):
+    """Holds the traced chains to the order that the scan stages reported. Cells of a block instance
+    are held to the block's report, segment by segment, and the level's own cells to its report."""
+    own = read_report(report) if report else None
+    block_reports = {path: read_report(path) for _, path in blocks}
+    used = set()
+    own_chains = set()
     for chain in chains:
-        traced = [plain(name) for name in chain["flops"]]
-        listed = reported.get(chain["index"])
-        if listed is None:
-            raise CheckError(f"chain {chain['index']} is missing from {path}")
-        if traced != listed:
-            step = next((i for i, pair in enumerate(zip(traced, listed)) if pair[0] != pair[1]), min(len(traced), len(listed)))
-            raise CheckError(f"chain {chain['index']} differs from {path} at position {step}")
-    if len(reported) != len(chains):
-        raise CheckError(f"{path} lists {len(reported)} chains, the netlist has {len(chains)}")
+        index = chain["index"]
+        own_cells = []
+        segments = []
+        previous = None
+        for name in chain["order"]:
+            block = next(((prefix, path) for prefix, path in blocks if name.startswith(prefix)), None)
+            if block is None:
+                own_cells.append(plain(name))
+            elif block == previous:
+                segments[-1][2].append(plain(name[len(block[0]):]))
+            else:
+                segments.append((block[0], block[1], [plain(name[len(block[0]):])]))
+            previous = block
+
+        if own is not None and own_cells:
+            listed = own.get(index)
+            if listed is None:
+                raise CheckError(f"chain {index} is missing from {report}")
+            if own_cells != listed:
+                raise CheckError(f"chain {index} differs from {report} at position {first_difference(own_cells, listed)}")
+            own_chains.add(index)
+
+        for prefix, path, names in segments:
+            instance = plain(prefix[:-1])
+            match = next((number for number, listed in block_reports[path].items() if listed[:1] == names[:1]), None)
+            if match is None:
+                raise CheckError(f"chain {index} enters {instance} at {names[0]}, which starts no chain of {path}")
+            listed = block_reports[path][match]
+            if names != listed:
+                raise CheckError(f"chain {index} differs from chain {match} of {path} in {instance} "
+                                 f"at position {first_difference(names, listed)}")
+            used.add((prefix, match))
+
+    if own is not None and set(own) != own_chains:
+        raise CheckError(f"{report} lists {len(own)} chains, the netlist has {len(own_chains)}")
+    for prefix, path in blocks:
+        for number in block_reports[path]:
+            if (prefix, number) not in used:
+                raise CheckError(f"chain {number} of {path} in {plain(prefix[:-1])} lies on no chain")
 
 
 # PATTERN
@@ -323,7 +426,8 @@ def prepare(arguments):
             models = json.load(handle)["modules"]
     except (OSError, ValueError, KeyError) as error:
         raise CheckError(f"cannot read cell models {arguments.models_json}: {error}")
-    repeaters, scan_flops, other_registers = classify(models, arguments.scan_in_pin, arguments.scan_enable_pin)
+    repeaters, scan_flops, latches, other_registers = classify(models, arguments.scan_in_pin,
+                                                               arguments.scan_enable_pin)
     if not scan_flops:
         raise CheckError("the cell models hold no scan flop")
 
@@ -335,6 +439,12 @@ def prepare(arguments):
         if port not in module.ports:
             raise CheckError(f"{arguments.top} has no port {port}")
     cells, assigns = flatten(modules, arguments.top)
+    blocks = []
+    for block, report in arguments.block_reports:
+        names = [name for cell, name, _, _ in module.instances if cell == block]
+        if not names:
+            raise CheckError(f"{arguments.top} holds no instance of {block}")
+        blocks += [(f"{name}/", report) for name in names]
 
     # MODELS FOR EVERY CELL
     known = set(models) | verilog_modules(arguments.extra_model)
@@ -351,12 +461,13 @@ def prepare(arguments):
             handle.write(f"module {cell};\nendmodule\n")
 
     chains = trace_chains(cells, assigns, module, arguments.scan_in, arguments.scan_out, repeaters, scan_flops,
-                          arguments.scan_in_pin)
-    if arguments.report:
-        compare_report(chains, arguments.report)
+                          latches, arguments.scan_in_pin)
+    if arguments.report or blocks:
+        compare_reports(chains, arguments.report, blocks)
+    lockups = {name for chain in chains for name in chain["latches"]}
     unscanned_registers = 0
     for cell, name, _ in cells:
-        if cell in other_registers:
+        if cell in other_registers and name not in lockups:
             if other_registers[cell]:
                 raise CheckError(f"{cell} ({plain(name)}) {other_registers[cell]}")
             unscanned_registers += 1
@@ -394,13 +505,15 @@ def prepare(arguments):
         "columns": {str(index): column for column, index in enumerate(out_order)},
         "cells": len(cells),
         "unscanned_registers": unscanned_registers,
-        "chains": [{key: chain[key] for key in ("index", "length", "inverted")} for chain in chains],
+        "chains": [{"index": chain["index"], "length": chain["length"], "latches": len(chain["latches"]),
+                    "inverted": chain["inverted"]} for chain in chains],
         "started": time.time(),
     }
     with open(os.path.join(arguments.out, "plan.json"), "w") as handle:
         json.dump(plan, handle, indent=1)
     total = sum(chain["length"] for chain in chains)
-    print(f"scan shift: {len(chains)} chains, {total} flops, {len(cells)} cells, {cycles} cycles to simulate")
+    print(f"scan shift: {len(chains)} chains, {total} flops, {len(lockups)} lockup latches, {len(cells)} cells, "
+          f"{cycles} cycles to simulate")
     return 0
 
 
@@ -434,7 +547,8 @@ def judge(arguments):
         delay = chain["length"]
         window = seen[delay:delay + length]
         misses = sum(1 for got, wanted in zip(window, expected) if got != wanted)
-        line = f"chain {index}: {chain['length']} flops, {'inverting' if chain['inverted'] else 'not inverting'}"
+        latched = f" and {chain['latches']} lockup latches" if chain["latches"] else ""
+        line = f"chain {index}: {chain['length']} flops{latched}, {'inverting' if chain['inverted'] else 'not inverting'}"
         if misses == 0:
             print(f"{line}, pattern out after {delay} cycles")
             continue
@@ -467,6 +581,13 @@ def hold(text):
     return name, int(value)
 
 
+def block_report(text):
+    module, _, path = text.partition("=")
+    if not module or not path:
+        raise argparse.ArgumentTypeError(f"block report '{text}' is not MODULE=REPORT")
+    return module, path
+
+
 def main():
     parser = argparse.ArgumentParser()
     steps = parser.add_subparsers(dest="step", required=True)
@@ -483,6 +604,7 @@ def main():
     first.add_argument("--scan-in-pin", default="SI")
     first.add_argument("--scan-enable-pin", default="SE")
     first.add_argument("--report")
+    first.add_argument("--block-report", dest="block_reports", action="append", type=block_report, default=[])
     first.add_argument("--out", required=True)
     last = steps.add_parser("judge")
     last.add_argument("--out", required=True)

@@ -45,3 +45,25 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by the layout flow after synthesis"
+
+# FAULTS OF THE OWN CHECKS
+[[fault]]
+name = "partition_scan_cut"
+build = "python3 tests/faults/partition_scan_cut.py build/top/2_place.v build/top/2_place.v"
+command = "make check-scan-top"
+says = "breaks after scan_in"
+needs = ["build/top/2_place.v", "build/section/5_detail_place.v"]
+
+[[fault]]
+name = "lockup_latch_shut"
+build = "python3 tests/faults/lockup_latch_shut.py build/top/2_place.v build/top/2_place.v"
+command = "make check-scan-top"
+says = "samples wrong"
+needs = ["build/top/2_place.v", "build/section/5_detail_place.v"]
+
+[[fault]]
+name = "port_register_moved"
+build = "make -s fault-port-skew"
+command = "make -s check-port-skew SKEW_ODB=build/checks/faults/port_skew/6_final.odb SKEW_SPEF=build/checks/faults/port_skew/6_final.spef SKEW_DIR=build/checks/faults/port_skew/check"
+says = "limit 42.0 ps"
+needs = ["build/top/6_final.odb", "build/top/6_final.spef"]
