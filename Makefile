@@ -15,7 +15,7 @@ PYTHON ?= python3
 -include tools/simulate.mk
 -include checks/checks.mk
 
-.PHONY: ci model-test cases-check bench early check-floorplan clean-signoff
+.PHONY: ci signoff model-test cases-check bench early check-floorplan clean-signoff
 
 # MODEL AND CASES
 model-test:
@@ -44,3 +44,18 @@ check-floorplan: $(SECTION_PLACED_DEF) $(TOP_PLACED_DEF)
 
 ci: model-test cases-check bench section-place top-place equivalence-section early check-floorplan \
 	check-scan-section check-scan-top check-unknown-section check-unknown-top check-vt-section check-vt-top
+
+# WHOLE SIGN-OFF
+# Both levels to GDS, the sign-off command on each, then the own checks on the final netlists and the
+# sign-off runs' outputs. Every step runs even after a failure, and the target fails if any did.
+SIGNOFF_CHECKS := check-floorplan check-scan-section check-scan-top check-unknown-section check-unknown-top \
+	check-vt-section check-vt-top check-port-skew check-flat-timing check-pll-ir
+SIGNOFF_NETLISTS := CHECK_SECTION_NETLIST=$(SB)/6_final.v CHECK_TOP_NETLIST=$(TB)/6_final.v
+
+signoff: section-views top-final
+	@status=0; \
+	signoff run signoff/mcfi_section.toml -j $(THREADS) || status=1; \
+	signoff run signoff/mcfi_top.toml -j $(THREADS) || status=1; \
+	for check in $(SIGNOFF_CHECKS); do \
+		$(MAKE) --no-print-directory $$check $(SIGNOFF_NETLISTS) THREADS=$(THREADS) || { echo "FAILED $$check"; status=1; }; \
+	done; exit $$status

@@ -166,3 +166,15 @@ fault-port-skew:
 		$(call pnr_run,$(CHECKS_ROOT)/tests/faults/port_clock_move.tcl,$(SKEW_FAULT_DIR)/fault.log)
 	@cp $(SKEW_SPEF) $(SKEW_FAULT_DIR)/6_final.spef
 	@grep "^port clock move" $(SKEW_FAULT_DIR)/fault.log
+
+# PLL PIN DROP
+# Sign-off's drop analysis runs at the typical corner, whose supply is 0.7 V. Its voltage tables give
+# each pin of the PLL, which must stay within 1% of the supply on both nets.
+PLL_IR_DIR ?= build/signoff/mcfi_top/ir
+PLL_IR_SUPPLY_V := 0.7
+PLL_IR_LIMIT_PCT := 1.0
+
+.PHONY: check-pll-ir
+check-pll-ir:
+	$(PYTHON) $(CHECKS_ROOT)/checks/pll_ir.py --ir-dir $(PLL_IR_DIR) --instance u_pll \
+		--supply $(PLL_IR_SUPPLY_V) --limit-pct $(PLL_IR_LIMIT_PCT)

@@ -67,3 +67,9 @@ build = "make -s fault-port-skew"
 command = "make -s check-port-skew SKEW_ODB=build/checks/faults/port_skew/6_final.odb SKEW_SPEF=build/checks/faults/port_skew/6_final.spef SKEW_DIR=build/checks/faults/port_skew/check"
 says = "limit 42.0 ps"
 needs = ["build/top/6_final.odb", "build/top/6_final.spef"]
+
+[[fault]]
+name = "pll_pin_sag"
+build = "python3 tests/faults/pll_ir_sag.py build/checks/faults/pll_ir"
+command = "make -s check-pll-ir PLL_IR_DIR=build/checks/faults/pll_ir"
+says = "drop 1.500% (limit 1.0%) FAIL"
