@@ -214,6 +214,8 @@ Registers are 32 bits wide, and ``apb_paddr[1:0]`` is ignored. Every access is
 decided in its setup phase, and ``apb_pready`` is 1 in its access phase, so no
 access waits, whatever the state of pix_clk or refclk. The one exception is an
 access that starts during the pclk reset (see `First access after a reset`_).
+``apb_prdata`` changes only at the edge that decides an access and holds its
+value between accesses.
 Reserved bits read 0 and are ignored on write.
 
 =====  ==========  ======  ==========  =====================================================
@@ -378,8 +380,8 @@ side and the refclk side keep running on their copies.
 * A transfer in flight leaves the receiver with its old copy or the complete new
   one. The pclk side counts its handshake as pending until the acknowledge is
   low again, and starts no new transfer before that.
-* The ERRORS copy reads 0 and is refreshed from the pix side within a few pclk
-  cycles.
+* The ERRORS copy reads 0 until it is refreshed from the pix side. A read decided
+  at the third pclk edge after the release, or later, returns the counts.
 
 The synchronizer asserts at once and holds the pclk logic in reset for at least
 two pclk edges after the pin rises, which clears all registers. The minimum of

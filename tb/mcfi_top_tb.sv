@@ -165,6 +165,7 @@ module mcfi_top_tb;
   int vector_delay;
   int frame_limit;
   int source_hold;
+  longint vector_hold_item;
   int source_fault_frame;
   int source_missing_frame;
   int vector_fault_frame;
@@ -196,6 +197,7 @@ module mcfi_top_tb;
     .delay_cycles  (0),
     .frame_limit   (frame_limit),
     .hold_frame    (source_hold),
+    .hold_item     (-1),
     .fault_frame   (source_fault_frame),
     .missing_frame (source_missing_frame),
     .seed          (seed),
@@ -219,6 +221,7 @@ module mcfi_top_tb;
     .delay_cycles  (vector_delay),
     .frame_limit   (frame_limit),
     .hold_frame    (-1),
+    .hold_item     (vector_hold_item),
     .fault_frame   (vector_fault_frame),
     .missing_frame (vector_missing_frame),
     .seed          (seed),
@@ -323,6 +326,12 @@ module mcfi_top_tb;
 
   assign hold = hold_sequence || (pix_rst_n !== 1'b1) || (since_rise + 1 <= OPEN_EDGES) || lock_window;
 
+  // A random start leaves the partitions' assertions judging state that no reset has cleared yet.
+  // They are switched on once pix_clk has run long enough for the reset to reach the partitions,
+  // which every test holds through the first 32 cycles by the pin or the lock. The simulator
+  // ignores the scope and switches every assertion, so the PLL model checks with $error instead.
+  initial $assertoff(0, dut);
+
   always @(posedge pix_clk_out[0]) begin
     if (since_fall < 1000) since_fall++;
     if (since_rise < 1000) since_rise++;
@@ -332,7 +341,10 @@ module mcfi_top_tb;
       if (epoch_countdown == 0) epochs++;
     end
     if (lock_window && lock_window_edges < 1000) lock_window_edges++;
-    if (pix_edges >= 8) known_armed = 1;
+    if (pix_edges >= 8 && !known_armed) begin
+      known_armed = 1;
+      $asserton(0, dut);
+    end
   end
 
   // Nothing is judged before pix_clk has run long enough for the reset to act.
@@ -416,6 +428,26 @@ module mcfi_top_tb;
     if (bus_known_armed && bus_since_preset >= 4 && ($isunknown(apb_pready) || $isunknown(apb_pslverr))) begin
       fail($sformatf("apb_pready %b or apb_pslverr %b unknown", apb_pready, apb_pslverr));
     end
+  end
+
+  // READ DATA BETWEEN ACCESSES
+  // An access is decided in its setup phase, or in its first access cycle after a reset. apb_prdata
+  // must hold over every other rising edge, so a read value never changes after it was decided.
+  // Shift edges are left out, because a netlist with its chains stitched shifts this register too.
+  logic [31:0] prdata_before;
+  bit prdata_must_hold;
+
+  initial prdata_must_hold = 0;
+
+  always @(negedge bus_clock) begin
+    #(SETTLE);
+    if (prdata_must_hold && presetn === 1'b1 && apb_prdata !== prdata_before) begin
+      fail($sformatf("apb_prdata changed from %08h to %08h at an edge that decides no access", prdata_before,
+                     apb_prdata));
+    end
+    prdata_before = apb_prdata;
+    prdata_must_hold = presetn === 1'b1 && bus_since_preset >= 3 && scan_en === 1'b0 && !$isunknown(apb_prdata)
+                       && (apb_psel === 1'b0 || apb_pready === 1'b1);
   end
 
   // A call at the rising edge itself may run before the edge is recorded, which reads as a full
@@ -1098,6 +1130,45 @@ module mcfi_top_tb;
     skip_frame = vector_missing_frame;
     wait_output_past(vector_missing_frame, "frames around a vector frame without its start");
     expect_errors(source_faults + 1, vector_faults + 1, 3);
+
+    vector_frame_end_burst();
+    expect_errors(source_faults + 1, vector_faults + 1, 3);
+    errors_after_presets(8, (32'd3 << 16) | (32'(vector_faults + 1) << 8) | 32'(source_faults + 1));
+  endtask
+
+  // VECTOR FRAME END AT FULL RATE
+  // The last two vectors of a frame are held back until the output waits for them, so that every
+  // partition has its vector credits back. They then go at one per cycle, with the next frame start
+  // right behind them, which the vector port must not take as part of the ending frame.
+  task automatic vector_frame_end_burst();
+    int frame = next_fresh_frame();
+    longint per_frame = longint'(secq) * longint'(qrows) / 2;
+    realtime start = $realtime;
+    vector_hold_item = longint'(frame + 1) * per_frame - 2;
+    while ((vector_items < vector_hold_item || expected_frame != frame) && $realtime - start < frame_limit_ns(3)) begin
+      @(posedge pix_clk_out[1]);
+    end
+    if (vector_items < vector_hold_item || expected_frame != frame) begin
+      fail($sformatf("frame %0d: output at frame %0d with %0d of %0d vectors taken before the held pair",
+                     frame, expected_frame, vector_items, vector_hold_item));
+    end
+    repeat (6 * 16 * secq) @(posedge pix_clk_out[1]);
+    vector_hold_item = -1;
+    wait_output_past(frame + 1, "frames after a vector frame that ends at full rate");
+  endtask
+
+  // ERRORS AFTER PRESETN ALONE
+  // The first read after the release sees the reset value, and the copy is refreshed from the pix
+  // side by the read that follows it, three pclk cycles after the release.
+  task automatic errors_after_presets(input int count, input logic [31:0] counts);
+    for (int pulse = 0; pulse < count; pulse++) begin
+      repeat (random_range(1, 13)) @(posedge pclk);
+      pulse_preset();
+      expect_register(ADDR_ERRORS, 32'h00FF_FFFF, 0);
+      expect_register(ADDR_ERRORS, 32'h00FF_FFFF, counts);
+    end
+    expect_register(ADDR_PLL_STATUS, 32'h0000_0003, 32'h3);
+    expect_register(ADDR_STATUS, 32'h0000_0001, 32'h1);
   endtask
 
   // MARKER FAULT HELPERS
@@ -1215,6 +1286,7 @@ module mcfi_top_tb;
     vector_delay = 0;
     frame_limit = 0;
     source_hold = -1;
+    vector_hold_item = -1;
     source_fault_frame = -1;
     source_missing_frame = -1;
     vector_fault_frame = -1;

@@ -71,12 +71,20 @@ module disp_pll (
 
   // DIVIDER CHECK
   // The PLL samples its pins on refclk, so the divider must hold from the edge before enable is
-  // seen until enable is seen low again.
+  // seen until enable is seen low again. Pins from a random start mean nothing, so the check
+  // starts once enable has been low on three edges in a row, which the refclk side's reset ensures.
+  // It is an $error rather than an assertion, so it stays on while the bench holds the design's
+  // assertions off.
+  localparam int ARM_EDGES = 3;
+  int low_edges;
+
+  initial low_edges = 0;
+
   always @(posedge refclk) begin
-    if (enable === 1'b1) begin
-      assert (div === div_sampled)
-        else $error("disp_pll: div changed from %0d to %0d while enabled", div_sampled, div);
+    if (low_edges >= ARM_EDGES && enable === 1'b1 && div !== div_sampled) begin
+      $error("disp_pll: div changed from %0d to %0d while enabled", div_sampled, div);
     end
+    if (low_edges < ARM_EDGES) low_edges = (enable === 1'b0) ? low_edges + 1 : 0;
     div_sampled <= div;
   end
 

@@ -19,6 +19,7 @@ module top_stream_driver #(
   input  int               delay_cycles, // idle cycles after enable rises
   input  int               frame_limit,  // frames to send, 0 for no limit
   input  int               hold_frame,   // the start of this frame is not offered, -1 for none
+  input  longint           hold_item,    // this item is not offered, -1 for none
   input  int               fault_frame,  // this frame carries marker faults, -1 for none
   input  int               missing_frame, // this frame has no frame start bit, -1 for none
   input  int               seed,
@@ -173,7 +174,7 @@ module top_stream_driver #(
 
     if (valid !== 1'b1) begin
       offer = loaded && enable && (frame_limit == 0 || next_index < longint'(frame_limit) * per_frame)
-              && next_index != longint'(hold_frame) * per_frame;
+              && next_index != longint'(hold_frame) * per_frame && next_index != hold_item;
       if (offer && wait_count > 0) begin
         wait_count--;
         offer = 0;
