@@ -21,6 +21,21 @@ module mcfi_reset_sync (
   end
 
   // TEST BYPASS
-  assign rst_n_out = test_mode ? rst_n_in : second_stage;
+  // Kit cells, so that synthesis cannot fold the raw reset into the logic that the synchronized
+  // reset feeds, where test_mode's case analysis would no longer cut it off in functional mode.
+  logic func_select;
+
+  INVx2_ASAP7_75t_R u_select_inverter (
+    .A(test_mode),
+    .Y(func_select)
+  );
+
+  AO22x2_ASAP7_75t_R u_bypass (
+    .A1(second_stage),
+    .A2(func_select),
+    .B1(rst_n_in),
+    .B2(test_mode),
+    .Y(rst_n_out)
+  );
 
 endmodule
