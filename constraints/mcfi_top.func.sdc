@@ -111,3 +111,12 @@ set_case_analysis 0 [get_ports {scan_in[*]}]
 # Scan outputs follow functional registers in this mode, and nothing reads them until shift.
 set_output_delay 0 -clock pix_clk [get_ports {scan_out[*]}]
 set_false_path -to [get_ports {scan_out[*]}]
+
+# SCAN DATA OF THE SCAN FLOPS
+# With scan_en at 0 every scan flop loads D and ignores SI (the cell's function is QN = !(SE ? SI : D)), so no
+# SI input is sampled in this mode and none has a setup or hold to keep. Without this the hops of a chain
+# from one clock tree to the next show as paths between unrelated clocks.
+set scan_flops [get_cells -quiet -filter "ref_name =~ SDFH*"]
+if {[llength $scan_flops]} {
+    set_false_path -to [get_pins -of_objects $scan_flops -filter "direction == input && name == SI"]
+}
