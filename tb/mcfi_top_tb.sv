@@ -234,6 +234,8 @@ module mcfi_top_tb;
 
   // SECTION OUTPUTS
   bit known_armed;                        // the reset has had pix_clk edges to act
+  bit scan_scrambled;                     // scan shift has left the flops at random
+  wire ports_judged = known_armed && !scan_scrambled;
   logic hold;
   int epochs;
   int frames_done;
@@ -253,7 +255,7 @@ module mcfi_top_tb;
     .random_ready   (random_ready),
     .long_holds     (long_holds),
     .seed           (seed),
-    .armed          (known_armed),
+    .armed          (ports_judged),
     .hold           (hold),
     .epochs         (epochs),
     .source_starts  (source_starts),
@@ -341,16 +343,27 @@ module mcfi_top_tb;
       if (epoch_countdown == 0) epochs++;
     end
     if (lock_window && lock_window_edges < 1000) lock_window_edges++;
-    if (pix_edges >= 8 && !known_armed) begin
+    if (pix_edges >= 8 && !known_armed && !scan_scrambled) begin
       known_armed = 1;
       $asserton(0, dut);
     end
   end
 
+  // SCAN SHIFT
+  // A netlist with its chains stitched shifts every flop while scan_en is 1, so its state is random from
+  // the first shift until the resets are applied again, and neither the ports nor the assertions are
+  // judged in between.
+  initial scan_scrambled = 0;
+
+  always @(posedge scan_en) begin
+    scan_scrambled = 1;
+    $assertoff(0, dut);
+  end
+
   // Nothing is judged before pix_clk has run long enough for the reset to act.
   always @(negedge pix_clk_out[0]) begin
     #(SETTLE);
-    if (known_armed) begin
+    if (ports_judged) begin
       if ($isunknown(src_ready)) fail($sformatf("src_ready %b unknown", src_ready));
       if (pin_window || lock_closed) closed_samples++;
       if (pin_window && src_ready !== 1'b0) fail("src_ready open while the pix side is in reset");
@@ -360,7 +373,7 @@ module mcfi_top_tb;
 
   always @(negedge pix_clk_out[1]) begin
     #(SETTLE);
-    if (known_armed) begin
+    if (ports_judged) begin
       if ($isunknown(mv_ready)) fail($sformatf("mv_ready %b unknown", mv_ready));
       if (pin_window && mv_ready !== 1'b0) fail("mv_ready open while the pix side is in reset");
       if (lock_closed && mv_ready !== 1'b0 && lock_violation == 0) lock_violation = $realtime;
@@ -369,7 +382,7 @@ module mcfi_top_tb;
 
   always @(negedge pix_clk_out[2]) begin
     #(SETTLE);
-    if (known_armed) begin
+    if (ports_judged) begin
       if (pin_window && sec_valid !== 8'h00) fail($sformatf("sec_valid %b while the pix side is in reset", sec_valid));
       if (lock_closed && sec_valid !== 8'h00 && lock_violation == 0) lock_violation = $realtime;
     end
@@ -446,7 +459,7 @@ module mcfi_top_tb;
                      apb_prdata));
     end
     prdata_before = apb_prdata;
-    prdata_must_hold = presetn === 1'b1 && bus_since_preset >= 3 && scan_en === 1'b0 && !$isunknown(apb_prdata)
+    prdata_must_hold = presetn === 1'b1 && bus_since_preset >= 3 && !scan_scrambled && !$isunknown(apb_prdata)
                        && (apb_psel === 1'b0 || apb_pready === 1'b1);
   end
 
@@ -1220,6 +1233,9 @@ module mcfi_top_tb;
     presetn = 0;
     ref_rst_n = 0;
     pix_rst_n = 0;
+    scan_scrambled = 0;
+    known_armed = 0;
+    pix_edges = 0;
     repeat (4) @(posedge test_clk);
     #1.0;
     presetn = 1;
