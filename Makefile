@@ -15,7 +15,7 @@ PYTHON ?= python3
 -include tools/simulate.mk
 -include checks/checks.mk
 
-.PHONY: ci signoff model-test cases-check bench early check-floorplan clean-signoff
+.PHONY: ci signoff model-test cases-check bench mutants early check-floorplan clean-signoff
 
 # MODEL AND CASES
 model-test:
@@ -30,6 +30,12 @@ bench:
 	signoff run signoff/mcfi_section.toml --only lock,design,bench --out $(BUILD)/signoff-ci/mcfi_section
 	signoff run signoff/mcfi_top.toml --only lock,design,bench --out $(BUILD)/signoff-ci/mcfi_top
 
+# MUTANTS
+mutants:
+	mkdir -p $(BUILD)/signoff-ci
+	signoff run signoff/mcfi_section.toml --only mutants -j $(THREADS) --out $(BUILD)/signoff-ci/mcfi_section.mutants
+	signoff run signoff/mcfi_top.toml --only mutants -j $(THREADS) --out $(BUILD)/signoff-ci/mcfi_top.mutants
+
 # EARLY SIGN-OFF ON THE PLACED PARTITION AND THE TOP
 early: $(SECTION_PLACED_DEF) $(TOP_PLACED_DEF)
 	signoff run signoff/mcfi_section.toml --early $(SECTION_PLACED_DEF) --out $(BUILD)/signoff-ci/mcfi_section.early
@@ -42,13 +48,13 @@ check-floorplan: $(SECTION_PLACED_DEF) $(TOP_PLACED_DEF)
 	$(PYTHON) checks/floorplan.py top --def $(TOP_PLACED_DEF) --limits signoff/mcfi_top.limits.toml \
 		--lef $(TOP_SECTION_LEF) --lef $(TOP_PLL_LEF) --chains
 
-ci: model-test cases-check bench section-place top-place equivalence-section early check-floorplan \
+ci: model-test cases-check bench mutants section-place top-place equivalence-section early check-floorplan \
 	check-scan-section check-scan-top check-unknown-section check-unknown-top check-vt-section check-vt-top
 
 # WHOLE SIGN-OFF
 # Both levels to GDS, the sign-off command on each, then the own checks on the final netlists and the
 # sign-off runs' outputs. Every step runs even after a failure, and the target fails if any did.
-SIGNOFF_CHECKS := check-floorplan check-scan-section check-scan-top check-unknown-section check-unknown-top \
+SIGNOFF_CHECKS := check-floorplan check-keepout check-scan-section check-scan-top check-unknown-section check-unknown-top \
 	check-vt-section check-vt-top check-port-skew check-flat-timing check-pll-ir
 SIGNOFF_NETLISTS := CHECK_SECTION_NETLIST=$(SB)/6_final.v CHECK_TOP_NETLIST=$(TB)/6_final.v
 
