@@ -83,10 +83,11 @@ spine's height on the west edge. The LEF gives the exact positions.
 Power
 =====
 
-The chip's grid feeds the block only on its M9. The feed points are the points
-where the chip's M9 grid meets the block, on a regular pitch of 50 um for each
-rail along the block's M9 straps of that rail, over the whole outline except the
-notch. These points are the sources of the top's IR analysis, and the block
+The chip's grid feeds the block only on its M9. The block's M9 straps come in
+VDD and VSS pairs, eight pairs to a partition column (23.742 um apart), and the
+chip's grid meets every second strap of each rail (47.484 um apart) every 50 um
+along it, over the whole outline except the notch. The feed points are these
+meeting points. These points are the sources of the top's IR analysis, and the block
 draws no current anywhere else. The drop from the supply to these points
 belongs to the chip and lies outside the block's limit of 2% per rail, which is
 split as 0.5% in a partition and 1.5% at the top.
@@ -164,7 +165,7 @@ the top is placed (commit 46253ea). These points remain before the hand-off:
 
 * The latencies of the three forwarded clocks and of the port registers at SS
   and FF, to be measured after the top's clock tree (see `Forwarded clocks`_).
-* The top's IR analysis from the chip's M9 feed points at 50 um per rail, with
+* The top's IR analysis from the chip's M9 feed points (see Power_), with
   each partition at its own sign-off power, and the drop at the PLL's M8 pins
   (see Power_).
 * Flat timing of both levels with extracted parasitics, once the top is routed.

@@ -20,8 +20,8 @@ write_def $::env(RESULTS_DIR)/6_final.def
 write_verilog $::env(RESULTS_DIR)/6_final.v
 
 # FEED POINTS
-# The chip's grid meets the M9 straps of each rail on a 50 um pitch, over the outline but the notch. The
-# points start at the first full-width strap of the rail and half a pitch up from the die's foot.
+# The chip's grid meets every second M9 strap of each rail, from the first, every 50 um along it, over the
+# outline but the notch. The points start half a pitch up from the die's foot.
 set m9 [[ord::get_db_tech] findLayer M9]
 set strap [ord::microns_to_dbu $supply(strap_width)]
 set pitch [ord::microns_to_dbu $supply(feed_pitch)]
@@ -36,12 +36,15 @@ foreach net_name {VDD VSS} {
             lappend straps [list [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin] [$box yMax]]
         }
     }
-    set straps [lsort -integer -index 0 $straps]
-    set first [lindex $straps 0 0]
+    set columns [lsort -integer -unique [lmap item $straps { lindex $item 0 }]]
+    set fed [lmap index [lsearch -all $columns *] {
+        if {$index % $supply(feed_strap_step)} continue
+        lindex $columns $index
+    }]
     set points {}
     foreach item $straps {
         lassign $item x y0 y1
-        if {($x - $first) % $pitch} continue
+        if {$x ni $fed} continue
         for {set y [expr {$pitch / 2}]} {$y < [[$block getDieArea] yMax]} {incr y $pitch} {
             if {$y < $y0 || $y > $y1} continue
             lappend points [list $x $y]

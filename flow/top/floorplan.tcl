@@ -37,11 +37,14 @@ set die_width [snap [expr {$floorplan(aspect) * $die_height}] $floorplan(site_wi
 set notch_x [snap [expr {(1.0 - $floorplan(notch_width)) * $die_width}] $floorplan(site_width)]
 set notch_y [snap [expr {(1.0 - $floorplan(notch_height)) * $die_height}] $floorplan(row_height)]
 set outline [list 0 0 $die_width 0 $die_width $notch_y $notch_x $notch_y $notch_x $die_height 0 $die_height]
-# The core stays a row and a few sites inside the die, so the outer rails lie wholly under the straps.
+# The core stays a row and a few sites inside the die, so the outer rails lie wholly under the straps. Along
+# the notch the grid's straps stop 1 um short of the die edge, so the core keeps four rows from it there, or
+# the last rails under the notch would reach no strap over 400 um.
 set margin_x $floorplan(core_margin_x)
 set margin_y $floorplan(core_margin_y)
-set core [list $margin_x $margin_y [expr {$die_width - $margin_x}] $margin_y [expr {$die_width - $margin_x}] [expr {$notch_y - $margin_y}] \
-    [expr {$notch_x - $margin_x}] [expr {$notch_y - $margin_y}] [expr {$notch_x - $margin_x}] [expr {$die_height - $margin_y}] \
+set notch_margin $floorplan(notch_margin_y)
+set core [list $margin_x $margin_y [expr {$die_width - $margin_x}] $margin_y [expr {$die_width - $margin_x}] [expr {$notch_y - $notch_margin}] \
+    [expr {$notch_x - $margin_x}] [expr {$notch_y - $notch_margin}] [expr {$notch_x - $margin_x}] [expr {$die_height - $margin_y}] \
     $margin_x [expr {$die_height - $margin_y}]]
 initialize_floorplan -die_area $outline -core_area $core -site $::env(PLACE_SITE)
 source $::env(MAKE_TRACKS)
@@ -190,6 +193,35 @@ port_region source_port [list [expr {$channel_west + $floorplan(channel_margin)}
 # TAPS
 tapcell -distance $floorplan(tap_distance) -tapcell_master $::env(TAP_CELL_NAME) \
     -halo_width_x $floorplan(row_halo) -halo_width_y $floorplan(row_halo)
+
+# The tap placer leaves some short rows beside the PLL ring without a tap, and cells placed there sit on
+# a well that nothing ties. A tap serves its own row and the rows that share its wells above and below,
+# so a row gets one at its west end when none of the three holds a tap over its length.
+set tap_master [[ord::get_db] findMaster $::env(TAP_CELL_NAME)]
+set tapped {}
+foreach inst [$block getInsts] {
+    if {[$inst getMaster] ne $tap_master} continue
+    lassign [$inst getLocation] x y
+    dict lappend tapped $y $x
+}
+set added 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set found 0
+    foreach y [list [expr {[$box yMin] - [$box dy]}] [$box yMin] [$box yMax]] {
+        if {![dict exists $tapped $y]} continue
+        foreach x [dict get $tapped $y] {
+            if {$x >= [$box xMin] && $x < [$box xMax]} { set found 1 }
+        }
+    }
+    if {$found} continue
+    set tap [odb::dbInst_create $block $tap_master TAP_ROW_[$row getName]]
+    $tap setOrient [$row getOrient]
+    $tap setLocation [$box xMin] [$box yMin]
+    $tap setPlacementStatus FIRM
+    incr added
+}
+puts "taps: $added added in rows that the tap placer left bare"
 
 # POWER GRID
 source [file dirname [info script]]/grid.tcl

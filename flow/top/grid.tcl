@@ -8,13 +8,21 @@ set_voltage_domain -power VDD -ground VSS
 # M8 runs along the rails, so an M8 strap over the rows would cover rails of the other net for their whole
 # length and leave them no stack to M9 (pdngen then gives up with PDN-0179). The top's M8 straps therefore lie
 # over the partitions only, where there are no rows.
+# Each pair is centred on a channel, between the partitions of the first two columns, and repeats at an
+# eighth of the column step.
+set m9_pitch [expr {$column_step / $supply(pairs_per_column)}]
+set pair_width [expr {2 * $supply(strap_width) + $supply(pair_spacing)}]
+set channel_centre [expr {([um [[[lindex $sections 0] getBBox] xMax]] + [um [[[lindex $sections 1] getBBox] xMin]]) / 2.0}]
+set m9_offset [expr {fmod($channel_centre - $pair_width / 2.0 - $margin_x, $m9_pitch)}]
 define_pdn_grid -name top -pins {M9}
 add_pdn_stripe -grid top -layer M1 -followpins -width $supply(rail_width)
 add_pdn_stripe -grid top -layer M2 -followpins -width $supply(rail_width)
-add_pdn_stripe -grid top -layer M9 -width $supply(strap_width) -pitch $supply(m9_pitch) -offset $supply(m9_offset) \
-    -extend_to_boundary
+add_pdn_stripe -grid top -layer M9 -width $supply(strap_width) -spacing $supply(pair_spacing) -pitch $m9_pitch \
+    -offset $m9_offset -starts_with POWER -extend_to_boundary
 add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M9} -cut_pitch $supply(stack_cut_pitch)
+# M7 runs upright and may be at most 640 nm wide, so a stack keeps its M7 at the minimum width rather than
+# as wide as the strap above it.
+add_pdn_connect -grid top -layers {M2 M9} -cut_pitch $supply(stack_cut_pitch) -min_width_layers {M7}
 
 # PARTITIONS
 # Each M8 pair lies on an M6 pin pair, VDD over VDD and VSS over VSS, so the stacks from the M6 pins to M9
@@ -38,16 +46,17 @@ set m8_offset [expr {fmod($m8_first, $supply(m8_pitch))}]
 define_pdn_grid -name sections -macro -cells mcfi_section
 add_pdn_stripe -grid sections -layer M8 -width $supply(strap_width) -spacing $supply(m8_spacing) \
     -pitch $supply(m8_pitch) -offset $m8_offset -starts_with POWER
-add_pdn_connect -grid sections -layers {M6 M9} -cut_pitch $supply(stack_cut_pitch)
+add_pdn_connect -grid sections -layers {M6 M9} -cut_pitch $supply(stack_cut_pitch) -min_width_layers {M7}
 add_pdn_connect -grid sections -layers {M8 M9} -cut_pitch $supply(stack_cut_pitch)
 
 # PLL
 # Its own M9 straps continue those of the top, VDD over VDD, and land on its M8 pins. The top's offsets count
 # from the core's edge, the PLL's from its own.
-set pll_offset [expr {fmod($margin_x + $supply(m9_offset) + $supply(m9_pitch) / 2.0 - $pll_x, $supply(m9_pitch))}]
-if {$pll_offset < 0} { set pll_offset [expr {$pll_offset + $supply(m9_pitch)}] }
+set pll_offset [expr {fmod($margin_x + $m9_offset - $pll_x, $m9_pitch)}]
+if {$pll_offset < 0} { set pll_offset [expr {$pll_offset + $m9_pitch}] }
 define_pdn_grid -name pll -macro -cells disp_pll
-add_pdn_stripe -grid pll -layer M9 -width $supply(strap_width) -pitch $supply(m9_pitch) -offset $pll_offset -starts_with POWER
+add_pdn_stripe -grid pll -layer M9 -width $supply(strap_width) -spacing $supply(pair_spacing) -pitch $m9_pitch \
+    -offset $pll_offset -starts_with POWER
 add_pdn_connect -grid pll -layers {M8 M9} -cut_pitch $supply(stack_cut_pitch)
 
 # Left untrimmed, the PLL's straps keep their full height, for the bridges below to meet.

@@ -6,6 +6,21 @@ set_routing_layers -signal $place(signal_layers) -clock $place(clock_layers)
 
 # PORT BUFFERS
 buffer_ports
+# The port buffering passes over clock inputs and inputs under case analysis (refclk, the scan inputs), so
+# every input that still meets logic directly gets its buffer by hand.
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {POWER GROUND}} continue
+    set net [$bterm getNet]
+    set direct 0
+    foreach iterm [$net getITerms] {
+        if {![regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} { set direct 1 }
+    }
+    if {!$direct} continue
+    regsub -all {[][]} [$bterm getName] _ name
+    insert_buffer -net [$net getName] -buffer_cell BUFx4f_ASAP7_75t_R -buffer_name ${name}_port_buffer \
+        -net_name ${name}_port
+}
 
 # TIMING-DRIVEN PLACEMENT
 global_placement -timing_driven -routability_driven -virtual_cts -density $place(density)

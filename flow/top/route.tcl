@@ -1,5 +1,5 @@
 source [file dirname [info script]]/../common/libraries.tcl
-read_db $::env(RESULTS_DIR)/4_global_route.odb
+read_db $::env(RESULTS_DIR)/4_1_shift_repair.odb
 source [file dirname [info script]]/settings.tcl
 lassign [split $place(signal_layers) -] bottom_layer top_layer
 

@@ -55,8 +55,10 @@ if {$total != $swapped} {
 }
 
 # CHAIN PLAN
-# The main tree's flops are cut into strips by x. The last chain takes the east strip and then the two small
-# domains, main tree first, so that every change of tree meets a clock that it has a bound to.
+# The main tree's flops are cut into strips by x. The last chain takes the east strip with the two small
+# domains in its middle, so that it starts and ends on the main tree like the others: its port registers
+# then stay within the port skew of the main tree's mean, and scan_out keeps the output budget, which
+# counts from that mean. Each change of tree has a lockup latch.
 set chain_count [llength $scan(in_ports)]
 set share [expr {$total / $chain_count}]
 set main_flops [lsort -integer -index 0 [lmap inst [dict get $domains [lindex $scan(domains) 0]] {
@@ -69,11 +71,15 @@ set plans {}
 for {set k 0} {$k < $chain_count} {incr k} {
     set first [expr {$k * $strip_size}]
     set last [expr {$k < $chain_count - 1 ? $first + $strip_size - 1 : "end"}]
-    set segments [list [lmap pair [lrange $main_flops $first $last] { lindex $pair 1 }]]
+    set strip [lmap pair [lrange $main_flops $first $last] { lindex $pair 1 }]
+    set segments [list $strip]
     if {$k == $chain_count - 1} {
+        set half [expr {[llength $strip] / 2}]
+        set segments [list [lrange $strip 0 $half-1]]
         foreach domain [lrange [dict keys $domains] 1 end] {
             lappend segments [dict get $domains $domain]
         }
+        lappend segments [lrange $strip $half end]
     }
     lappend plans $segments
 }

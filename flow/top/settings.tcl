@@ -42,6 +42,7 @@ array set floorplan {
     row_height 0.27
     core_margin_x 0.54
     core_margin_y 0.27
+    notch_margin_y 1.08
     pll_keepout 6.0
     pll_track_pitch 0.048
     pll_lane_half 0.096
@@ -69,18 +70,19 @@ array set pins {
 }
 
 # POWER GRID
-# Two M9 straps of each rail fall in the 50 um feed pitch. The offset keeps the straps 1.5 um clear of the
-# PLL ring's west edge, where the rail stacks would crowd the mouths of the PLL's M4 lanes. M8 lies on every other M6 pin pair of a partition,
-# with VSS 2.7 um above VDD as on M6. V8 needs a cut pitch of 0.114 um, which is wider than V6 needs, so one
-# pitch serves every stack.
+# The M9 straps come in VDD and VSS pairs, eight pairs to a partition column, so that one pair lands on the
+# rows of every channel between the columns. A channel's rows are 7.9 um wide, which holds a pair of 1.6 um
+# straps 2 um apart. M8 lies on every other M6 pin pair of a partition, with VSS 2.7 um above VDD as on M6.
+# V8 needs a cut pitch of 0.114 um, which is wider than V6 needs, so one pitch serves every stack.
 array set supply {
     rail_width 0.018
     strap_width 1.6
-    m9_pitch 25.0
-    m9_offset 3.5
+    pairs_per_column 8
+    pair_spacing 2.0
     m8_pitch 10.8
     m8_spacing 1.1
     stack_cut_pitch 0.114
+    feed_strap_step 2
     feed_pitch 50.0
 }
 
