@@ -94,6 +94,10 @@ set_max_delay 5000 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks refclk]
 set_max_delay 5000 -ignore_clock_latency -from [get_clocks refclk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks refclk] -to [get_clocks pclk]
+# No logic crosses from refclk to pix_clk. The last scan chain does, through a lockup latch into the main
+# tree, and scan_en holds it still in this mode, so the hop is bounded like the crossings above.
+set_max_delay 842 -ignore_clock_latency -from [get_clocks refclk] -to [get_clocks pix_clk]
+set_false_path -hold -from [get_clocks refclk] -to [get_clocks pix_clk]
 
 # FORWARDED CLOCKS
 # Each copy of pix_clk must leave within 42 ps (5% of the period) of the mean arrival at the registers, so
@@ -112,11 +116,3 @@ set_case_analysis 0 [get_ports {scan_in[*]}]
 set_output_delay 0 -clock pix_clk [get_ports {scan_out[*]}]
 set_false_path -to [get_ports {scan_out[*]}]
 
-# SCAN DATA OF THE SCAN FLOPS
-# With scan_en at 0 every scan flop loads D and ignores SI (the cell's function is QN = !(SE ? SI : D)), so no
-# SI input is sampled in this mode and none has a setup or hold to keep. Without this the hops of a chain
-# from one clock tree to the next show as paths between unrelated clocks.
-set scan_flops [get_cells -quiet -filter "ref_name =~ SDFH*"]
-if {[llength $scan_flops]} {
-    set_false_path -to [get_pins -of_objects $scan_flops -filter "direction == input && name == SI"]
-}
