@@ -576,9 +576,15 @@ the period (42 ps) of their mean at SS and at FF.
 
 Each ``pix_clk_out[k]`` is taken after the test mux from the branch that clocks
 the port registers of its interface, and is held to the same 42 ps around their
-mean at SS and at FF. The latencies to the port registers and to each
-``pix_clk_out`` pin are still to be measured, because the top has no clock tree
-yet.
+mean at SS and at FF.
+
+In the first routed top (run top-route-1) the port registers lie within 17.8 ps
+of their mean at SS, 17.6 ps at TT and 15.8 ps at FF, with a mean network
+latency of 776 ps at SS. About 330 ps of that latency lies after the middle of
+the spine, where the branches part, and the 5% derate on both sides of that
+split leaves the forwarded clocks almost none of their 42 ps window. The latency
+after the split must come down before the forwarded clocks and the source inputs
+can meet their budgets.
 
 The SRAM inputs need 50 ps of hold at all corners. The macros are clocked ahead
 of the flops that drive them, instead of padding thousands of pins with hold
@@ -630,8 +636,8 @@ port budgets of the top  as in *Chamois-MCFI ports and registers*,     sign-off 
                          section Ports
 partition ports          registered on both sides, one set of budgets  partition sign-off, flat
                          for all eight placements                      timing
-port-register skew       within 42 ps (5%) of the mean at SS and FF,   sign-off clocks check
-                         ``pix_clk_out`` included
+port-register skew       within 42 ps (5%) of the mean at SS and FF,   sign-off clocks check, own
+                         ``pix_clk_out`` included                      script at SS, TT and FF
 bank read                one cycle at SS, the SRAMs' typical view      sign-off timing
                          derated by 10%
 static IR drop           0.5% in a partition plus 1.5% at the top      sign-off ir at each level
@@ -661,11 +667,20 @@ the partition outline was derived from the measured area (see Floorplan_).
 ==============  ================  ===============  =======  =========  ======
 level           after synthesis   in the layout    macros   instances  commit
 ==============  ================  ===============  =======  =========  ======
-mcfi_section    12,172            15,803 routed    25       8          1381ebf
-mcfi_top logic  7,714             13,349 placed    1 (PLL)  1          46253ea
-total                             139,773 placed   201
+mcfi_section    12,172            16,695 routed    25       8          fe4a712
+mcfi_top logic  7,589             18,199 routed    1 (PLL)  1          cccdb96
+total                             151,759 routed   201
 ==============  ================  ===============  =======  =========  ======
 
-The total is ``8 x 15,803 + 13,349``, about 139,800 placed cells against
-222,000 in the estimate. The top's figure is from placement, before its clock
-tree and routing add their buffers.
+The total is ``8 x 16,695 + 18,199``, about 151,800 routed cells against
+222,000 in the estimate. The top's count doubles from synthesis to routing,
+mostly by the clock tree, the port buffers and the repair of the long paths to
+the partitions.
+
+
+RTL freeze
+==========
+
+The RTL is frozen at commit b35800e. A later change to ``rtl/`` needs a reason
+from a report, a review finding or a failing test, and its commit message names
+that reason.

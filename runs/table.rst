@@ -2,8 +2,8 @@ Runs
 ====
 
 One row for each layout run that decided something. Slack is setup at SS with 5% OCV and 25 ps
-uncertainty, ideal clocks before the clock tree. Area is standard cells without taps. Each run has its
-own record in this folder.
+uncertainty, ideal clocks before the clock tree, propagated clocks after it. Area is standard cells
+without taps. Each run has its own record in this folder.
 
 .. list-table::
    :header-rows: 1
@@ -58,3 +58,63 @@ own record in this folder.
      - 0
      - 0
      - 16,695 / 2,732
+   * - section-signoff-3
+     - d986a73, partition layout unchanged since fe4a712
+     - partition
+     - routed, whole sign-off: PASS, record within 2%
+     - +29.1
+     - 0
+     - +5.5 (FF)
+     - 0
+     - 0
+     - 16,695 / 2,732
+   * - top-place-1
+     - 46253ea
+     - top
+     - detailed placement with setup repair
+     - +22.5
+     - 0
+     - not run
+     - not run
+     - not run
+     - 13,349 / not kept
+   * - top-route-1
+     - fd8ef9a, abstracts before cccdb96
+     - top
+     - detailed route, not converged
+     - -90.8 (global route)
+     - -2,830 (global route)
+     - -1.5 (SS, global route)
+     - 0
+     - 6,252 router violations
+     - 19,514 / 2,471
+   * - top-route-2
+     - fd8ef9a with cccdb96
+     - top
+     - routed, extracted, GDS
+     - -39.9 (SS alone)
+     - -236.5 (SS alone)
+     - -59.0 (SS alone, forwarded clocks)
+     - 0
+     - 0 router violations
+     - 18,199 / 2,519
+   * - top-signoff-1
+     - top-route-2, configuration of 7a6dec2
+     - top
+     - routed, whole sign-off: FAIL (11 groups)
+     - -35.4
+     - -231.2
+     - +9.6 (FF, func), -917 (SS, shift)
+     - 0
+     - 10,645 markers (M7.W.2, V6.S)
+     - 18,199 / 2,519
+   * - top-signoff-2
+     - 0087e65
+     - top
+     - routed, whole sign-off: FAIL (slack, ir, levels, faults)
+     - -66.9
+     - -680.8
+     - +10.0 (FF)
+     - 0
+     - 0
+     - 19,537 / 2,448
