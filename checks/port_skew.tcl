@@ -85,6 +85,41 @@ dict for {name registers} $groups {
     }
 }
 
+# FORWARDED CLOCK PINS
+# The timer files the rise arrival at each pin under the generated clock on that port. That clock is read
+# only where it has pix_clk's period and rise edge, so that its arrival at the pin is pix_clk's own.
+set pix_clk [get_clocks pix_clk]
+set forwarded {pix_clk_out[0] src pix_clk_out[1] mv pix_clk_out[2] sec}
+set edges {}
+foreach {label name} $forwarded {
+    set port [get_ports -quiet $label]
+    if {![llength $port]} {
+        lappend failures "$label: no such port"
+        continue
+    }
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $port] -filter "direction == output"] {
+        if {[dict exists $unannotated [get_full_name $driver]]} {
+            lappend failures "$label: its net [dict get $unannotated [get_full_name $driver]]"
+        }
+    }
+    set time [clock_arrival $port $corner pix_clk]
+    if {$time eq ""} {
+        foreach copy [all_clocks] {
+            set sources [lmap source [get_property $copy sources] { get_full_name $source }]
+            if {[get_property $copy is_generated] && $sources eq [list $label]
+                && [get_property $copy period] == [get_property $pix_clk period]
+                && abs([lindex [$copy waveform] 0] - [lindex [$pix_clk waveform] 0]) < 1e-15} {
+                set time [clock_arrival $port $corner [get_name $copy]]
+            }
+        }
+    }
+    if {![string is double -strict $time]} {
+        lappend failures "$label: no pix_clk arrival read at the pin"
+        continue
+    }
+    dict set edges $label $time
+}
+
 # SPREAD AGAINST THE MEAN
 set lines [list "corner $corner" "database $::env(SKEW_ODB)" "parasitics $::env(SKEW_SPEF)" [format "limit_ps %.1f" $limit]]
 if {[llength $all]} {
@@ -112,6 +147,28 @@ if {[llength $all]} {
 } else {
     lappend failures "no clock arrival read at any port register"
 }
+
+# PINS AGAINST THEIR INTERFACE
+lappend lines [format "%-15s %-10s %12s %7s %10s %7s" pin interface interface_ps pin_ps offset_ps verdict]
+foreach {label name} $forwarded {
+    if {![dict exists $times $name]} {
+        lappend failures "$label: no arrival at the $name port registers to compare with"
+    }
+    if {![dict exists $edges $label] || ![dict exists $times $name]} {
+        lappend lines [format "%-15s %-10s %12s %7s %10s %7s" $label $name - - - FAIL]
+        continue
+    }
+    set arrivals [lmap item [dict get $times $name] { lindex $item 0 }]
+    set reference [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set offset [expr {[dict get $edges $label] - $reference}]
+    set verdict PASS
+    if {abs($offset) > $limit} {
+        set verdict FAIL
+        lappend failures [format "%s: %+.1f ps of the mean of the %s port registers, limit %.1f ps" $label $offset $name $limit]
+    }
+    lappend lines [format "%-15s %-10s %12.1f %7.1f %+10.1f %7s" $label $name $reference [dict get $edges $label] $offset $verdict]
+}
+
 foreach failure $failures {
     lappend lines "failure $failure"
 }

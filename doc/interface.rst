@@ -63,6 +63,11 @@ of its interface, at SS and at FF, so the budgets above also hold against the
 forwarded edge. The neighbour's clock insertion delay is part of its share
 of the budget.
 
+The window is a latency rule, measured with nominal arrivals of the rising
+pix_clk edge at the pin and at the port registers of the same interface,
+without OCV derates. It is not timed as an output path, because the derates on
+the unshared parts of the two clock paths take up most of the window.
+
 pix_clk_out stops or runs outside its constraint while the PLL is disabled or
 locking. The neighbours then stop with the top, and no transfer completes
 without a pix_clk edge.

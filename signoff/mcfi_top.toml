@@ -124,6 +124,13 @@ says = "limit 42.0 ps"
 needs = ["build/top/6_final.odb", "build/top/6_final.spef"]
 
 [[fault]]
+name = "forwarded_clock_late"
+build = "make -s fault-forwarded-clock"
+command = "make -s check-port-skew SKEW_ODB=build/checks/faults/forwarded_clock/6_final.odb SKEW_SPEF=build/checks/faults/forwarded_clock/6_final.spef SKEW_DIR=build/checks/faults/forwarded_clock/port_skew"
+says = "of the mean of the mv port registers"
+needs = ["build/top/6_final.odb", "build/top/6_final.spef"]
+
+[[fault]]
 name = "pll_pin_sag"
 build = "python3 tests/faults/pll_ir_sag.py build/checks/faults/pll_ir"
 command = "make -s check-pll-ir PLL_IR_DIR=build/checks/faults/pll_ir"
