@@ -107,7 +107,7 @@ $(TB)/%: export SHIFT_SDC_FILE := $(TOP_SHIFT_SDC)
 # Hold is repaired at SS and FF together, TT is loaded for the clock reports only.
 $(TB)/%: export FAST_LIB_FILES = $(TOP_FF_LIBS) $(TOP_MACRO_FF_LIBS)
 $(TB)/%: export TYPICAL_LIB_FILES = $(TOP_TT_LIBS) $(TOP_MACRO_TT_LIBS)
-$(TB)/%: export SETUP_SLACK_MARGIN := 0
+$(TB)/%: export SETUP_SLACK_MARGIN := 20
 $(TB)/%: export HOLD_SLACK_MARGIN := 10
 
 # Finishing
@@ -190,7 +190,8 @@ $(eval $(call top_stage,3_cts,cts.tcl clock_trunk.tcl,$(TB)/2_place.odb))
 $(eval $(call top_stage,4_global_route,global_route.tcl,$(TB)/3_cts.odb))
 $(eval $(call top_stage,4_1_shift_repair,shift_repair.tcl,$(TB)/4_global_route.odb))
 $(eval $(call top_stage,5_route,route.tcl,$(TB)/4_1_shift_repair.odb))
-$(eval $(call top_stage,6_final,finish.tcl,$(TB)/5_route.odb))
+$(eval $(call top_stage,5_1_eco,eco.tcl,$(TB)/5_route.odb))
+$(eval $(call top_stage,6_final,finish.tcl,$(TB)/5_1_eco.odb))
 
 $(TB)/6_final.v $(TB)/6_final.spef $(TOP_POWER_SOURCES): $(TB)/6_final.odb
 

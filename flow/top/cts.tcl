@@ -7,10 +7,33 @@ source [file dirname [info script]]/clock_reports.tcl
 set_routing_layers -signal $place(signal_layers) -clock $place(clock_layers)
 set block [ord::get_db_block]
 
+# CLOCK GATES
+# Placement puts a clock gate next to the logic of its enable, up to 100 um from its registers, and its
+# tree then spans both. Each gate moves to the middle of its registers, so that its tree stays local. The
+# gates are also sized up, since the gate of the smallest size needs a tree of two levels behind it, and the
+# tree above balances every other register against that.
+set gate_cell [[ord::get_db] findMaster $clock(gate_cell)]
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]] || [$inst getGroup] ne "NULL"} continue
+    $inst swapMaster $gate_cell
+    set xs {}
+    set ys {}
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        lassign [[$iterm getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    if {![llength $xs]} continue
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    $inst setLocation [lindex $xs [expr {[llength $xs] / 2}]] [lindex $ys [expr {[llength $ys] / 2}]]
+}
+
 # PIX_CLK TRUNK
-# The trunk's nets take double width and spacing, for less resistance and coupling.
+# The trunk's nets take double spacing, against coupling.
 source [file dirname [info script]]/clock_trunk.tcl
-create_ndr -name clock_trunk -width $clock(trunk_rule) -spacing $clock(trunk_rule)
+create_ndr -name clock_trunk -spacing $clock(trunk_rule)
 foreach net [concat $trunk_nets $tap_nets] {
     assign_ndr -ndr clock_trunk -net [$net getName]
 }
@@ -36,15 +59,14 @@ foreach inst [$block getInsts] {
 set roots [lmap mux $clock(other_muxes) { [[$block findInst $mux] findITerm Y] getNet }]
 set gated_nets [lmap net $gated { $net getName }]
 set tree_nets [lmap net [concat $register_tap_nets $roots] { $net getName }]
-clock_tree_synthesis -clk_nets $gated_nets -buf_list $clock(buffers)
-clock_tree_synthesis -clk_nets $tree_nets -buf_list $clock(buffers)
-set tree_nets [concat $gated_nets $tree_nets [lmap net $tap_nets { $net getName }]]
+clock_tree_synthesis -clk_nets $gated_nets -buf_list $clock(buffers) -max_slew $clock(leaf_slew)
+clock_tree_synthesis -clk_nets $tree_nets -buf_list $clock(buffers) -max_slew $clock(leaf_slew)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # DELAY BUFFERS
 # A delay buffer goes between given load pins and the net that fed them, beside that net's driver, and comes
-# out again the same way.
+# out again the same way. Its output takes over the feed's wire, and with it the feed's rule.
 proc insert_delay {name loads} {
     global clock
     set feed [[lindex $loads 0] getNet]
@@ -53,6 +75,9 @@ proc insert_delay {name loads} {
     foreach iterm $loads {
         $iterm disconnect
         $iterm connect $output
+    }
+    if {[$feed getNonDefaultRule] ne "NULL"} {
+        $output setNonDefaultRule [$feed getNonDefaultRule]
     }
     return [[ord::get_db_block] findInst $name]
 }
@@ -76,7 +101,9 @@ proc mean {values} {
 # TAP BALANCE
 # The leaf trees differ in depth with the number and spread of their sinks. Each tap but the latest gets
 # delay buffers between its driver and its tree until the mean arrival at its registers comes within half a
-# buffer of that of the latest tap: a first guess from the buffer's delay, then one buffer a round.
+# buffer of that of the latest tap: a first guess from the buffer's delay, then one buffer a round. The tap
+# of the source port aims source_lead earlier. Hold of the source inputs at FF then needs fewer buffers,
+# and each of them costs about three times its FF delay at SS, where the inputs' setup must fit them.
 proc tap_sinks {net} {
     set pins {}
     set nets [list $net]
@@ -104,6 +131,7 @@ set step [expr {[clock_arrival [get_pins [$first getName]/Y] ss pix_clk] - [cloc
 set delays 0
 set added {}
 set target ""
+set leads [dict create [$source_tap_net getName] $clock(source_lead)]
 for {set round 0} {$round < $clock(trim_rounds)} {incr round} {
     set latencies {}
     foreach net $register_tap_nets {
@@ -113,13 +141,16 @@ for {set round 0} {$round < $clock(trim_rounds)} {incr round} {
         }
     }
     if {$target eq ""} {
-        set target [tcl::mathfunc::max {*}[dict values $latencies]]
+        set target [tcl::mathfunc::max {*}[dict values [dict map {name time} $latencies {
+            expr {$time + ([dict exists $leads $name] ? [dict get $leads $name] : 0)}
+        }]]]
     }
     set changed 0
     foreach net $register_tap_nets {
         set name [$net getName]
         if {![dict exists $latencies $name]} continue
-        set short [expr {$target - [dict get $latencies $name]}]
+        set lead [expr {[dict exists $leads $name] ? [dict get $leads $name] : 0}]
+        set short [expr {$target - $lead - [dict get $latencies $name]}]
         set count [expr {$round == 0 ? int(floor($short / $step - 0.5)) : ($short > $step / 2 ? 1 : ($short < -$step / 2 ? -1 : 0))}]
         if {$count < 0 && [dict exists $added $name] && [llength [dict get $added $name]]} {
             remove_delay [lindex [dict get $added $name] end]
@@ -145,26 +176,30 @@ for {set round 0} {$round < $clock(trim_rounds)} {incr round} {
 
 # PARTITION BALANCE
 # A partition's flops lie the clock tree path of its Liberty behind its clock pin. Buffers come off the
-# registers' delay line, or go onto a line of the partitions' set, one at a time, until the mean of the top's
-# registers comes within half a buffer of section_lead before the mean of the partitions' flops at SS. The
-# lead goes to the broadcast wires into the partitions, which run up to 470 um from the middle, and comes out
-# of the spare that the partitions' outputs have in their budget. A step that overshoots and leaves the two
-# further apart is taken back.
+# registers' delay line, or go onto it or onto a line of the partitions' set, until the mean of the top's
+# registers comes within half a buffer of section_lead before the mean of the partitions' flops at SS: a
+# first guess from the buffer's delay, then one buffer a round. The lead goes to the broadcast wires into
+# the partitions, which run up to 470 um from the middle, and comes out of the spare that the partitions'
+# outputs have in their budget. A step that overshoots and leaves the two further apart is taken back.
 set section_lib [lsearch -inline $::env(ADDITIONAL_LIBS) *mcfi_section*]
 set channel [open $section_lib]
 regexp {max_clock_tree_path;\s*cell_rise\s*\([^)]*\)\s*\{\s*values\s*\(\s*"([-\d.]+)} [read $channel] -> insertion
 close $channel
 
-proc balance_offset {} {
-    global insertion clock
-    set pins [lmap pin [get_pins u_section_*/clk] { clock_arrival $pin ss pix_clk }]
-    set registers {}
+proc register_mean {} {
+    set times {}
     foreach pin [all_registers -rise_clock pix_clk -edge_triggered -clock_pins] {
         if {[get_property [get_property $pin instance] is_macro]} continue
         set time [clock_arrival $pin ss pix_clk]
-        if {$time ne ""} { lappend registers $time }
+        if {$time ne ""} { lappend times $time }
     }
-    expr {[mean $registers] - [mean $pins] - $insertion + $clock(section_lead)}
+    mean $times
+}
+
+proc balance_offset {} {
+    global insertion clock
+    set pins [lmap pin [get_pins u_section_*/clk] { clock_arrival $pin ss pix_clk }]
+    expr {[register_mean] - [mean $pins] - $insertion + $clock(section_lead)}
 }
 
 set section_loads [lmap iterm [$trunk_end getITerms] {
@@ -187,16 +222,19 @@ for {set round 0} {$round < $clock(trim_rounds)} {incr round} {
         set undo 1
     }
     set last_offset $offset
-    if {$offset > 0 && [llength $line]} {
-        remove_delay [lindex $line 0]
-        set line [lrange $line 1 end]
-    } elseif {$offset > 0} {
-        lappend section_line [insert_delay clock_section_line_$round $section_loads]
-    } elseif {[llength $section_line]} {
-        remove_delay [lindex $section_line 0]
-        set section_line [lrange $section_line 1 end]
-    } else {
-        lappend line [insert_delay clock_line_trim_$round $register_loads]
+    set count [expr {$round == 0 ? max(1, int(round(abs($offset) / $step))) : 1}]
+    for {set k 0} {$k < $count} {incr k} {
+        if {$offset > 0 && [llength $line]} {
+            remove_delay [lindex $line 0]
+            set line [lrange $line 1 end]
+        } elseif {$offset > 0} {
+            lappend section_line [insert_delay clock_section_line_${round}_$k $section_loads]
+        } elseif {[llength $section_line]} {
+            remove_delay [lindex $section_line 0]
+            set section_line [lrange $section_line 1 end]
+        } else {
+            lappend line [insert_delay clock_line_trim_${round}_$k $register_loads]
+        }
     }
     estimate_parasitics -placement
     if {$undo} break
@@ -204,64 +242,39 @@ for {set round 0} {$round < $clock(trim_rounds)} {incr round} {
 spread_report 3_cts_tree $clock(interfaces) $timing_corners
 
 # FORWARDED CLOCKS
-# Each forwarded clock's port buffer hangs on the tree net that brings the edge at its port driver closest to
-# the aim against the mean arrival at the port registers (SS). The nets within reach are ranked by their
-# edge and the delay through the buffers, and the first few are tried.
-set times {}
-dict for {group names} [port_registers $clock(interfaces)] {
-    foreach name $names {
-        lappend times [clock_arrival [get_pins $name/CLK] ss pix_clk]
+# Delay buffers between each forwarded clock's tap and its port buffers bring the edge at the port driver to
+# the aim against the mean arrival at the top's registers (SS), which the reference register of the port
+# budgets lies nearest to: a first guess from the buffer's delay, then one buffer a round.
+set aim [expr {[register_mean] + $clock(forwarded_aim)}]
+foreach net $forwarded_tap_nets {
+    set port_net $net
+    while {![llength [$port_net getBTerms]]} {
+        set load [lindex [lmap iterm [$port_net getITerms] { if {[$iterm isOutputSignal]} continue; set iterm }] 0]
+        set port_net [[[$load getInst] findITerm Y] getNet]
     }
-}
-set aim [expr {[mean $times] + $clock(forwarded_aim)}]
-set candidates {}
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK" || [$net getName] in $tree_nets || [string match clock_* [$net getName]]} continue
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
-    set time [clock_arrival [get_pins [[$driver getInst] getName]/Y] ss pix_clk]
-    if {$time ne ""} {
-        lappend candidates [list $net $time [$driver getBBox]]
-    }
-}
-foreach iterm $forwarded {
-    set inst [$iterm getInst]
-    set net [[$inst findITerm Y] getNet]
-    while {![llength [$net getBTerms]]} {
-        set net [[[[lindex [lmap load [$net getITerms] { if {[$load isOutputSignal]} continue; set load }] 0] getInst] findITerm Y] getNet]
-    }
-    set port [lindex [$net getBTerms] 0]
-    set port_driver [get_pins [[[$net getFirstOutput] getInst] getName]/Y]
-    set port_box [[lindex [$port getBPins] 0] getBBox]
-    set near [lsort -integer -index 0 [lmap candidate $candidates {
-        set box [lindex $candidate 2]
-        list [expr {abs([$box xMin] - [$port_box xMin]) + abs([$box yMin] - [$port_box yMin])}] {*}$candidate
-    }]]
-    lassign [lindex $near 0] distance net time
-    $iterm disconnect
-    $iterm connect $net
-    estimate_parasitics -placement
-    set through [expr {[clock_arrival $port_driver ss pix_clk] - $time}]
-    set reach [ord::microns_to_dbu $clock(forwarded_reach)]
-    set ranked [lsort -real -index 0 [lmap candidate $near {
-        if {[lindex $candidate 0] > $reach} continue
-        list [expr {abs([lindex $candidate 2] + $through - $aim)}] [lindex $candidate 1]
-    }]]
-    set best ""
-    foreach candidate [lrange $ranked 0 $clock(forwarded_tries)] {
-        $iterm disconnect
-        $iterm connect [lindex $candidate 1]
-        estimate_parasitics -placement
-        set miss [expr {abs([clock_arrival $port_driver ss pix_clk] - $aim)}]
-        if {$best eq "" || $miss < [lindex $best 0]} {
-            set best [list $miss [lindex $candidate 1]]
+    set port [[lindex [$port_net getBTerms] 0] getName]
+    set port_driver [get_pins [[[$port_net getFirstOutput] getInst] getName]/Y]
+    set port_delays {}
+    for {set round 0} {$round < $clock(trim_rounds)} {incr round} {
+        set miss [expr {[clock_arrival $port_driver ss pix_clk] - $aim}]
+        if {abs($miss) <= $step / 2} break
+        set count [expr {$round == 0 ? max(1, int(round(abs($miss) / $step))) : 1}]
+        if {$miss > 0 && ![llength $port_delays]} break
+        for {set k 0} {$k < $count} {incr k} {
+            if {$miss > 0} {
+                if {![llength $port_delays]} break
+                remove_delay [lindex $port_delays end]
+                set port_delays [lrange $port_delays 0 end-1]
+            } else {
+                set feed [expr {[llength $port_delays] ? [[[lindex $port_delays end] findITerm Y] getNet] : $net}]
+                set loads [lmap iterm [$feed getITerms] { if {[$iterm isOutputSignal]} continue; set iterm }]
+                lappend port_delays [insert_delay clock_forward_delay_[incr delays] $loads]
+            }
         }
+        estimate_parasitics -placement
     }
-    $iterm disconnect
-    $iterm connect [lindex $best 1]
-    estimate_parasitics -placement
-    puts [format "forwarded clock: %s from %s, %.1f ps off the aim of %.1f ps" [$port getName] \
-        [[lindex $best 1] getName] [lindex $best 0] $aim]
+    puts [format "forwarded clock: %s with %d delay buffers, %+.1f ps off the aim of %.1f ps" $port [llength $port_delays] \
+        [expr {[clock_arrival $port_driver ss pix_clk] - $aim}] $aim]
 }
 
 # PORT BUDGETS
@@ -270,6 +283,38 @@ set ::clock_tree_built 1
 read_checked_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# RESET INPUTS
+# Each placement repair adds buffers to the reset inputs' nets and none takes them out, so by the last stage
+# pix_rst_n crossed 230 um through 32 of them (940 ps against its 842 ps bound). The chain behind each port
+# buffer is removed here, and the repair below buffers the wire afresh.
+set block [ord::get_db_block]
+proc single_buffer_load {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { lappend loads [$iterm getInst] }
+    }
+    if {[llength $loads] == 1 && [regexp {^BUF} [[[lindex $loads 0] getMaster] getName]]} {
+        return [lindex $loads 0]
+    }
+    return {}
+}
+foreach port {pix_rst_n presetn ref_rst_n} {
+    set port_buffer [single_buffer_load [[$block findBTerm $port] getNet]]
+    if {$port_buffer eq ""} {
+        error "reset input $port has no port buffer"
+    }
+    set chain {}
+    set net [[$port_buffer findITerm Y] getNet]
+    while {[set buffer [single_buffer_load $net]] ne ""} {
+        lappend chain [$buffer getName]
+        set net [[$buffer findITerm Y] getNet]
+    }
+    if {[llength $chain]} {
+        remove_buffers {*}$chain
+    }
+    puts "reset input $port: [llength $chain] buffers removed"
+}
 
 # REPAIR
 repair_design

@@ -1,12 +1,10 @@
 set timing_corners {ss tt ff}
 source [file dirname [info script]]/corners.tcl
 read_db $::env(RESULTS_DIR)/3_cts.odb
-set ::clock_tree_built 1
-source [file dirname [info script]]/../common/constraints.tcl
 source [file dirname [info script]]/settings.tcl
 source [file dirname [info script]]/clock_reports.tcl
-set_propagated_clock [all_clocks]
 set_routing_layers -signal $place(signal_layers) -clock $place(clock_layers)
+source $::env(SET_RC_TCL)
 
 # GLOBAL ROUTE
 # The router may end with edges that keep more wires than tracks, and lists them in the congestion report,
@@ -24,11 +22,23 @@ proc route_globally {} {
 }
 route_globally
 
-# REPAIR ON GLOBAL ROUTES
+# CONSTRAINTS
+# Read once the routes stand, because the port budgets count from the register nearest the mean arrival,
+# which is only found with the wire in.
 estimate_parasitics -global_routing
-repair_design
+set ::clock_tree_built 1
+source [file dirname [info script]]/../common/constraints.tcl
+set_propagated_clock [all_clocks]
+
+# REPAIR ON GLOBAL ROUTES
+# Hold stays as the tree stage repaired it. The global routes' estimate of the clock trunk puts the taps up
+# to 50 ps off their extracted arrivals, against 15 ps for the estimate from placement, and hold repair on
+# it buffered the source inputs far past their setup.
+# The slew limit of 320 ps is met with a margin, as sign-off's extraction read the scan enable's leaves
+# 0.6 ps over it.
+estimate_parasitics -global_routing
+repair_design -slew_margin 5 -cap_margin 5
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_pin_swap
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_pin_swap
 detailed_placement
 check_placement -verbose
 global_connect

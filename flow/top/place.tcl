@@ -25,6 +25,65 @@ foreach bterm [$block getBTerms] {
 # TIMING-DRIVEN PLACEMENT
 global_placement -timing_driven -routability_driven -virtual_cts -density $place(density)
 
+# BROADCAST REGISTERS
+# A register whose output reaches only partition pins can sit anywhere inside its net's box at the same wire
+# length, and the placer leaves it next to its input, up to 900 um from the farthest partition. It is moved
+# to the middle of its pins' box, with the inverter that follows it, so that the farthest pin is as near as it
+# can be. Scan inputs of other registers don't count, since shift runs at a tenth of the speed.
+proc partition_loads {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        if {[[$iterm getMTerm] getName] eq "SI"} continue
+        if {[[[$iterm getInst] getMaster] getName] ne "mcfi_section"} {
+            return {}
+        }
+        lappend pins $iterm
+    }
+    return $pins
+}
+proc single_follower {net} {
+    set follower {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] eq "SI"} continue
+        set inst [$iterm getInst]
+        if {$follower ne "" || ![regexp {^(INV|BUF)} [[$inst getMaster] getName]]} {
+            return {}
+        }
+        set follower $inst
+    }
+    return $follower
+}
+set moved 0
+foreach inst [$block getInsts] {
+    if {![regexp {^SDFH} [[$inst getMaster] getName]]} continue
+    set output [[$inst findITerm QN] getNet]
+    if {$output eq "NULL"} continue
+    set cells [list $inst]
+    set sinks [partition_loads $output]
+    if {![llength $sinks]} {
+        set follower [single_follower $output]
+        if {$follower eq ""} continue
+        lappend cells $follower
+        set sinks [partition_loads [[$follower findITerm Y] getNet]]
+    }
+    if {![llength $sinks]} continue
+    set xs {}
+    set ys {}
+    foreach sink $sinks {
+        lassign [$sink getAvgXY] found x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+    set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+    foreach cell $cells {
+        $cell setLocation $x $y
+    }
+    incr moved
+}
+puts "broadcast registers: $moved moved to the middle of their partition pins"
+
 # REPAIR
 # scan_en and the resets reach thousands of pins, and a bound on fanout gives them buffer trees.
 estimate_parasitics -placement

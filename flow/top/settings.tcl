@@ -94,36 +94,55 @@ array set scan {
     out_ports {scan_out[32] scan_out[33] scan_out[34] scan_out[35]}
     keep_off_end *first_stage*
     lockup_cell DLLx1_ASAP7_75t_R
+    shift_hold_margin 25
 }
 
 # PLACEMENT
+# Every signal and clock wire of the top must stay on M1 to M7: the locked routing limit is top_layer M7
+# (top_supply_layer M9), so a clock trunk on M8 or M9 fails sign-off's routing check. M8 and M9 are the
+# supply's alone.
 array set place {
     density 0.6
     signal_layers M2-M7
-    clock_layers M4-M7
+    clock_layers M6-M7
     max_fanout 40
     scan_enable_fanout 64
 }
 
+# ECO ON THE ROUTED DATABASE
+# Setup keeps 20 ps over the extracted figures for sign-off's own extraction, which read the broadcasts into
+# the partitions up to 14 ps slower, and hold 15 ps, since it read the FF hold paths about 10 ps shorter.
+array set eco {
+    setup_margin 20
+    hold_margin 15
+    hold_setup_room 60
+    hold_buffer BUFx2_ASAP7_75t_L
+}
+
 # CLOCK TREE
-# A forwarded
-# clock aims 8 ps before the registers' mean, the middle of its window of -34 to +17 ps once the
-# uncertainties are taken off.
+# Clock nets route on M6 and M7 alone, which also makes the estimate's error on the trunk about the same
+# on every branch, within some 15 ps. The trunk's rule doubles the spacing only. The router keeps M4 to M7
+# at their least width under any wider rule but one from their tables of widths, and at those widths M6
+# breaks its rules for rectangles and tracks. A forwarded clock aims 8 ps before the mean of all registers,
+# which keeps each pin well inside its 42 ps window around its own interface's port registers.
 array set clock {
     mux u_pix_clock_mux.u_mux
     other_muxes {u_pclk_mux.u_mux u_refclk_mux.u_mux}
-    trunk_buffer BUFx12f_ASAP7_75t_L
+    trunk_buffer BUFx16f_ASAP7_75t_L
+    trunk_hop 140
+    branch_buffer BUFx24_ASAP7_75t_L
     trunk_rule {M4:M7 *2}
     pad_step 2.16
-    row_height 0.27
     line_buffer BUFx12f_ASAP7_75t_L
     line_buffers 4
+    line_pitch 2.16
     trim_rounds 8
-    section_lead 40
+    section_lead 60
+    source_lead 28
+    gate_cell ICGx5_ASAP7_75t_L
+    leaf_slew 45
     buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
     forwarded_aim -8
-    forwarded_reach 150
-    forwarded_tries 6
     interfaces {
         src {{src_valid src_data[*]} src_ready}
         mv {{mv_valid mv_data[*]} mv_ready}

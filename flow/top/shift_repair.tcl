@@ -15,7 +15,9 @@ set_routing_layers -signal $place(signal_layers) -clock $place(clock_layers)
 # The global routes of the last stage stay, and only the nets that the repair touches are routed again.
 global_route -start_incremental
 estimate_parasitics -global_routing
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_pin_swap
+# Shift has ten times the functional period to spare, so hold gets more margin here: with the functional
+# margin, sign-off's extraction still left scan inputs 4 ps short at FF.
+repair_timing -hold -hold_margin $scan(shift_hold_margin) -skip_pin_swap
 detailed_placement
 check_placement -verbose
 global_connect
