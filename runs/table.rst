@@ -118,3 +118,13 @@ without taps. Each run has its own record in this folder.
      - 0
      - 0
      - 19,537 / 2,448
+   * - top-route-3
+     - 15c4075, ECO hold margin 12 ps
+     - top
+     - routed, sign-off slack, clocks and electrical: pass
+     - +20.1
+     - 0
+     - +2.5 (FF)
+     - 0
+     - 3 router markers on untouched nets
+     - 18,822 / 2,397 (hold margin 15 ps)
