@@ -166,18 +166,16 @@ fault-port-skew:
 	@touch $(SKEW_SPEF)
 	@grep "^port clock move" $(CHECKS_BUILD)/faults/port_skew.log
 
-# Fault of the pin windows: a copy of the routed top, in which the buffers that feed only pix_clk_out[1] are
-# hold buffers, and a copy of its SPEF. check-port-skew with SKEW_ODB and SKEW_SPEF set to the pair (and
-# SKEW_DIR to a folder beside them) must then fail on that pin's window.
-SKEW_FAULT_DIR := $(CHECKS_BUILD)/faults/forwarded_clock
+# Fault of the pin windows: the buffers that feed only pix_clk_out[1] become hold buffers in the routed top,
+# in place like the fault above, and check-port-skew must then fail on that pin's window.
 .PHONY: fault-forwarded-clock
 fault-forwarded-clock:
 	@$(call check_present,$(SKEW_ODB) $(SKEW_SPEF))
-	@rm -rf $(SKEW_FAULT_DIR) && mkdir -p $(SKEW_FAULT_DIR)
-	@FAULT_SOURCE=$(SKEW_ODB) FAULT_TARGET=$(SKEW_FAULT_DIR)/6_final.odb \
-		$(call pnr_run,$(CHECKS_ROOT)/tests/faults/forwarded_clock_slow.tcl,$(SKEW_FAULT_DIR)/fault.log)
-	@cp $(SKEW_SPEF) $(SKEW_FAULT_DIR)/6_final.spef
-	@grep "^forwarded clock slow" $(SKEW_FAULT_DIR)/fault.log
+	@mkdir -p $(CHECKS_BUILD)/faults
+	@FAULT_SOURCE=$(SKEW_ODB) FAULT_TARGET=$(SKEW_ODB) \
+		$(call pnr_run,$(CHECKS_ROOT)/tests/faults/forwarded_clock_slow.tcl,$(CHECKS_BUILD)/faults/forwarded_clock.log)
+	@touch $(SKEW_SPEF)
+	@grep "^forwarded clock slow" $(CHECKS_BUILD)/faults/forwarded_clock.log
 
 # PLL PIN DROP
 # Sign-off's drop analysis runs at the typical corner, whose supply is 0.7 V. Its voltage tables give

@@ -126,7 +126,7 @@ needs = ["build/top/6_final.odb", "build/top/6_final.spef"]
 [[fault]]
 name = "forwarded_clock_late"
 build = "make -s fault-forwarded-clock"
-command = "make -s check-port-skew SKEW_ODB=build/checks/faults/forwarded_clock/6_final.odb SKEW_SPEF=build/checks/faults/forwarded_clock/6_final.spef SKEW_DIR=build/checks/faults/forwarded_clock/port_skew"
+command = "make -s check-port-skew"
 says = "of the mean of the mv port registers"
 needs = ["build/top/6_final.odb", "build/top/6_final.spef"]
 
