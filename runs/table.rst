@@ -128,3 +128,33 @@ without taps. Each run has its own record in this folder.
      - 0
      - 3 router markers on untouched nets
      - 18,822 / 2,397 (hold margin 15 ps)
+   * - top-signoff-3
+     - 15c4075
+     - top
+     - routed, whole sign-off: FAIL (routing, record; open ir, exceptions, levels, faults)
+     - +20.1
+     - 0
+     - +5.2 (FF)
+     - 0
+     - 0 DRC markers, 3 router markers
+     - 18,822 / 2,397
+   * - top-signoff-4
+     - 15c4075, configuration of 574cb79
+     - top
+     - routed, whole sign-off: FAIL (routing, levels row; open ir, exceptions, faults)
+     - +20.1
+     - 0
+     - +5.2 (FF)
+     - 0
+     - 0 DRC markers, 3 router markers
+     - 18,822 / 2,397
+   * - section-signoff-4
+     - 15c4075, partition layout unchanged since fe4a712, GDS written again
+     - partition
+     - routed, whole sign-off: PASS, record within its bounds
+     - +29.1
+     - 0
+     - +5.5 (FF)
+     - 0
+     - 0
+     - 16,695 / 2,732
