@@ -102,11 +102,9 @@ set_false_path -hold -from [get_clocks refclk] -to [get_clocks pix_clk]
 # FORWARDED CLOCKS
 # The edge at each pix_clk_out pin is a clock, and its window around the mean arrival at the port registers of
 # its interface is a latency rule that the port skew check measures. The output delay only marks the ports as
-# constrained for the timer.
-set forwarded [get_ports {pix_clk_out[*]}]
-set_output_delay 0 -clock pix_clk $forwarded
-# The pins carry pix_clk itself, so no data requirement applies to them.
-set_false_path -to $forwarded
+# constrained for the timer; sign-off's timer finds no data path into them. The layout's timer does time the
+# clock network into them as data, and the layout reads a false path for that from mcfi_top.layout.sdc.
+set_output_delay 0 -clock pix_clk [get_ports {pix_clk_out[*]}]
 
 # SCAN PORTS
 # The chip's test controller ties the scan inputs low outside test mode.

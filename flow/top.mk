@@ -61,6 +61,7 @@ TOP_RTL := $(TOP_ROOT)/rtl/mcfi_pkg.sv \
 	$(sort $(wildcard $(TOP_ROOT)/rtl/top/*.sv))
 TOP_FUNC_SDC := $(TOP_ROOT)/constraints/mcfi_top.func.sdc
 TOP_SHIFT_SDC := $(TOP_ROOT)/constraints/mcfi_top.shift.sdc
+TOP_LAYOUT_SDC := $(TOP_ROOT)/constraints/mcfi_top.layout.sdc
 TOP_MACRO_LEFS = $(TOP_PLL_LEF) $(TOP_SECTION_LEF)
 TOP_MACRO_LIBS = $(TOP_PLL_SS_LIB) $(TOP_SECTION_SS_LIB)
 TOP_MACRO_TT_LIBS = $(TOP_PLL_TT_LIB) $(TOP_SECTION_TT_LIB)
@@ -93,6 +94,7 @@ $(TB)/%: export ADDITIONAL_LEFS = $(TOP_MACRO_LEFS)
 $(TB)/%: export LIB_FILES := $(TOP_SS_LIBS)
 $(TB)/%: export ADDITIONAL_LIBS = $(TOP_MACRO_LIBS)
 $(TB)/%: export SDC_FILE := $(TOP_FUNC_SDC)
+$(TB)/%: export LAYOUT_SDC_FILE := $(TOP_LAYOUT_SDC)
 $(TB)/%: export SET_RC_TCL := $(TOP_PLATFORM_DIR)/setRC.tcl
 $(TB)/%: export MAKE_TRACKS := $(TOP_PLATFORM_DIR)/openRoad/make_tracks.tcl
 $(TB)/%: export SYNTH_NETLIST_FILES := $(TOP_NETLIST)
@@ -168,12 +170,12 @@ $(TOP_NETLIST): $(TB)/synth.stamp
 
 # LAYOUT STAGES
 # A stage is keyed on its input database, its own scripts, the shared ones, the constraints and the views.
-TOP_SHARED_TCL := $(TOP_FLOW)/top/settings.tcl $(TOP_FLOW)/top/checks.tcl $(TOP_FLOW)/top/corners.tcl \
+TOP_SHARED_TCL := $(TOP_FLOW)/top/settings.tcl $(TOP_FLOW)/top/checks.tcl $(TOP_FLOW)/top/corners.tcl $(TOP_FLOW)/top/constraints.tcl \
 	$(TOP_FLOW)/top/clock_reports.tcl $(wildcard $(TOP_FLOW)/common/*.tcl)
 
 # $(call top_stage,NUMBER_NAME,SCRIPTS,INPUTS): the first script runs the stage
 define top_stage
-$(TB)/$(1).stamp: $(3) $(addprefix $(TOP_FLOW)/top/,$(2)) $(TOP_SHARED_TCL) $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC) \
+$(TB)/$(1).stamp: $(3) $(addprefix $(TOP_FLOW)/top/,$(2)) $(TOP_SHARED_TCL) $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC) $(TOP_LAYOUT_SDC) \
 		$(TOP_MACRO_LEFS) $(TOP_MACRO_LIBS) $(TOP_MACRO_TT_LIBS) $(TOP_MACRO_FF_LIBS) $(TOP_MK) FORCE
 	$$(call top_stamp,$$@,$$(filter-out FORCE,$$^),$$(TOP_LAYOUT_WORDS))
 

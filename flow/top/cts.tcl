@@ -1,7 +1,7 @@
 set timing_corners {ss tt ff}
 source [file dirname [info script]]/corners.tcl
 read_db $::env(RESULTS_DIR)/2_place.odb
-source [file dirname [info script]]/../common/constraints.tcl
+source [file dirname [info script]]/constraints.tcl
 source [file dirname [info script]]/settings.tcl
 source [file dirname [info script]]/clock_reports.tcl
 set_routing_layers -signal $place(signal_layers) -clock $place(clock_layers)
@@ -281,6 +281,7 @@ foreach net $forwarded_tap_nets {
 # Read again now that the tree exists, so that the port delays count from the mean arrival.
 set ::clock_tree_built 1
 read_checked_sdc $::env(SDC_FILE)
+read_checked_sdc $::env(LAYOUT_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

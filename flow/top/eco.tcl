@@ -2,7 +2,7 @@ set timing_corners {ss tt ff}
 source [file dirname [info script]]/corners.tcl
 read_db $::env(RESULTS_DIR)/5_route.odb
 set ::clock_tree_built 1
-source [file dirname [info script]]/../common/constraints.tcl
+source [file dirname [info script]]/constraints.tcl
 source [file dirname [info script]]/settings.tcl
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $place(signal_layers) -clock $place(clock_layers)

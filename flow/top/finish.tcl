@@ -2,7 +2,7 @@ set timing_corners {ss tt ff}
 source [file dirname [info script]]/corners.tcl
 read_db $::env(RESULTS_DIR)/5_1_eco.odb
 set ::clock_tree_built 1
-source [file dirname [info script]]/../common/constraints.tcl
+source [file dirname [info script]]/constraints.tcl
 source [file dirname [info script]]/settings.tcl
 source [file dirname [info script]]/clock_reports.tcl
 set_propagated_clock [all_clocks]

@@ -1,7 +1,7 @@
 source [file dirname [info script]]/../common/libraries.tcl
 read_verilog $::env(SYNTH_NETLIST_FILES)
 link_design $::env(DESIGN_NAME)
-source [file dirname [info script]]/../common/constraints.tcl
+source [file dirname [info script]]/constraints.tcl
 source [file dirname [info script]]/settings.tcl
 
 set block [ord::get_db_block]

@@ -27,7 +27,7 @@ route_globally
 # which is only found with the wire in.
 estimate_parasitics -global_routing
 set ::clock_tree_built 1
-source [file dirname [info script]]/../common/constraints.tcl
+source [file dirname [info script]]/constraints.tcl
 set_propagated_clock [all_clocks]
 
 # REPAIR ON GLOBAL ROUTES

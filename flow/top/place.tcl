@@ -1,6 +1,6 @@
 source [file dirname [info script]]/../common/libraries.tcl
 read_db $::env(RESULTS_DIR)/2_1_scan.odb
-source [file dirname [info script]]/../common/constraints.tcl
+source [file dirname [info script]]/constraints.tcl
 source [file dirname [info script]]/settings.tcl
 set_routing_layers -signal $place(signal_layers) -clock $place(clock_layers)
 
