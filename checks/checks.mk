@@ -122,7 +122,7 @@ check-flat-timing:
 		FLAT_LIBS="$$(if [ $$corner = SS ]; then echo '$(call flat_corner_libs,SS)'; else echo '$(call flat_corner_libs,FF)'; fi)" \
 		FLAT_TOP_NETLIST=$(FLAT_TOP_RUN)/layout/final.v FLAT_SECTION_NETLIST=$(FLAT_SECTION_RUN)/layout/final.v \
 		FLAT_TOP_SPEF=$(FLAT_TOP_RUN)/parasitics/$$corner.spef FLAT_SECTION_SPEF=$(FLAT_SECTION_RUN)/parasitics/$$corner.spef \
-		FLAT_SDC=$(CHECKS_ROOT)/constraints/mcfi_top.$$mode.sdc; \
+		FLAT_SDC=$(CHECKS_ROOT)/constraints/mcfi_top.$$mode.sdc FLAT_LAYOUT_SDC=$(CHECKS_ROOT)/constraints/mcfi_top.layout.sdc; \
 		$(call pnr_run,$(CHECKS_ROOT)/checks/flat_timing.tcl,$(FLAT_DIR)/$$case/flat.log) ) || status=1; \
 		grep "^flat timing" $(FLAT_DIR)/$$case/flat.log || { tail -n 5 $(FLAT_DIR)/$$case/flat.log; status=1; }; \
 	done; exit $$status

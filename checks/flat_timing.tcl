@@ -16,20 +16,66 @@ if {[llength $sections] != 8} {
     error "flat timing: [llength $sections] partition instances linked, 8 expected"
 }
 
+# PARASITICS
+# Read ahead of the constraints, so that the port reference below is chosen on extracted clock arrivals.
+read_spef $::env(FLAT_TOP_SPEF)
+foreach cell $sections {
+    read_spef -path [get_full_name $cell] $::env(FLAT_SECTION_SPEF)
+}
+
+# PORT REFERENCE
+# The constraints time each port against the register whose clock arrival lies nearest the mean of the
+# design's registers. At the top's own sign-off the partitions are timing models, so that mean is the top's
+# registers' alone, and the chip's forwarded clocks are aligned to it. Flat, the partitions' registers would
+# join the mean, and they are clocked about 60 ps after the top's on purpose. So the ports keep the top's
+# reference here too: the register of the top level whose arrival lies nearest the mean of the top level's
+# registers. The SDC is read from a copy in which each at_mean_arrival names this reference instead.
+proc flat_port_reference {clock} {
+    set_propagated_clock [all_clocks]
+    set scenes [lmap scene [sta::scenes] { $scene name }]
+    if {[llength $scenes] != 1} {
+        error "flat timing: [llength $scenes] corners loaded, one expected"
+    }
+    set times {}
+    foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+        if {[regexp {^u_section_\d+/} [get_full_name $pin]]} continue
+        set time [clock_arrival $pin [lindex $scenes 0] $clock]
+        if {$time ne ""} { dict set times [get_full_name $pin] $time }
+    }
+    if {[dict size $times] < 2} {
+        error "flat timing: [dict size $times] registers of the top level found on $clock"
+    }
+    set mean [expr {[tcl::mathop::+ {*}[dict values $times]] / [dict size $times]}]
+    set ranked [lsort -real -index 0 [lsort -index 1 [lmap {name time} $times { list [expr {abs($time - $mean)}] $name }]]]
+    set name [lindex $ranked 0 1]
+    puts [format "flat timing: %s ports referenced to %s, %.1f ps from the mean of %d registers of the top level" \
+        $clock $name [lindex $ranked 0 0] [dict size $times]]
+    return [list -clock $clock -reference_pin [get_pins $name]]
+}
+source [file dirname [info script]]/../flow/common/corner_reports.tcl
+
+set sdc_text [read [set channel [open $::env(FLAT_SDC)]]]
+close $channel
+set references [regsub -all {\[at_mean_arrival } $sdc_text {[flat_port_reference } sdc_text]
+if {!$references} {
+    error "flat timing: $::env(FLAT_SDC) takes no port reference from at_mean_arrival"
+}
+set flat_sdc $::env(FLAT_REPORT_DIR)/[file tail $::env(FLAT_SDC)]
+set channel [open $flat_sdc w]
+puts -nonewline $channel $sdc_text
+close $channel
+
 # CONSTRAINTS
 set ::clock_tree_built 1
-read_sdc $::env(FLAT_SDC)
+read_sdc $flat_sdc
+# This check runs in the layout's timer, which times the clock network into the forwarded clock pins as data,
+# so it reads the layout's own exceptions too.
+read_sdc $::env(FLAT_LAYOUT_SDC)
 set_propagated_clock [all_clocks]
 
 # The SRAMs have a typical view only, as in the partition's own constraints.
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram_256x64 */fakeram7_256x32}]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram_256x64 */fakeram7_256x32}]
-
-# PARASITICS
-read_spef $::env(FLAT_TOP_SPEF)
-foreach cell $sections {
-    read_spef -path [get_full_name $cell] $::env(FLAT_SECTION_SPEF)
-}
 
 # REPORTS
 set setup [worst_slack -max]
