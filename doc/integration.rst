@@ -84,13 +84,16 @@ Power
 =====
 
 The chip's grid feeds the block only on its M9. The block's M9 straps come in
-VDD and VSS pairs, eight pairs to a partition column (23.742 um apart), and the
-chip's grid meets every second strap of each rail (47.484 um apart) every 50 um
-along it, over the whole outline except the notch. The feed points are these
-meeting points. These points are the sources of the top's IR analysis, and the block
-draws no current anywhere else. The drop from the supply to these points
-belongs to the chip and lies outside the block's limit of 2% per rail, which is
-split as 0.5% in a partition and 1.5% at the top.
+VDD and VSS pairs, 16 pairs to a partition column (11.871 um apart), one pair
+centred on each channel between partition columns, and the chip's grid meets
+every strap of each rail every 50 um along it, from 25 um above the die's foot,
+over the whole outline except the notch. Over the PLL the straps are 3.9 um
+wide on the same columns, and the points in the PLL's rows land on them. The
+feed points are these meeting points; flow/top/finish.tcl writes them for each
+layout. They are the sources of the top's IR analysis, and the block draws no
+current anywhere else. The drop from the supply to these points belongs to the
+chip and lies outside the block's limit of 2% per rail, which is split as 0.5%
+in a partition and 1.5% at the top.
 
 The PLL's core supply is on dedicated M8 pins, which the block's M9 straps reach.
 It draws 12 mA, and its static drop must stay within 1% at those pins.

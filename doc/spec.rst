@@ -600,8 +600,12 @@ Power plan
 The partition grid uses M1 and M2 rails and M5 and M6 straps, reaches the
 macros' M4 pins from M5, and has its supply pins on M6. The pins are symmetric
 about the partition's horizontal mid-line, so N and FS land on the same top
-straps. The top grid is M8 and M9, joined by via stacks to the partition pins
-and to the top's cell rails. M9 straps land on the PLL's M8 pins. The top is fed
+straps. The partition's abstract writes each M6 pin strap as one piece to each
+M5 strap of its net that feeds it, so that the top's IR analysis draws the
+partition's current along the strap as its grid does. The top grid is M8 and M9,
+joined by via stacks to the top's cell rails; over the partitions, M7 straps of
+the widest width that M7 allows cross every M6 pin and carry its current up
+through M8 to M9. M9 straps, widened over the PLL, land on the PLL's M8 pins. The top is fed
 only at the points where the chip's M9 grid meets it (see *Chamois-MCFI chip
 integration*, section Power), and those points are the sources of its IR
 analysis.

@@ -96,8 +96,60 @@ if {$::env(VIEWS_LEF) ne ""} {
     if {![regsub {\n  OBS\n.*?\n  END\n(END \S+\n)} $lef "\n$obstructions\\1" lef]} {
         error "no obstruction block in $::env(VIEWS_LEF)"
     }
+    # SUPPLY PINS
+    # Each M6 supply strap draws its current from the M5 straps of its net that cross it, one via array
+    # every M5 pitch. The strap is written as one rectangle to each of those crossings, cut midway
+    # between them, so that an IR analysis of the top, which loads each pin rectangle at its middle,
+    # spreads the partition's current along the strap as the partition's grid draws it. The rectangles
+    # abut and cover the strap exactly.
+    set m5 [[ord::get_db_tech] findLayer M5]
+    set pieces 0
+    foreach net_name {VDD VSS} {
+        set crossings {}
+        foreach wire [[$block findNet $net_name] getSWires] {
+            foreach box [$wire getWires] {
+                if {[$box isVia] || [$box getTechLayer] ne $m5 || [$box getDX] >= [$box getDY]} continue
+                lappend crossings [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+            }
+        }
+        set crossings [lsort -real -unique $crossings]
+        if {[llength $crossings] < 2} {
+            error "views: $net_name has [llength $crossings] M5 straps"
+        }
+        set cuts [lmap left [lrange $crossings 0 end-1] right [lrange $crossings 1 end] {
+            expr {($left + $right) / 2.0}
+        }]
+        if {![regexp "\n  PIN $net_name\n.*?\n  END $net_name\n" $lef pin_text]} {
+            error "views: no pin $net_name in $::env(VIEWS_LEF)"
+        }
+        set new_pin ""
+        set layer ""
+        foreach line [split [string trimright $pin_text \n] \n] {
+            if {[regexp {^\s*LAYER (\S+) ;} $line -> layer]} {
+                append new_pin $line\n
+                continue
+            }
+            if {$layer ne "M6" || ![regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+) ;} $line -> indent x0 y0 x1 y1]} {
+                append new_pin $line\n
+                continue
+            }
+            set edges [list $x0]
+            foreach cut $cuts {
+                if {$cut > $x0 + 0.05 && $cut < $x1 - 0.05} { lappend edges [format %.3f $cut] }
+            }
+            lappend edges $x1
+            foreach left [lrange $edges 0 end-1] right [lrange $edges 1 end] {
+                append new_pin "${indent}RECT $left $y0 $right $y1 ;\n"
+                incr pieces
+            }
+        }
+        set at [string first $pin_text $lef]
+        set lef [string replace $lef $at [expr {$at + [string length $pin_text] - 1}] $new_pin]
+    }
+
     set channel [open $::env(VIEWS_LEF) w]
     puts -nonewline $channel $lef
     close $channel
     puts "views: [llength $pockets] pin pockets on $pin_layer, M1 to M6 closed elsewhere"
+    puts "views: M6 supply pins written as $pieces pieces, one to each M5 strap of their net"
 }

@@ -20,34 +20,42 @@ write_def $::env(RESULTS_DIR)/6_final.def
 write_verilog $::env(RESULTS_DIR)/6_final.v
 
 # FEED POINTS
-# The chip's grid meets every second M9 strap of each rail, from the first, every 50 um along it, over the
-# outline but the notch. The points start half a pitch up from the die's foot.
+# The chip's grid meets each rail's M9 strap columns, every feed_strap_step-th from the first, every 50 um along
+# them, over the outline but the notch. The points start half a pitch up from the die's foot. A column is a
+# strap of the top's width; a point also stands where the column crosses a wider strap of the same net, as over
+# the PLL.
 set m9 [[ord::get_db_tech] findLayer M9]
 set strap [ord::microns_to_dbu $supply(strap_width)]
+set half_strap [expr {$strap / 2}]
 set pitch [ord::microns_to_dbu $supply(feed_pitch)]
 set sources [open $::env(RESULTS_DIR)/power_sources.toml w]
 puts $sources "# Feed points of the chip's grid on the M9 straps, written by flow/top/finish.tcl."
 puts $sources "\[power.sources\]"
 foreach net_name {VDD VSS} {
-    set straps {}
+    set columns {}
+    set boxes {}
     foreach wire [[$block findNet $net_name] getSWires] {
         foreach box [$wire getWires] {
-            if {[$box isVia] || [$box getTechLayer] ne $m9 || [$box getDX] != $strap} continue
-            lappend straps [list [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin] [$box yMax]]
+            if {[$box isVia] || [$box getTechLayer] ne $m9} continue
+            lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            if {[$box getDX] == $strap} { lappend columns [expr {([$box xMin] + [$box xMax]) / 2}] }
         }
     }
-    set columns [lsort -integer -unique [lmap item $straps { lindex $item 0 }]]
+    set columns [lsort -integer -unique $columns]
     set fed [lmap index [lsearch -all $columns *] {
         if {$index % $supply(feed_strap_step)} continue
         lindex $columns $index
     }]
     set points {}
-    foreach item $straps {
-        lassign $item x y0 y1
-        if {$x ni $fed} continue
+    foreach x $fed {
         for {set y [expr {$pitch / 2}]} {$y < [[$block getDieArea] yMax]} {incr y $pitch} {
-            if {$y < $y0 || $y > $y1} continue
-            lappend points [list $x $y]
+            foreach box $boxes {
+                lassign $box x0 y0 x1 y1
+                if {$x - $half_strap >= $x0 && $x + $half_strap <= $x1 && $y - $half_strap >= $y0 && $y + $half_strap <= $y1} {
+                    lappend points [list $x $y]
+                    break
+                }
+            }
         }
     }
     set points [lmap point [lsort -integer -index 0 [lsort -integer -index 1 [lsort -unique $points]]] {

@@ -70,19 +70,28 @@ array set pins {
 }
 
 # POWER GRID
-# The M9 straps come in VDD and VSS pairs, eight pairs to a partition column, so that one pair lands on the
-# rows of every channel between the columns. A channel's rows are 7.9 um wide, which holds a pair of 1.6 um
-# straps 2 um apart. M8 lies on every other M6 pin pair of a partition, with VSS 2.7 um above VDD as on M6.
-# V8 needs a cut pitch of 0.114 um, which is wider than V6 needs, so one pitch serves every stack.
+# The M9 straps come in VDD and VSS pairs, 16 pairs to a partition column (11.871 um apart), so that one pair
+# lands on the rows of every channel between the columns. A channel's rows are 7.9 um wide, which holds a pair
+# of 1.6 um straps 2 um apart. Over the partitions, M7 straps of 0.544 um (the widest that M7 allows) cross
+# the M6 pins, a VDD and a VSS strap every 5.4 um, and M8 lies on every other M6 pin pair, with VSS 2.7 um
+# above VDD as on M6. Over the PLL the M9 straps are 3.9 um wide, which leaves 2.07 um to the next pair: M9
+# keeps 1 um from wide metal, and pdngen wants the pitch to hold two straps and two spacings. V8 needs a cut
+# pitch of 0.114 um, which serves every stack; V6 between an M6 pin and an M7 strap takes 0.078 um, the least
+# that keeps its cuts 45 nm apart. The chip's grid meets every strap.
 array set supply {
     rail_width 0.018
     strap_width 1.6
-    pairs_per_column 8
+    pairs_per_column 16
     pair_spacing 2.0
+    m7_width 0.544
+    m7_pitch 5.4
+    m7_offset 1.35
     m8_pitch 10.8
     m8_spacing 1.1
+    pll_strap_width 3.9
     stack_cut_pitch 0.114
-    feed_strap_step 2
+    v6_cut_pitch 0.078
+    feed_strap_step 1
     feed_pitch 50.0
 }
 
