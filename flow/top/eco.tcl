@@ -32,6 +32,12 @@ set before [cell_states $block]
 # REPAIR
 global_route -start_incremental
 repair_design -slew_margin 5 -cap_margin 5
+# Both modes hold scan_en constant, and this timer then gives the scan enable tree almost no slew (31 ps at
+# a BUFx2 with 32 SE loads), while sign-off checks the slew of every pin and read 334 ps there against 320
+# at SS. The case is lifted for one more design repair, so that the tree is sized on its real slews.
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 5 -cap_margin 5
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $eco(setup_margin) -skip_pin_swap
 set hold_buffers 0
 
