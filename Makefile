@@ -58,7 +58,10 @@ SIGNOFF_CHECKS := check-floorplan check-keepout check-scan-section check-scan-to
 	check-vt-section check-vt-top check-port-skew check-flat-timing check-pll-ir
 SIGNOFF_NETLISTS := CHECK_SECTION_NETLIST=$(SB)/6_final.v CHECK_TOP_NETLIST=$(TB)/6_final.v
 
-signoff: section-views top-final
+# The top is made in a second make call: its flow takes the partition's routed views only where they exist
+# when make starts, and on a clean checkout they don't yet.
+signoff: section-views
+	$(MAKE) --no-print-directory top-final THREADS=$(THREADS)
 	@status=0; \
 	signoff run signoff/mcfi_section.toml -j $(THREADS) || status=1; \
 	signoff run signoff/mcfi_top.toml -j $(THREADS) || status=1; \

@@ -183,8 +183,11 @@ for {set round 0} {$round < $clock(trim_rounds)} {incr round} {
 # outputs have in their budget. A step that overshoots and leaves the two further apart is taken back.
 set section_lib [lsearch -inline $::env(ADDITIONAL_LIBS) *mcfi_section*]
 set channel [open $section_lib]
-regexp {max_clock_tree_path;\s*cell_rise\s*\([^)]*\)\s*\{\s*values\s*\(\s*"([-\d.]+)} [read $channel] -> insertion
+set found [regexp {max_clock_tree_path;\s*cell_rise\s*\([^)]*\)\s*\{\s*values\s*\(\s*"([-\d.]+)} [read $channel] -> insertion]
 close $channel
+if {!$found} {
+    error "$section_lib gives no clock tree latency: the tree is balanced on the routed partition's views (make section-views), not on the early abstract"
+}
 
 proc register_mean {} {
     set times {}
