@@ -37,6 +37,11 @@ CHECK_PLL_MODEL := $(CHECKS_ROOT)/tb/models/disp_pll.sv
 check_models = mkdir -p $(CHECKS_BUILD)/$(1) && \
 	$(call sim_cell_models,$(CHECKS_BUILD)/$(1)/models.v,$(CHECKS_BUILD)/$(1)/models.json,$(CHECKS_BUILD)/$(1)/models.log,$(2))
 
+# $(call clock_gate_models,LEVEL,LIBS): the one clock gate model copied to every clock gate cell of the
+# libraries, since repair resizes the gates of a routed netlist
+clock_gate_models = $(PYTHON) $(CHECKS_ROOT)/checks/clock_gate_models.py --template $(CHECK_CLOCK_GATE_MODEL) \
+	--out $(CHECKS_BUILD)/$(1)/clock_gates.v $(2)
+
 # $(call check_present,FILES): stops with a plain message on the first missing input
 check_present = for file in $(1); do [ -f $$file ] || { echo "missing input: $$file"; exit 1; }; done
 
@@ -46,9 +51,10 @@ CHECK_SCAN_DIR := $(CHECKS_BUILD)/section/scan
 check-scan-section:
 	@$(call check_present,$(CHECK_SECTION_NETLIST) $(CHECK_SECTION_SCAN_REPORT))
 	@$(call check_models,section,$(KIT_SS_LIBS))
+	@$(call clock_gate_models,section,$(KIT_SS_LIBS))
 	$(PYTHON) $(CHECKS_ROOT)/checks/scan_shift.py prepare --netlist $(CHECK_SECTION_NETLIST) --top $(SECTION_TOP) \
 		--models $(CHECKS_BUILD)/section/models.v --models-json $(CHECKS_BUILD)/section/models.json \
-		$(foreach model,$(CHECK_CLOCK_GATE_MODEL) $(CHECK_SRAM_MODELS),--extra-model $(model)) \
+		$(foreach model,$(CHECKS_BUILD)/section/clock_gates.v $(CHECK_SRAM_MODELS),--extra-model $(model)) \
 		--clock clk --hold scan_en=1 --hold test_mode=1 --hold rst_n=1 \
 		--report $(CHECK_SECTION_SCAN_REPORT) --out $(CHECK_SCAN_DIR)
 	@$(call sim_run,$(CHECK_SCAN_DIR)/files.f,scan_shift_bench,$(CHECK_SCAN_DIR)/simulation.log,$(CHECK_SCAN_SECONDS))
@@ -61,9 +67,10 @@ CHECK_TOP_SCAN_DIR := $(CHECKS_BUILD)/top/scan
 check-scan-top:
 	@$(call check_present,$(CHECK_TOP_NETLIST) $(CHECK_SECTION_NETLIST) $(CHECK_TOP_SCAN_REPORT) $(CHECK_SECTION_SCAN_REPORT))
 	@$(call check_models,top,$(TOP_SS_LIBS))
+	@$(call clock_gate_models,top,$(TOP_SS_LIBS))
 	$(PYTHON) $(CHECKS_ROOT)/checks/scan_shift.py prepare --netlist $(CHECK_TOP_NETLIST) --netlist $(CHECK_SECTION_NETLIST) \
 		--top $(TOP_DESIGN) --models $(CHECKS_BUILD)/top/models.v --models-json $(CHECKS_BUILD)/top/models.json \
-		$(foreach model,$(CHECK_CLOCK_GATE_MODEL) $(CHECK_SRAM_MODELS) $(CHECK_PLL_MODEL),--extra-model $(model)) \
+		$(foreach model,$(CHECKS_BUILD)/top/clock_gates.v $(CHECK_SRAM_MODELS) $(CHECK_PLL_MODEL),--extra-model $(model)) \
 		--clock test_clk --hold scan_en=1 --hold test_mode=1 --hold pclk=0 --hold refclk=0 \
 		--hold presetn=1 --hold pix_rst_n=1 --hold ref_rst_n=1 \
 		--report $(CHECK_TOP_SCAN_REPORT) --block-report $(SECTION_TOP)=$(CHECK_SECTION_SCAN_REPORT) --out $(CHECK_TOP_SCAN_DIR)

@@ -494,8 +494,11 @@ def prepare(arguments):
     holds = dict(arguments.holds)
     write_bench(bench_path, module, arguments.top, arguments.clock, holds, arguments.scan_in, arguments.scan_out,
                 cycles, stimulus_path, trace_path)
+    # Fill and tap cells have no pins and nothing to simulate, but a routed netlist holds millions of them:
+    # the simulated copies of the netlists leave them out.
+    simulated, left_out = physical_free_copies(arguments.netlist, physical, arguments.out)
     with open(os.path.join(arguments.out, "files.f"), "w") as handle:
-        for path in [bench_path, *arguments.netlist, arguments.models, *arguments.extra_model, physical_path]:
+        for path in [bench_path, *simulated, arguments.models, *arguments.extra_model, physical_path]:
             handle.write(path + "\n")
 
     plan = {
@@ -513,8 +516,28 @@ def prepare(arguments):
         json.dump(plan, handle, indent=1)
     total = sum(chain["length"] for chain in chains)
     print(f"scan shift: {len(chains)} chains, {total} flops, {len(lockups)} lockup latches, {len(cells)} cells, "
-          f"{cycles} cycles to simulate")
+          f"{cycles} cycles to simulate; {left_out} instances of pinless physical cells left out of the simulation")
     return 0
+
+
+PINLESS_INSTANCE = re.compile(r"^\s*(\w+)\s+\S+\s*\(\s*\)\s*;\s*$")
+
+
+def physical_free_copies(netlists, physical, out):
+    """Copies of the netlists without the instances of the pinless cells in physical."""
+    copies = []
+    left_out = 0
+    for index, path in enumerate(netlists):
+        copy = os.path.join(out, f"netlist_{index}.v")
+        with open(path) as source, open(copy, "w") as target:
+            for line in source:
+                match = PINLESS_INSTANCE.match(line)
+                if match and match.group(1) in physical:
+                    left_out += 1
+                    continue
+                target.write(line)
+        copies.append(copy)
+    return copies, left_out
 
 
 # JUDGEMENT
