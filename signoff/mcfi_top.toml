@@ -132,8 +132,8 @@ needs = ["build/top/6_final.odb", "build/top/6_final.spef"]
 
 [[fault]]
 name = "pll_pin_sag"
-build = "python3 tests/faults/pll_ir_sag.py build/checks/faults/pll_ir"
-command = "make -s check-pll-ir PLL_IR_DIR=build/checks/faults/pll_ir"
+build = "python3 tests/faults/pll_ir_sag.py tests/faults/pll_ir"
+command = "make -s check-pll-ir PLL_IR_DIR=tests/faults/pll_ir"
 says = "drop 1.500% (limit 1.0%) FAIL"
 
 [[fault]]
