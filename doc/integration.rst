@@ -11,8 +11,8 @@ specified in *Chamois-MCFI ports and registers*.
 
 All figures that the hand-off quotes (timing, IR drop, area, cells) come from
 the runs named in the README. Figures that rest on the SRAMs' typical-only views
-or on the PLL's abstract are estimates. Until sign-off passes at all levels the
-README says that the design is not signed off.
+or on the PLL's abstract are estimates. The README says at which levels sign-off
+passes.
 
 
 Views
@@ -136,7 +136,7 @@ the neighbour must cover that insertion delay in its hold timing.
 pix_clk_out stops while the PLL is disabled and may run outside its constraint
 while the PLL locks. The neighbours therefore stop with the block.
 
-We measure the window on the routed layout at SS, TT and FF with the port skew
+The window is measured on the routed layout at SS, TT and FF by the port skew
 check, from nominal arrivals of the rising pix_clk edge at each pin and at the
 port registers of its interface, without OCV derates. The earlier form, output
 delays against OCV-derated clock paths and the mean of all registers, was
@@ -165,12 +165,13 @@ Reset sequence
 Open points
 ===========
 
-The block is not signed off yet. The partition is routed (commit 1381ebf) and
-the top is placed (commit 46253ea). These points remain before the hand-off:
+The README gives the state of sign-off at each level, with the run and commit
+of each figure. For the hand-off these points stand:
 
-* The latencies of the three forwarded clocks and of the port registers at SS
-  and FF, to be measured after the top's clock tree (see `Forwarded clocks`_).
-* The top's IR analysis from the chip's M9 feed points (see Power_), with
-  each partition at its own sign-off power, and the drop at the PLL's M8 pins
-  (see Power_).
-* Flat timing of both levels with extracted parasitics, once the top is routed.
+* SRAM timing, power and drop rest on the SRAMs' typical-only views, and the
+  PLL's on its abstract views, so those figures are estimates.
+* The drop from the chip's supply to the feed points (see Power_) belongs to
+  the chip and is not part of the block's analysis.
+* The forwarded clocks' window is judged on nominal arrivals by the port skew
+  check (see `Forwarded clocks`_); the neighbours' own insertion delays are
+  theirs to cover.

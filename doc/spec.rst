@@ -672,11 +672,11 @@ the partition outline was derived from the measured area (see Floorplan_).
 level           after synthesis   in the layout    macros   instances  commit
 ==============  ================  ===============  =======  =========  ======
 mcfi_section    12,172            16,695 routed    25       8          fe4a712
-mcfi_top logic  7,589             18,199 routed    1 (PLL)  1          cccdb96
-total                             151,759 routed   201
+mcfi_top logic  7,609             19,513 routed    1 (PLL)  1          b50ffc4
+total                             153,073 routed   201
 ==============  ================  ===============  =======  =========  ======
 
-The total is ``8 x 16,695 + 18,199``, about 151,800 routed cells against
+The total is ``8 x 16,695 + 19,513``, about 153,100 routed cells against
 222,000 in the estimate. The top's count doubles from synthesis to routing,
 mostly by the clock tree, the port buffers and the repair of the long paths to
 the partitions.
@@ -687,4 +687,5 @@ RTL freeze
 
 The RTL is frozen at commit b35800e. A later change to ``rtl/`` needs a reason
 from a report, a review finding or a failing test, and its commit message names
-that reason.
+that reason. One such change followed: 4b3e0e1 builds the reset synchronizers'
+test bypass from kit cells, for a finding of sign-off's crossings report.

@@ -158,3 +158,45 @@ without taps. Each run has its own record in this folder.
      - 0
      - 0
      - 16,695 / 2,732
+   * - top-ir-2
+     - layout of 5d4f9eb (new grid), sign-off configuration of 5d4f9eb
+     - top
+     - routed, sign-off groups grid, power, ir, routing, slack, constrained, exceptions, sdc: all pass
+       but for pending rows that no longer matched
+     - +13.2
+     - 0
+     - +11.5
+     - 0
+     - 0 router markers between nets
+     - count not kept / 2,447
+   * - section-signoff-5
+     - flow of b50ffc4 (partition layout unchanged since fe4a712), built again on a new machine
+     - partition
+     - routed, whole sign-off: PASS, record unchanged
+     - +29.1
+     - 0
+     - +5.5 (FF)
+     - 0
+     - 0
+     - 16,695 / 2,732
+   * - top-signoff-5
+     - layout of b50ffc4 (scan enable repair), configuration of b50ffc4
+     - top
+     - routed, whole sign-off: FAIL (faults: the PLL pin drop fault's check had no input on a clean
+       copy)
+     - +13.2
+     - 0
+     - +11.5
+     - 0
+     - 0 DRC markers, 0 router markers
+     - 19,513 / 2,448
+   * - top-signoff-6
+     - layout of b50ffc4, configuration of 0446584
+     - top
+     - routed, whole sign-off: PASS
+     - +13.2
+     - 0
+     - +11.5 (FF)
+     - 0
+     - 0 DRC markers, 0 router markers
+     - 19,513 / 2,448
