@@ -24,12 +24,10 @@ foreach cell $sections {
 }
 
 # PORT REFERENCE
-# The constraints time each port against the register whose clock arrival lies nearest the mean of the
-# design's registers. At the top's own sign-off the partitions are timing models, so that mean is the top's
-# registers' alone, and the chip's forwarded clocks are aligned to it. Flat, the partitions' registers would
-# join the mean, and they are clocked about 60 ps after the top's on purpose. So the ports keep the top's
-# reference here too: the register of the top level whose arrival lies nearest the mean of the top level's
-# registers. The SDC is read from a copy in which each at_mean_arrival names this reference instead.
+# The stream ports count from the forwarded clocks' pins and need no reference. A port that counts from a
+# mean arrival (APB on pclk) takes the register of the top level whose arrival lies nearest the mean of the
+# top level's registers, as at the top's own sign-off, where the partitions are timing models. The SDC is
+# read from a copy in which each at_mean_arrival names this reference instead.
 proc flat_port_reference {clock} {
     set_propagated_clock [all_clocks]
     set scenes [lmap scene [sta::scenes] { $scene name }]

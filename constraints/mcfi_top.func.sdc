@@ -39,26 +39,30 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
 source /opt/signoff/sdc.tcl
-set pixel [at_mean_arrival pix_clk]
 set apb [at_mean_arrival pclk]
 
+# STREAM INTERFACES
+# Each neighbour launches and captures on its own forwarded copy of pix_clk, so the times that the
+# specification gives count from the edge at that forwarded clock's pin: pix_clk_out[0] for the fetch
+# engine's source stream, [1] for the motion estimator's vectors, [2] for the panel's sections. The offset
+# between the pin and the port registers, with derates and common-path credit, is thereby in every path.
 # SOURCE STREAM
-set_input_delay {*}$pixel -max 460 [get_ports {src_valid src_data[*]}]
-set_input_delay {*}$pixel -min 0 [get_ports {src_valid src_data[*]}]
-set_output_delay {*}$pixel -max 420 [get_ports src_ready]
-set_output_delay {*}$pixel -min 0 [get_ports src_ready]
+set_input_delay -clock pix_clk_out0 -max 460 [get_ports {src_valid src_data[*]}]
+set_input_delay -clock pix_clk_out0 -min 0 [get_ports {src_valid src_data[*]}]
+set_output_delay -clock pix_clk_out0 -max 420 [get_ports src_ready]
+set_output_delay -clock pix_clk_out0 -min 0 [get_ports src_ready]
 
 # VECTOR STREAM
-set_input_delay {*}$pixel -max 300 [get_ports {mv_valid mv_data[*]}]
-set_input_delay {*}$pixel -min 0 [get_ports {mv_valid mv_data[*]}]
-set_output_delay {*}$pixel -max 300 [get_ports mv_ready]
-set_output_delay {*}$pixel -min 0 [get_ports mv_ready]
+set_input_delay -clock pix_clk_out1 -max 300 [get_ports {mv_valid mv_data[*]}]
+set_input_delay -clock pix_clk_out1 -min 0 [get_ports {mv_valid mv_data[*]}]
+set_output_delay -clock pix_clk_out1 -max 300 [get_ports mv_ready]
+set_output_delay -clock pix_clk_out1 -min 0 [get_ports mv_ready]
 
 # SECTION OUTPUTS
-set_output_delay {*}$pixel -max 380 [get_ports {sec_valid[*] sec_data[*]}]
-set_output_delay {*}$pixel -min 0 [get_ports {sec_valid[*] sec_data[*]}]
-set_input_delay {*}$pixel -max 380 [get_ports {sec_ready[*]}]
-set_input_delay {*}$pixel -min 0 [get_ports {sec_ready[*]}]
+set_output_delay -clock pix_clk_out2 -max 380 [get_ports {sec_valid[*] sec_data[*]}]
+set_output_delay -clock pix_clk_out2 -min 0 [get_ports {sec_valid[*] sec_data[*]}]
+set_input_delay -clock pix_clk_out2 -max 380 [get_ports {sec_ready[*]}]
+set_input_delay -clock pix_clk_out2 -min 0 [get_ports {sec_ready[*]}]
 
 # APB
 set_input_delay {*}$apb -max 2000 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
@@ -100,10 +104,10 @@ set_max_delay 842 -ignore_clock_latency -from [get_clocks refclk] -to [get_clock
 set_false_path -hold -from [get_clocks refclk] -to [get_clocks pix_clk]
 
 # FORWARDED CLOCKS
-# The edge at each pix_clk_out pin is a clock, and its window around the mean arrival at the port registers of
-# its interface is a latency rule that the port skew check measures. The output delay only marks the ports as
-# constrained for the timer; sign-off's timer finds no data path into them. The layout's timer does time the
-# clock network into them as data, and the layout reads a false path for that from mcfi_top.layout.sdc.
+# Each pix_clk_out pin is a clock, and the stream interfaces above count from it. The output delay only marks
+# the pins as constrained; sign-off's timer finds no data path into them. The layout's timer times the clock
+# network into them as data, and the layout reads a false path for that from mcfi_top.layout.sdc. The
+# neighbours' window for each pin against its interface's port registers is measured by the port skew check.
 set_output_delay 0 -clock pix_clk [get_ports {pix_clk_out[*]}]
 
 # SCAN PORTS

@@ -45,18 +45,21 @@ output_ns = [0.0, 4.0]
 [[timing.port]]
 name = ["src_*"]
 modes = ["func"]
+against = "pin"
 input_ns = [0.0, 0.460]
 output_ns = [0.0, 0.420]
 
 [[timing.port]]
 name = ["mv_*"]
 modes = ["func"]
+against = "pin"
 input_ns = [0.0, 0.300]
 output_ns = [0.0, 0.300]
 
 [[timing.port]]
 name = ["sec_*"]
 modes = ["func"]
+against = "pin"
 input_ns = [0.0, 0.380]
 output_ns = [0.0, 0.380]
 
@@ -74,3 +77,7 @@ load_ff = 10
 [[goal]]
 figure = "bench_pixels_per_cycle"
 min = 2.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 520000
