@@ -12,6 +12,7 @@ PYTHON ?= python3
 -include flow/top.mk
 -include tools/top.mk
 -include tools/equivalence.mk
+-include tools/scan_cells.mk
 -include tools/simulate.mk
 -include checks/checks.mk
 
@@ -49,22 +50,27 @@ check-floorplan: $(SECTION_PLACED_DEF) $(TOP_PLACED_DEF)
 		--lef $(TOP_SECTION_LEF) --lef $(TOP_PLL_LEF) --chains
 
 ci: model-test cases-check bench mutants section-place top-place equivalence-section early check-floorplan \
-	check-scan-section check-scan-top check-unknown-section check-unknown-top check-vt-section check-vt-top
+	check-scan-section check-scan-top check-unknown-section check-unknown-top check-vt-section check-vt-top \
+	check-scan-cells fault-scan-cells
+ci: CHECK_SCAN_CELL_NETLISTS = $(SECTION_PLACED_NETLIST) $(TB)/2_place.v
 
 # WHOLE SIGN-OFF
 # Both levels to GDS, the sign-off command on each, then the own checks on the final netlists and the
 # sign-off runs' outputs. Every step runs even after a failure, and the target fails if any did.
 SIGNOFF_CHECKS := check-floorplan check-keepout check-scan-section check-scan-top check-unknown-section check-unknown-top \
-	check-vt-section check-vt-top check-port-skew check-flat-timing check-pll-ir
+	check-vt-section check-vt-top check-port-skew check-flat-timing check-pll-ir check-scan-cells
 SIGNOFF_NETLISTS := CHECK_SECTION_NETLIST=$(SB)/6_final.v CHECK_TOP_NETLIST=$(TB)/6_final.v
+
+# SIGNOFF_FLAGS passes flags to both sign-off runs, such as --release --record for a release.
+SIGNOFF_FLAGS ?=
 
 # The top is made in a second make call: its flow takes the partition's routed views only where they exist
 # when make starts, and on a clean checkout they don't yet.
 signoff: section-views
 	$(MAKE) --no-print-directory top-final THREADS=$(THREADS)
 	@status=0; \
-	signoff run signoff/mcfi_section.toml -j $(THREADS) || status=1; \
-	signoff run signoff/mcfi_top.toml -j $(THREADS) || status=1; \
+	signoff run signoff/mcfi_section.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/mcfi_top.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(SIGNOFF_CHECKS); do \
 		$(MAKE) --no-print-directory $$check $(SIGNOFF_NETLISTS) THREADS=$(THREADS) || { echo "FAILED $$check"; status=1; }; \
 	done; exit $$status

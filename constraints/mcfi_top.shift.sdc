@@ -58,6 +58,7 @@ set_false_path -hold -from [get_clocks test_clk] -to [get_clocks refclk]
 # With scan_en at 1 every scan flop loads SI and ignores D (the cell's function is QN = !(SE ? SI : D)), so
 # no D input is sampled in this mode and none has a setup or hold to keep. Without this the functional
 # paths between the clock trees, which test_clk drives with up to 900 ps of skew here, show as hold misses.
+# The equivalence check make check-scan-cells proves that every scan flop type of the routed netlists ignores D.
 # The scan shift check flushes every chain of the netlist in this mode.
 set scan_flops [get_cells -quiet -filter "ref_name =~ SDFH*"]
 if {[llength $scan_flops]} {

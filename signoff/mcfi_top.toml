@@ -142,3 +142,10 @@ build = "python3 tests/faults/ring_wire.py build/top/6_final.def build/top/6_fin
 command = "make -s check-keepout"
 says = "over the PLL's ring"
 needs = ["build/top/6_final.def"]
+
+[[fault]]
+name = "scan_cell_enable_low"
+build = "sed -i 's/^SCAN_CELL_SE ?= 1/SCAN_CELL_SE ?= 0/' tools/scan_cells.mk"
+command = "make -s check-scan-cells"
+says = "NOT-EQUIVALENT"
+needs = ["build/top/6_final.v", "build/section/6_final.v"]
