@@ -15,6 +15,7 @@ PYTHON ?= python3
 -include tools/scan_cells.mk
 -include tools/simulate.mk
 -include checks/checks.mk
+-include flow/handoff.mk
 
 .PHONY: ci signoff model-test cases-check bench mutants early check-floorplan clean-signoff
 
