@@ -53,7 +53,7 @@ check-floorplan: $(SECTION_PLACED_DEF) $(TOP_PLACED_DEF)
 ci: model-test cases-check bench mutants section-place top-place equivalence-section early check-floorplan \
 	check-scan-section check-scan-top check-unknown-section check-unknown-top check-vt-section check-vt-top \
 	check-scan-cells fault-scan-cells
-ci: CHECK_SCAN_CELL_NETLISTS = $(SECTION_PLACED_NETLIST) $(TB)/2_place.v
+ci: export CHECK_SCAN_CELL_NETLISTS = $(SECTION_PLACED_NETLIST) $(TB)/2_place.v
 
 # WHOLE SIGN-OFF
 # Both levels to GDS, the sign-off command on each, then the own checks on the final netlists and the
