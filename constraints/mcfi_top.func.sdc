@@ -12,6 +12,8 @@ foreach bit {0 1 2} {
     create_generated_clock -name pix_clk_out$bit -source [get_pins u_pll/clk_out] -master_clock pix_clk \
         -divide_by 1 [get_ports "pix_clk_out\[$bit\]"]
 }
+set_clock_uncertainty -setup 25 [get_clocks pix_clk_out*]
+set_clock_uncertainty -hold 8 [get_clocks pix_clk_out*]
 
 # APB CLOCK
 create_clock -name pclk -period 5000 [get_ports pclk]
