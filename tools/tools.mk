@@ -26,6 +26,12 @@ synth_estimate = grep -h '\[FLOW-04[012]\]' $(1)
 pnr_run = $(PNR_EXE) -exit -no_splash -threads $(PNR_THREADS) $(1) > $(2) 2>&1 \
 	|| { tail -n 40 $(2); echo "layout stage $(notdir $(1)) failed, see $(2)"; exit 1; }
 
+# PARASITIC EXTRACTION
+# $(call extract_run,SCRIPT,LOG): extraction in the open layout tool, from DEF.
+EXTRACT_EXE ?= openroad
+extract_run = $(EXTRACT_EXE) -exit -no_splash $(1) > $(2) 2>&1 \
+	|| { tail -n 20 $(2); echo "extraction $(notdir $(1)) failed, see $(2)"; exit 1; }
+
 # PICTURES
 # $(call view_run,SCRIPT,LOG): the open viewer draws from DEF, since the layout database is not readable there.
 view_run = QT_QPA_PLATFORM=offscreen $(VIEWER_EXE) -gui -no_splash $(1) > $(2) 2>&1 \
