@@ -85,6 +85,35 @@ puts $summary [format "setup_wns_ps %.1f" $setup]
 puts $summary [format "setup_tns_ps %.1f" [total_negative_slack -max]]
 puts $summary [format "hold_wns_ps %.1f" $hold]
 puts $summary [format "hold_tns_ps %.1f" [total_negative_slack -min]]
+
+# STREAM INTERFACES
+# The worst setup and hold path of each side of each stream, from or to its forwarded clock's pin. Every
+# side must have a timed path in this mode.
+if {$::env(FLAT_MODE) eq "func"} {
+    set interface_report $::env(FLAT_REPORT_DIR)/interfaces.rpt
+    close [open $interface_report w]
+    foreach {name inputs outputs} {
+        src {src_valid src_data[*]} {src_ready}
+        mv {mv_valid mv_data[*]} {mv_ready}
+        sec {sec_ready[*]} {sec_valid[*] sec_data[*]}
+    } {
+        foreach {side ports direction} [list in $inputs -from out $outputs -to] {
+            foreach {check delay} {setup max hold min} {
+                set paths [find_timing_paths $direction [get_ports $ports] -path_delay $delay -group_path_count 1]
+                if {![llength $paths]} {
+                    error "flat timing: no $check path $direction $name $side ports"
+                }
+                set slack [get_property [lindex $paths 0] slack]
+                set pin [get_full_name [get_property [lindex $paths 0] [expr {$side eq "in" ? "startpoint" : "endpoint"}]]]
+                puts $summary [format "%s_%s_%s_ps %.1f %s" $name $side $check $slack $pin]
+                puts [format "flat timing %s %s: %s %s %s %.1f ps at %s" $::env(FLAT_MODE) $::env(FLAT_CORNER) \
+                    $name $side $check $slack $pin]
+                report_checks $direction [get_ports $ports] -path_delay $delay -format full_clock_expanded \
+                    >> $interface_report
+            }
+        }
+    }
+}
 close $summary
 puts [format "flat timing %s %s: setup %.1f ps, hold %.1f ps" $::env(FLAT_MODE) $::env(FLAT_CORNER) $setup $hold]
 if {$setup < 0 || $hold < 0} {

@@ -192,10 +192,27 @@ $(eval $(call top_stage,3_cts,cts.tcl clock_trunk.tcl,$(TB)/2_place.odb))
 $(eval $(call top_stage,4_global_route,global_route.tcl,$(TB)/3_cts.odb))
 $(eval $(call top_stage,4_1_shift_repair,shift_repair.tcl,$(TB)/4_global_route.odb))
 $(eval $(call top_stage,5_route,route.tcl,$(TB)/4_1_shift_repair.odb))
-$(eval $(call top_stage,5_1_eco,eco.tcl,$(TB)/5_route.odb))
+$(eval $(call top_stage,5_1_eco,eco.tcl,$(TB)/5_route.odb $(TB)/5_route.spef))
 $(eval $(call top_stage,6_final,finish.tcl,$(TB)/5_1_eco.odb))
 
-$(TB)/6_final.v $(TB)/6_final.spef $(TOP_POWER_SOURCES): $(TB)/6_final.odb
+$(TB)/6_final.v $(TOP_POWER_SOURCES): $(TB)/6_final.odb
+
+# EXTRACTION
+# The open layout tool extracts each routed DEF, as sign-off's extraction does. The layout tool's own
+# extraction read the doubly spaced clock nets up to 20% lighter, so the ECO saw the east clock branch
+# 20 ps early at FF and missed hold into the section collection by 2 ps at sign-off.
+TOP_EXTRACT_SCRIPTS := $(TOP_FLOW)/top/extract.tcl $(TOP_FLOW)/top/via_resistance.tcl
+
+$(TB)/5_route.spef: $(TB)/5_route.odb $(TOP_EXTRACT_SCRIPTS)
+	$(call top_timed,5_extract,EXTRACT_DEF=$(TB)/5_route.def EXTRACT_SPEF=$@.tmp \
+	$(call extract_run,$(TOP_FLOW)/top/extract.tcl,$(TB)/logs/5_extract.log))
+	@mv $@.tmp $@
+
+$(TB)/6_final.spef: $(TB)/6_final.odb $(TOP_EXTRACT_SCRIPTS) $(TOP_FLOW)/top/final_timing.tcl
+	$(call top_timed,6_extract,EXTRACT_DEF=$(TOP_FINAL_DEF) EXTRACT_SPEF=$@.tmp \
+	$(call extract_run,$(TOP_FLOW)/top/extract.tcl,$(TB)/logs/6_extract.log))
+	@mv $@.tmp $@
+	$(call top_timed,6_timing,$(call pnr_run,$(TOP_FLOW)/top/final_timing.tcl,$(TB)/logs/6_timing.log))
 
 # GDS
 # The open layout viewer merges the kit's cell layouts and the partition's GDS into the final DEF. The PLL
@@ -247,7 +264,7 @@ top-cts: $(TB)/3_cts.odb
 	@cat $(TB)/reports/3_cts.summary $(TB)/reports/3_cts.spread
 top-route: $(TB)/5_route.odb
 	@cat $(TB)/reports/4_global_route.summary $(TB)/reports/5_route.summary
-top-final: $(TB)/6_final.odb $(TOP_GDS) $(TOP_FINAL_PICTURE)
+top-final: $(TB)/6_final.odb $(TB)/6_final.spef $(TOP_GDS) $(TOP_FINAL_PICTURE)
 	@cat $(TB)/reports/6_final.summary $(TB)/reports/6_final.spread
 top-times:
 	@cat $(TB)/logs/*.time

@@ -68,17 +68,3 @@ foreach net_name {VDD VSS} {
     puts "feed points: [llength $points] on $net_name"
 }
 close $sources
-
-# EXTRACTION
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/6_final.spef
-foreach corner $timing_corners {
-    read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
-}
-
-# FINAL TIMING
-source [file dirname [info script]]/checks.tcl
-source [file dirname [info script]]/../common/reports.tcl
-stage_report 6_final
-corner_summary 6_final $timing_corners
-spread_report 6_final $clock(interfaces) $timing_corners

@@ -17,8 +17,3 @@ close $summary
 
 write_db $::env(RESULTS_DIR)/5_route.odb
 write_def $::env(RESULTS_DIR)/5_route.def
-
-# EXTRACTION FOR THE ECO
-# Extraction drops the router's patches from the database in memory, so it runs after the database is written.
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_route.spef
