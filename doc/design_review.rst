@@ -8,7 +8,8 @@ on the plan as revised by those fixes, found R2-1 to R2-6. Each of these
 findings is a failing case worked through the plan, not a run, and their fixes
 are part of *Chamois-MCFI design specification* and *Chamois-MCFI ports and
 registers*. B-1 to B-4 are faults found while building the design, each by the
-run or check named with it.
+run or check named with it. R-1 to R-4 were found in a review of the first
+signed-off layouts (top-signoff-6) and fixed before release 1.0.
 
 The last column names what covers each case now. Top testbench runs
 (``tb/mcfi_top_tb.sv``) and partition testbench runs (``tb/mcfi_section_tb.sv``)
@@ -158,6 +159,34 @@ B-4   Abutted SRAM stacks left 16   medium    Stacked SRAMs stand 96 nm apart  r
       SRAM lay 48 nm from the
       obstruction of the one
       below, where M4 needs 72 nm.
+R-1   The stream ports were         high      The src, mv and sec port delays  sign-off setup/func and hold/func
+      timed from the mean arrival             count from ``pix_clk_out[0]``,   at SS and FF, and flat timing,
+      of pix_clk at the port                  ``[1]`` and ``[2]``, so every    both from the forwarded pins
+      registers, while each                   port path carries the pin's      (release-1.0)
+      neighbour launches and                  offset with OCV and
+      captures on its own                     common-path credit.
+      forwarded pin. The offset
+      (19.9 ps at FF on
+      ``pix_clk_out[0]``) was in
+      no timed path, and
+      src_data[120] would have
+      kept -6.7 ps of its +13.2.
+R-2   The shift-mode false path     medium    An equivalence proof that every  ``make check-scan-cells`` (12 of 12
+      to the scan flops' D pins               scan flop type of the routed     types) in CI and in make signoff,
+      rested on the cell's                    netlists loads SI with SE tied   and the sign-off fault
+      function, with no proof for             high, which fails with SE tied   ``scan_cell_enable_low``
+      the cell types in the                   low.
+      netlists.
+R-3   No make target wrote the      high      ``make handoff`` gathers GDS,    ``make handoff`` on the release
+      top's LEF or Liberty, so the            LEF, Liberty at SS, TT and FF,   layouts, with its manifest
+      chip could neither place nor            netlist, SPEF and SDC of both    (release-1.0)
+      time the block.                         levels, the PLL's views and the
+                                              partition budgets.
+R-4   The planned top abstract      high      ``SIZE`` is the bounding box,    ``make handoff-check``, which
+      closed the notch with an                the L is drawn on ``OVERLAP``    compares the LEF with the routed
+      obstruction on all layers,              and obstructions cover the L     DEF and places a cell in the
+      so the chip could not place             alone.                           notch (legal) and in the L
+      the estimator there.                                                     (illegal)
 ====  ============================  ========  ===============================  ====================================
 
 The first round also found these sound: the bank mapping (each luma and 4:2:0

@@ -19,9 +19,10 @@ Ports
 
 Every pix_clk port is launched and sampled on the rising edge. An input budget
 is the latest arrival at the pin after the clock edge, and an output budget is
-the time that the receiver needs after the pin before the next edge. Both count
-from the mean clock arrival at the port registers, and both minimum delays are
-0.
+the time that the receiver needs after the pin before the next edge. For the
+three streams both count from the rising edge at the interface's own
+``pix_clk_out`` pin (see `Forwarded clocks`_), and for APB from the mean
+arrival of pclk at the port registers. Both minimum delays are 0.
 
 =======================  ===  ======  ============  =====  ==========
 port                     dir  width   clock         edge   budget
@@ -57,16 +58,29 @@ Forwarded clocks
 
 ``pix_clk_out[0]`` clocks the fetch engine (south), ``pix_clk_out[1]`` the
 estimator (notch) and ``pix_clk_out[2]`` the panel (west). Each is taken after
-the test mux, so it carries test_clk in test mode. Its edge at the pin lies
-within 42 ps (5% of the period) of the mean clock arrival at the port registers
-of its interface, at SS and at FF, so the budgets above also hold against the
-forwarded edge. The neighbour's clock insertion delay is part of its share
-of the budget.
+the test mux, so it carries test_clk in test mode. The neighbour launches its
+inputs to the block and captures the block's outputs on the edge at its pin,
+so the budgets above count from that edge, and the block's timing includes the
+offset between the pin and its port registers.
 
-The window is a latency rule, measured with nominal arrivals of the rising
-pix_clk edge at the pin and at the port registers of the same interface,
-without OCV derates. It is not timed as an output path, because the derates on
-the unshared parts of the two clock paths take up most of the window.
+=========  ==================  ============================  ==============================
+interface  clock               inputs, after the edge        outputs, before the next edge
+=========  ==================  ============================  ==============================
+source     ``pix_clk_out[0]``  src_valid, src_data: 460 ps   src_ready: 420 ps
+vectors    ``pix_clk_out[1]``  mv_valid, mv_data: 300 ps     mv_ready: 300 ps
+sections   ``pix_clk_out[2]``  sec_ready: 380 ps             sec_valid, sec_data: 380 ps
+=========  ==================  ============================  ==============================
+
+Inputs may change from 0 ps after the edge, and outputs hold until 0 ps after
+the next one.
+
+The neighbour's clock insertion delay behind the pin is part of its share, and
+the neighbour covers it in its hold timing too.
+
+Each pin's rising edge also lies within 42 ps (5% of the period) of the mean
+clock arrival at the port registers of its interface at SS, TT and FF. This
+window is a latency rule for the neighbours' clock planning, measured with
+nominal arrivals and no OCV derates.
 
 pix_clk_out stops or runs outside its constraint while the PLL is disabled or
 locking. The neighbours then stop with the top, and no transfer completes
