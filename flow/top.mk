@@ -188,11 +188,11 @@ endef
 $(eval $(call top_stage,1_floorplan,floorplan.tcl pins.tcl grid.tcl,$(TOP_NETLIST)))
 $(eval $(call top_stage,2_1_scan,scan.tcl,$(TB)/1_floorplan.odb))
 $(eval $(call top_stage,2_place,place.tcl,$(TB)/2_1_scan.odb))
-$(eval $(call top_stage,3_cts,cts.tcl clock_trunk.tcl,$(TB)/2_place.odb))
+$(eval $(call top_stage,3_cts,cts.tcl clock_trunk.tcl reset_inputs.tcl,$(TB)/2_place.odb))
 $(eval $(call top_stage,4_global_route,global_route.tcl,$(TB)/3_cts.odb))
 $(eval $(call top_stage,4_1_shift_repair,shift_repair.tcl,$(TB)/4_global_route.odb))
 $(eval $(call top_stage,5_route,route.tcl,$(TB)/4_1_shift_repair.odb))
-$(eval $(call top_stage,5_1_eco,eco.tcl,$(TB)/5_route.odb $(TB)/5_route.spef))
+$(eval $(call top_stage,5_1_eco,eco.tcl reset_inputs.tcl,$(TB)/5_route.odb $(TB)/5_route.spef))
 $(eval $(call top_stage,6_final,finish.tcl,$(TB)/5_1_eco.odb))
 
 $(TB)/6_final.v $(TOP_POWER_SOURCES): $(TB)/6_final.odb

@@ -292,33 +292,8 @@ estimate_parasitics -placement
 # Each placement repair adds buffers to the reset inputs' nets and none takes them out, so by the last stage
 # pix_rst_n crossed 230 um through 32 of them (940 ps against its 842 ps bound). The chain behind each port
 # buffer is removed here, and the repair below buffers the wire afresh.
-set block [ord::get_db_block]
-proc single_buffer_load {net} {
-    set loads {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} { lappend loads [$iterm getInst] }
-    }
-    if {[llength $loads] == 1 && [regexp {^BUF} [[[lindex $loads 0] getMaster] getName]]} {
-        return [lindex $loads 0]
-    }
-    return {}
-}
-foreach port {pix_rst_n presetn ref_rst_n} {
-    set port_buffer [single_buffer_load [[$block findBTerm $port] getNet]]
-    if {$port_buffer eq ""} {
-        error "reset input $port has no port buffer"
-    }
-    set chain {}
-    set net [[$port_buffer findITerm Y] getNet]
-    while {[set buffer [single_buffer_load $net]] ne ""} {
-        lappend chain [$buffer getName]
-        set net [[$buffer findITerm Y] getNet]
-    }
-    if {[llength $chain]} {
-        remove_buffers {*}$chain
-    }
-    puts "reset input $port: [llength $chain] buffers removed"
-}
+source [file dirname [info script]]/reset_inputs.tcl
+remove_reset_chains
 
 # REPAIR
 repair_design

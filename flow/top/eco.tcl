@@ -38,6 +38,17 @@ repair_design -slew_margin 5 -cap_margin 5
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 5 -cap_margin 5
 set_case_analysis 0 [get_ports scan_en]
+
+# RESET INPUTS
+# Slew repair strings the smallest buffers along the reset wires again (29 BUFx2 on pix_rst_n at the
+# previous layout, 753 ps against its 842 ps bound at sign-off). The chains come out, and the wires are
+# buffered anew from the larger buffers alone.
+source [file dirname [info script]]/reset_inputs.tcl
+remove_reset_chains
+set small_buffers {BUFx2_ASAP7* BUFx3_ASAP7* BUFx4_ASAP7* BUFx4f_ASAP7*}
+set_dont_use $small_buffers
+repair_design -slew_margin 5 -cap_margin 5
+unset_dont_use $small_buffers
 repair_timing -setup -setup_margin $eco(setup_margin) -skip_pin_swap
 set hold_buffers 0
 

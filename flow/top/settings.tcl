@@ -147,7 +147,7 @@ array set clock {
     line_pitch 2.16
     trim_rounds 8
     section_lead 60
-    source_lead 28
+    source_lead 18
     gate_cell ICGx5_ASAP7_75t_L
     leaf_slew 45
     buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
