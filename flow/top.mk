@@ -193,7 +193,8 @@ $(eval $(call top_stage,4_global_route,global_route.tcl,$(TB)/3_cts.odb))
 $(eval $(call top_stage,4_1_shift_repair,shift_repair.tcl,$(TB)/4_global_route.odb))
 $(eval $(call top_stage,5_route,route.tcl,$(TB)/4_1_shift_repair.odb))
 $(eval $(call top_stage,5_1_eco,eco.tcl reset_inputs.tcl,$(TB)/5_route.odb $(TB)/5_route.spef))
-$(eval $(call top_stage,6_final,finish.tcl,$(TB)/5_1_eco.odb))
+$(eval $(call top_stage,5_2_scan_eco,scan_eco.tcl,$(TB)/5_1_eco.odb $(TB)/5_1_eco.spef))
+$(eval $(call top_stage,6_final,finish.tcl,$(TB)/5_2_scan_eco.odb))
 
 $(TB)/6_final.v $(TOP_POWER_SOURCES): $(TB)/6_final.odb
 
@@ -206,6 +207,11 @@ TOP_EXTRACT_SCRIPTS := $(TOP_FLOW)/top/extract.tcl $(TOP_FLOW)/top/via_resistanc
 $(TB)/5_route.spef: $(TB)/5_route.odb $(TOP_EXTRACT_SCRIPTS)
 	$(call top_timed,5_extract,EXTRACT_DEF=$(TB)/5_route.def EXTRACT_SPEF=$@.tmp \
 	$(call extract_run,$(TOP_FLOW)/top/extract.tcl,$(TB)/logs/5_extract.log))
+	@mv $@.tmp $@
+
+$(TB)/5_1_eco.spef: $(TB)/5_1_eco.odb $(TOP_EXTRACT_SCRIPTS)
+	$(call top_timed,5_1_extract,EXTRACT_DEF=$(TB)/5_1_eco.def EXTRACT_SPEF=$@.tmp \
+	$(call extract_run,$(TOP_FLOW)/top/extract.tcl,$(TB)/logs/5_1_extract.log))
 	@mv $@.tmp $@
 
 $(TB)/6_final.spef: $(TB)/6_final.odb $(TOP_EXTRACT_SCRIPTS) $(TOP_FLOW)/top/final_timing.tcl
