@@ -18,16 +18,16 @@ mcfi_top,bench_cycles,39107
 mcfi_top,bench_pixels_per_cycle,2
 mcfi_top,bench_steady_end_ns,33677.2
 mcfi_top,bench_steady_start_ns,3404
-mcfi_top,cell_area_um2,2447.84
+mcfi_top,cell_area_um2,2429.25
 mcfi_top,core_area_um2,515864
 mcfi_top,die_area_um2,516961
 mcfi_top,excepted_endpoints,3944
 mcfi_top,exceptions,31
-mcfi_top,hold_slack_ns,0.011519
+mcfi_top,hold_slack_ns,-0.002281
 mcfi_top,max_delays_ns,52.879
 mcfi_top,period_ns,5
-mcfi_top,power_mw,1039.59
-mcfi_top,setup_slack_ns,0.01321
-mcfi_top,synth_cells,7609
+mcfi_top,power_mw,1039.45
+mcfi_top,setup_slack_ns,0.025133
+mcfi_top,synth_cells,7610
 mcfi_top,timed_endpoints,12893
 mcfi_top,wire_length_um,612995

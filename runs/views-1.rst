@@ -8,10 +8,10 @@ because pix_clk starts inside the block and reaches the neighbours only through 
 ``pix_clk_out[0]`` to ``[2]``. We added those arcs to the top's models and then compared both levels'
 models with the routed timing.
 
-The views and the comparison were made at commit ddbb3c1, with uncommitted changes to documents
-only, from the layouts whose routed DEF files have the MD5 sums 1fc7aeb5d2ef14612b13168b51912de0
-(top) and 8b7fb48017a16b60bb8d0d49374428af (partition), which identify them because the build
-records no commit.
+The views and the comparison were made at commit ab55d1b, whose work tree held uncommitted changes
+to documents only, from the layouts whose routed DEF files have the MD5 sums
+58a06e4e48b07836f0f031525f25a194 (top) and 8b7fb48017a16b60bb8d0d49374428af (partition), which
+identify them because the build records no commit.
 
 Stream arcs in the top's model
 ------------------------------
@@ -41,21 +41,22 @@ sweeps the input transition or the output load. The model is then rewritten with
 
 The two output groups follow the model writer's own APB groups, where the group with the
 ``sdf_cond`` holds the early times. The writer divides its delay arcs by the SDC's derates, because
-the chip multiplies every cell arc by its own. At SS, ``apb_pready`` arrives 878.9 ps after pclk at
-no load in the top's session, and its model arc is 837.9 ps (x 1.05 = 879.8). Its setup values are
-written as timed (``apb_penable`` 110.21 ps in both). We treat the stream outputs the same way.
+the chip multiplies every cell arc by its own. At SS, ``apb_pready`` arrives 898.5 ps after pclk at
+no load in the top's session, and its model arc is 856.4 ps (x 1.05 = 899.2). Its setup values are
+written as timed (``apb_penable`` 105.01 ps in both). We treat the stream outputs the same way.
 
-We checked the conversion by hand on ``src_data[0]`` at SS. The port's path gives 194.85 ps of data
-delay, 54.71 ps of library setup, the pin's edge at 808.84 ps, the register's clock at 749.57 ps and
-66.86 ps of common-path credit, which makes 241.97 ps, the model's first table value.
+We checked the conversion by hand on ``src_data[0]`` at SS. The port's path gives 219.59 ps of data
+delay, 35.64 ps of library setup, the pin's edge at 798.68 ps, the register's clock at 736.36 ps and
+66.13 ps of common-path credit, which makes 251.42 ps. The model's first table value is 251.43 ps,
+the same within the report's rounding.
 
 .. code-block:: text
 
-   model ss: setup 23.2 ps, hold -5.7 ps inside the block
+   model ss: setup 24.9 ps, hold 11.8 ps inside the block
    model ss: stream arcs on 169 inputs and 490 outputs, 33 ports without a path
-   model tt: setup 139.8 ps, hold 3.1 ps inside the block
+   model tt: setup 163.8 ps, hold 10.4 ps inside the block
    model tt: stream arcs on 169 inputs and 490 outputs, 33 ports without a path
-   model ff: setup 192.1 ps, hold 7.4 ps inside the block
+   model ff: setup 204.6 ps, hold 8.0 ps inside the block
    model ff: stream arcs on 169 inputs and 490 outputs, 33 ports without a path
 
 The 33 ports have no path and get no arcs, as the writer does for unused APB bits. They are
@@ -63,13 +64,13 @@ The 33 ports have no path and get no arcs, as the writer does for unused APB bit
 model drives from no timing group (``quad_data[60]`` to ``[63]``). The forwarded pins keep
 ``clock : true``.
 
-The SS session reports hold at -5.7 ps inside the block because it has no driving cell on the
-inputs, so the src inputs switch faster than with the specification's BUFx4 driver. We checked this
-in a scratch session with the same setup. The worst hold path runs from ``src_data[114]`` through
-its input buffer to ``u_stripe_dist.u_port.port_data[114]``. With ``BUFx4_ASAP7_75t_L`` on every
-input, as the functional SDC sets it, the port's slew goes from 0 to 37.7 ps, the data arrive 21.9 ps
-later and the same path holds by 16.4 ps. The worst hold of that session is then 15.3 ps
-(``src_data[77]``).
+The SS session has no driving cell on the inputs, so the src inputs switch faster than with the
+specification's BUFx4 driver, and its hold of 11.8 ps inside the block is the tighter figure. We
+checked this in a scratch session with the same setup. The worst hold path runs from
+``src_data[114]`` through its input buffer to ``u_stripe_dist.u_port.port_data[114]``. With
+``BUFx4_ASAP7_75t_L`` on every input, as the functional SDC sets it, the port's slew goes from 0 to
+37.4 ps, the data arrive 17.6 ps later and the same path holds by 29.4 ps, which is still the worst
+hold of that session.
 
 The timer reads these arcs. A small chip (``build/checks/views/chip``) places the SS model with two
 flops of the neighbour clocked from ``u_top/pix_clk_out[0]``, one driving ``src_data[0]`` and one
@@ -80,15 +81,15 @@ layout tool's timer report the same paths:
 
    Endpoint: u_top (rising edge-triggered flip-flop clocked by pix_fetch)
       0.71    0.00    0.00  842.00 ^ u_top/pix_clk_out[0] (mcfi_top)
-                    -269.92  572.08   library setup time
-                             463.59   slack (MET)
-                    -158.25 -158.25   library hold time
-                             255.19   slack (MET)
-     16.15   81.82  304.40  304.40 ^ u_top/src_ready (mcfi_top)
-                             501.71   slack (MET)
+                   -281.44  560.56   library setup time
+                            443.25   slack (MET)
+                   -174.20 -174.20   library hold time
+                            278.10   slack (MET)
+      9.81   57.26  286.03  286.03 ^ u_top/src_ready (mcfi_top)
+                            523.68   slack (MET)
 
-The setup of 269.92 ps is the table at the 88.03 ps slew of the neighbour's flop, and 304.40 ps is
-the late ``src_ready`` arc at 16.15 fF times 1.05. ``sta`` warns once for each group
+The setup of 281.44 ps is the table at the 104.05 ps slew of the neighbour's flop, and 286.03 ps is
+the late ``src_ready`` arc at 9.81 fF times 1.05. ``sta`` warns once for each group
 (``Warning 1212: ... timing group from output port.``, 1,318 in each model) and still builds the arcs.
 The layout tool's timer gives no such warning. A generated clock on the pin from a master at a chip
 port times the same, with a warning that the master has no path to the pin. Without a clock on the
@@ -97,7 +98,7 @@ pin, every report says ``No paths found``, so the chip must define one there.
 Comparison with the routed timing
 ---------------------------------
 
-``make handoff-compare`` runs one session for each level and corner (64 s for all four). The top's
+``make handoff-compare`` runs one session for each level and corner (70 s for all four). The top's
 models are compared with both levels timed flat, which means the top's routed netlist and SPEF and
 the partition's routed netlist with its SPEF under each of the eight instances. The partition's
 models are compared with its own routed netlist and SPEF. The top's SPEF is the flow's extraction in
@@ -112,62 +113,62 @@ compared after the parent's derate (x 1.05 late, x 0.95 early). Each row takes t
    =======================  ======  ============  ===========  ===============
    arc                      corner  Liberty (ps)  routed (ps)  difference (ps)
    =======================  ======  ============  ===========  ===============
-   src_data[0] setup        SS             242.0        242.0              0.0
-   src_data[0] hold         SS            -135.7       -135.7              0.0
-   src_data[127] setup      SS             251.8        251.8              0.0
-   src_data[127] hold       SS            -131.5       -131.5              0.0
-   src_valid setup          SS             168.6        168.6              0.0
-   src_valid hold           SS             -58.1        -58.1              0.0
-   src_ready delay max      SS             303.4        303.4              0.0
-   src_ready delay min      SS             223.4        223.4              0.0
-   mv_data[0] setup         SS             126.5        126.5              0.0
-   mv_data[0] hold          SS             -58.8        -58.8              0.0
-   mv_valid setup           SS             386.8        386.8              0.0
-   mv_valid hold            SS            -255.5       -255.5              0.0
-   mv_ready delay max       SS             429.7        429.7              0.0
-   mv_ready delay min       SS             322.7        322.7              0.0
-   sec_ready[0] setup       SS             237.9        237.9              0.0
-   sec_ready[0] hold        SS            -143.8       -143.7              0.0
-   sec_data[0] delay max    SS             229.6        229.6              0.0
-   sec_data[0] delay min    SS             164.5        164.5              0.0
-   sec_data[300] delay max  SS             244.8        244.8              0.0
-   sec_data[300] delay min  SS             175.5        175.5              0.0
-   sec_valid[0] delay max   SS             285.6        285.6              0.0
-   sec_valid[0] delay min   SS             215.2        215.2              0.0
-   apb_pwdata[0] setup      SS             125.4        125.4              0.0
-   apb_pwdata[0] hold       SS             222.0        222.0              0.0
-   apb_prdata[0] delay max  SS             821.7        820.7              1.0
-   apb_prdata[0] delay min  SS             698.1        698.2             -0.1
-   apb_pready delay max     SS             879.8        878.9              0.9
-   apb_pready delay min     SS             681.0        681.1             -0.1
-   src_data[0] setup        FF             129.7        129.7              0.0
-   src_data[0] hold         FF             -65.2        -65.2              0.0
-   src_data[127] setup      FF             132.4        132.4              0.0
-   src_data[127] hold       FF             -71.3        -71.3              0.0
-   src_valid setup          FF              98.7         98.7              0.0
-   src_valid hold           FF             -32.8        -32.8              0.0
-   src_ready delay max      FF             160.6        160.6              0.0
-   src_ready delay min      FF             113.9        113.9              0.0
-   mv_data[0] setup         FF              68.1         68.1              0.0
-   mv_data[0] hold          FF             -27.6        -27.5              0.0
-   mv_valid setup           FF             222.0        222.0              0.0
-   mv_valid hold            FF            -153.7       -153.7              0.0
-   mv_ready delay max       FF             225.2        225.2              0.0
-   mv_ready delay min       FF             165.5        165.5              0.0
-   sec_ready[0] setup       FF             127.2        127.2              0.0
-   sec_ready[0] hold        FF             -78.9        -78.9              0.0
-   sec_data[0] delay max    FF             106.5        106.5              0.0
-   sec_data[0] delay min    FF              73.9         73.9              0.0
-   sec_data[300] delay max  FF             129.3        129.3              0.0
-   sec_data[300] delay min  FF              92.7         92.7              0.0
-   sec_valid[0] delay max   FF             135.7        135.7              0.0
-   sec_valid[0] delay min   FF             101.1        101.1              0.0
-   apb_pwdata[0] setup      FF              26.1         26.1              0.0
-   apb_pwdata[0] hold       FF             143.6        143.6              0.0
-   apb_prdata[0] delay max  FF             447.1        446.5              0.6
-   apb_prdata[0] delay min  FF             392.2        392.2              0.0
-   apb_pready delay max     FF             486.9        486.2              0.6
-   apb_pready delay min     FF             386.8        386.8              0.0
+   src_data[0] setup        SS             251.4        251.4              0.0
+   src_data[0] hold         SS            -149.5       -149.5              0.0
+   src_data[127] setup      SS             173.7        173.7              0.0
+   src_data[127] hold       SS             -59.0        -59.0              0.0
+   src_valid setup          SS             234.1        234.1              0.0
+   src_valid hold           SS            -114.4       -114.4              0.0
+   src_ready delay max      SS             284.8        284.8              0.0
+   src_ready delay min      SS             206.8        206.8              0.0
+   mv_data[0] setup         SS             129.5        129.5              0.0
+   mv_data[0] hold          SS             -61.4        -61.4              0.0
+   mv_valid setup           SS             432.5        432.5              0.0
+   mv_valid hold            SS            -296.9       -296.9              0.0
+   mv_ready delay max       SS             347.0        347.0              0.0
+   mv_ready delay min       SS             254.5        254.5              0.0
+   sec_ready[0] setup       SS             208.7        208.7              0.0
+   sec_ready[0] hold        SS            -121.9       -121.9              0.0
+   sec_data[0] delay max    SS             193.6        193.6              0.0
+   sec_data[0] delay min    SS             131.4        131.4              0.0
+   sec_data[300] delay max  SS             264.5        264.5              0.0
+   sec_data[300] delay min  SS             191.7        191.7              0.0
+   sec_valid[0] delay max   SS             295.2        295.2              0.0
+   sec_valid[0] delay min   SS             225.7        225.7              0.0
+   apb_pwdata[0] setup      SS              94.6         94.6              0.0
+   apb_pwdata[0] hold       SS             250.6        250.6              0.0
+   apb_prdata[0] delay max  SS             803.8        802.8              1.0
+   apb_prdata[0] delay min  SS             683.3        683.4             -0.1
+   apb_pready delay max     SS             899.2        898.5              0.7
+   apb_pready delay min     SS             696.5        696.6             -0.1
+   src_data[0] setup        FF             141.2        141.2              0.0
+   src_data[0] hold         FF             -82.7        -82.7              0.0
+   src_data[127] setup      FF              98.5         98.5              0.0
+   src_data[127] hold       FF             -38.7        -38.7              0.0
+   src_valid setup          FF             129.0        129.0              0.0
+   src_valid hold           FF             -66.2        -66.2              0.0
+   src_ready delay max      FF             145.1        145.1              0.0
+   src_ready delay min      FF             100.0        100.0              0.0
+   mv_data[0] setup         FF              70.5         70.5              0.0
+   mv_data[0] hold          FF             -29.7        -29.7              0.0
+   mv_valid setup           FF             245.9        245.9              0.0
+   mv_valid hold            FF            -175.3       -175.3              0.0
+   mv_ready delay max       FF             192.1        192.1              0.0
+   mv_ready delay min       FF             134.1        134.1              0.0
+   sec_ready[0] setup       FF             116.4        116.4              0.0
+   sec_ready[0] hold        FF             -69.3        -69.3              0.0
+   sec_data[0] delay max    FF              88.2         88.2              0.0
+   sec_data[0] delay min    FF              57.1         57.1              0.0
+   sec_data[300] delay max  FF             138.6        138.6              0.0
+   sec_data[300] delay min  FF             100.5        100.5              0.0
+   sec_valid[0] delay max   FF             143.7        143.7              0.0
+   sec_valid[0] delay min   FF             108.0        108.0              0.0
+   apb_pwdata[0] setup      FF               5.6          5.6              0.0
+   apb_pwdata[0] hold       FF             163.0        163.0              0.0
+   apb_prdata[0] delay max  FF             436.9        436.4              0.5
+   apb_prdata[0] delay min  FF             384.1        384.1              0.0
+   apb_pready delay max     FF             495.7        495.1              0.6
+   apb_pready delay min     FF             394.3        394.3              0.0
    =======================  ======  ============  ===========  ===============
 
 .. table:: Partition, model against its own layout
@@ -221,7 +222,7 @@ compared after the parent's derate (x 1.05 late, x 0.95 early). Each row takes t
    win_credit delay min    FF             172.5        172.5              0.0
    ======================  ======  ============  ===========  ===============
 
-Every checked arc agrees within 1.0 ps. The writer's late delays come out 0.6 to 1.0 ps above the
+Every checked arc agrees within 1.0 ps. The writer's late delays come out 0.5 to 1.0 ps above the
 routed times at the top (``apb_prdata[0]`` and ``apb_pready``) and 0.2 to 0.4 ps at the partition,
 and everything else agrees within 0.1 ps. The compared paths run between the ports and registers of
 the top level (``u_stripe_dist``, ``u_vector_dist``, ``u_section_collect``, ``u_apb_regs`` and the
