@@ -576,15 +576,14 @@ the period (42 ps) of their mean at SS and at FF.
 
 Each ``pix_clk_out[k]`` is taken after the test mux from the branch that clocks
 the port registers of its interface, and is held to the same 42 ps around their
-mean at SS and at FF.
+mean at SS and at FF. The stream ports are timed from the edge at that pin, so
+the offset between the pin and the registers is part of every port path.
 
-In the first routed top (run top-route-1) the port registers lie within 17.8 ps
-of their mean at SS, 17.6 ps at TT and 15.8 ps at FF, with a mean network
-latency of 776 ps at SS. About 330 ps of that latency lies after the middle of
-the spine, where the branches part, and the 5% derate on both sides of that
-split leaves the forwarded clocks almost none of their 42 ps window. The latency
-after the split must come down before the forwarded clocks and the source inputs
-can meet their budgets.
+In the release layout (release-1.0) the port registers of each interface lie
+within 21.2 ps of their mean at SS, 22.3 ps at TT and 23.9 ps at FF, and each
+forwarded pin within 25.0 ps, 9.9 ps and 6.8 ps of its interface's registers.
+The tree aims the source port registers 18 ps ahead of the others, and sign-off
+holds every port register within 42 ps of the mean of all of them.
 
 The SRAM inputs need 50 ps of hold at all corners. The macros are clocked ahead
 of the flops that drive them, instead of padding thousands of pins with hold
@@ -636,8 +635,8 @@ period, uncertainty      0.842 ns, 25 ps setup (12 ps PLL jitter       sign-off 
                          included), 8 ps hold
 corners                  setup at SS 0.63 V 100 C with 5% OCV, hold    sign-off timing
                          at SS and FF
-port budgets of the top  as in *Chamois-MCFI ports and registers*,     sign-off timing
-                         section Ports
+port budgets of the top  as in *Chamois-MCFI ports and registers*,     sign-off timing, flat
+                         section Ports, from the forwarded clock pins  timing
 partition ports          registered on both sides, one set of budgets  partition sign-off, flat
                          for all eight placements                      timing
 port-register skew       within 42 ps (5%) of the mean at SS and FF,   sign-off clocks check, own
@@ -672,11 +671,11 @@ the partition outline was derived from the measured area (see Floorplan_).
 level           after synthesis   in the layout    macros   instances  commit
 ==============  ================  ===============  =======  =========  ======
 mcfi_section    12,172            16,695 routed    25       8          fe4a712
-mcfi_top logic  7,609             19,513 routed    1 (PLL)  1          b50ffc4
-total                             153,073 routed   201
+mcfi_top logic  7,610             19,620 routed    1 (PLL)  1          1def581
+total                             153,180 routed   201
 ==============  ================  ===============  =======  =========  ======
 
-The total is ``8 x 16,695 + 19,513``, about 153,100 routed cells against
+The total is ``8 x 16,695 + 19,620``, about 153,200 routed cells against
 222,000 in the estimate. The top's count doubles from synthesis to routing,
 mostly by the clock tree, the port buffers and the repair of the long paths to
 the partitions.

@@ -11,7 +11,10 @@ models with the routed timing.
 The views and the comparison were made at commit ab55d1b, whose work tree held uncommitted changes
 to documents only, from the layouts whose routed DEF files have the MD5 sums
 58a06e4e48b07836f0f031525f25a194 (top) and 8b7fb48017a16b60bb8d0d49374428af (partition), which
-identify them because the build records no commit.
+identify them because the build records no commit. ``make handoff`` and ``make handoff-compare`` were
+repeated on the release layout (commit 1def581, top d47dcd4e40d2c79574e805471f80ea38, one delay
+buffer more on a scan input), and the four comparison tables and the model log lines came out the
+same.
 
 Stream arcs in the top's model
 ------------------------------
