@@ -200,3 +200,53 @@ without taps. Each run has its own record in this folder.
      - 0
      - 0 DRC markers, 0 router markers
      - 19,513 / 2,448
+   * - top-timing-7
+     - layout of 7b1e801 (stream ports from the forwarded pins), sign-off timing groups only
+     - top
+     - routed, timing groups: FAIL (sdc: no uncertainty on the forwarded clocks)
+     - +36.5
+     - 0
+     - +2.7 (shift FF)
+     - 0
+     - not run
+     - 18,137 / not kept
+   * - top-extraction-1
+     - layout of ab77191, sign-off's extraction and flat timing
+     - both
+     - routed, flat timing: FAIL (func FF hold -3.2, the flow's extraction read clock nets light)
+     - +5.8 (flat)
+     - 0
+     - -3.2 (flat, FF)
+     - 0
+     - not run
+     - 19,766 / not kept
+   * - top-record-1
+     - layout of ab55d1b, figure groups with --record
+     - top
+     - routed, figure groups: FAIL (slack: hold/shift/FF -2.3 on scan_in[35])
+     - +25.1
+     - 0
+     - -2.3 (shift FF)
+     - 0
+     - not run
+     - 19,619 / 2,429
+   * - release-1.0
+     - clean checkout of 3d81d80, both levels with --release, own checks
+     - both
+     - signed off: SIGNOFF PASS at both levels, every own check passed
+     - +25.1 (top), +29.1 (partition)
+     - 0
+     - +7.2 (top, shift FF), +5.5 (partition, FF)
+     - 0
+     - 0 markers (1,041 of 5,202 windows top, 83 of 414 partition)
+     - 19,620 / 2,429; 16,695 / 2,732
+   * - drc-seeds-1
+     - release layout of 3d81d80, drc group with seeds 2 and 3
+     - top
+     - drc: PASS twice
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0 markers in each draw of 1,041 windows
+     - 19,620 / 2,429
