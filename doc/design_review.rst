@@ -71,11 +71,11 @@ DR-6  A one-cycle lock glitch       medium    Each pix reset request is        t
       on the first edge of reset.                                              +seed=7``. A glitch of lock itself
                                                                                is planned, because the PLL model
                                                                                has none.
-DR-7  A tree rooted beside the PLL  high      An unbranched pre-trunk runs to  planned: sign-off clocks check of
-      put the vector registers                the middle of the spine, and     port-register skew at SS and FF,
-      about 250 um and the section            branches of matched wire length  after the top's clock tree
-      registers about 1,190 um                start there.
-      down the tree. Wire scales
+DR-7  A tree rooted beside the PLL  high      An unbranched pre-trunk runs to  sign-off clocks check: port
+      put the vector registers                the middle of the spine, and     registers within 42 ps of the mean
+      about 250 um and the section            branches of matched wire length  at SS, TT and FF (release-1.0), and
+      registers about 1,190 um                start there.                     the port skew check of each
+      down the tree. Wire scales                                               interface
       about 0.72 and buffers 0.58
       from SS to FF, so the east
       end came 60 ps early at FF
@@ -85,18 +85,18 @@ DR-8  Eight 16.72 um macro columns  medium    10 um channels, and pairs of     f
       and four 12 um channels are             columns abut on their pinless    check-floorplan``). The routed
       181.8 um, wider than the 178            edges (173.76 um).               partition is 177.984 um wide.
       um partition.
-DR-9  The SRAMs alone draw 0.92     medium    0.5% in the partition and 1.5%   partition sign-off ir, 0.32% against
-      W/mm2 in a partition, so an             at the top. The PLL counts as    0.5%. Planned: sign-off ir at the
-      even split of the IR limit              8.4 mW, M9 straps land on its    top and the script on the PLL pins.
+DR-9  The SRAMs alone draw 0.92     medium    0.5% in the partition and 1.5%   partition and top sign-off ir, and
+      W/mm2 in a partition, so an             at the top. The PLL counts as    the PLL pin check (release-1.0)
+      even split of the IR limit              8.4 mW, M9 straps land on its
       put the margin where it was             M8 pins, and the top is fed at
       not needed. The PLL's 12 mA             stated points of the chip grid.
       had no place in the IR run.
 R2-1  pix_clk never left the        high      ``pix_clk_out[2:0]``, taken      every top testbench run clocks each
       block, so the fetch engine,             after the test mux for the       neighbour from its own
-      the estimator and the panel             south, notch and west            ``pix_clk_out`` bit. Planned:
-      had no clock for their                  neighbours. Their latency        sign-off clocks check of the
-      synchronous interfaces.                 against the port registers is    forwarded clocks, which needs the
-                                              specified at SS and FF and is    top's clock tree.
+      the estimator and the panel             south, notch and west            ``pix_clk_out`` bit. Sign-off timing
+      had no clock for their                  neighbours. Their latency        of the stream ports from the
+      synchronous interfaces.                 against the port registers is    forwarded pins and the port skew
+                                              specified at SS and FF and is    check (release-1.0)
                                               part of the clock tree and its
                                               skew check.
 R2-2  With a late estimator an      high      Row ``q`` starts only when all   top ``+test=late +case=basic
@@ -109,18 +109,18 @@ R2-3  After a reset, pixels could   high      2-bit frame numbers on both      t
       vectors for good, because               until they are at the start of   estimator is a frame ahead) and
       neither stream said which               the same frame, and each         ``+test=resets +case=basic +seed=6``
       frame it carried.                       resynchronization is counted.
-R2-4  The top's IR run had no load  medium    Each partition instance counts   planned: sign-off ir at the top, and
-      for the eight partitions, so            with its own sign-off run's      a check that its reported total
-      the drop on M8 and M9 was               power in the top's IR analysis,  includes all eight partitions
+R2-4  The top's IR run had no load  medium    Each partition instance counts   sign-off ir at the top with each
+      for the eight partitions, so            with its own sign-off run's      partition at its own run's power
+      the drop on M8 and M9 was               power in the top's IR analysis,  (release-1.0)
       understated.                            including its 36.5 mW of SRAM.
 R2-5  Gating ready and valid with   medium    The reset request closes the     top ``+test=resets +case=basic
       the asynchronously asserted             port flops at a pix_clk edge,    +seed=6`` and ``+test=transfers
       reset changed them at any               as an input of their logic, two  +case=basic +seed=7``, which check
       time, also at the                       cycles before the logic behind   the stream ports closed from the
       neighbours' clock edge.                 them enters reset. The minimum   fourth pix_clk edge of each reset
-                                              reset length includes this.      and while the PLL is unlocked.
-                                                                               Planned: sign-off timing of the
-                                                                               ports.
+                                              reset length includes this.      and while the PLL is unlocked, and
+                                                                               sign-off timing of the ports
+                                                                               (release-1.0)
 R2-6  A divider write soon after    medium    A divider change is refused      top ``+test=pll_control
       an enable write was                     while PLL_CTRL.enable is 1, a    +case=phase64 +seed=5`` (a divider
       accepted, because the refclk            transfer is pending or the       write in each of the 20 pclk cycles

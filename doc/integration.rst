@@ -9,46 +9,68 @@ three synchronous neighbours on pix_clk (the frame fetch engine, the estimator
 and the panel pipeline) and to the SoC over APB. Its ports and registers are
 specified in *Chamois-MCFI ports and registers*.
 
-All figures that the hand-off quotes (timing, IR drop, area, cells) come from
-the runs named in the README. Figures that rest on the SRAMs' typical-only views
-or on the PLL's abstract are estimates. The README says at which levels sign-off
-passes.
+Figures below name the run that measured them. The runs are recorded in
+``runs/``, and the README gives the commit of each.
 
 
 Views
 =====
 
-The Makefile builds all views from the checkout with the installed tools.
+``make handoff`` gathers every view into ``build/handoff/`` from the routed
+layouts (``make signoff`` or ``make top-final`` builds them), without running
+the layout again. ``build/handoff/MANIFEST.txt`` lists each file with its size,
+checksum, the stage that made it and the commit of the checkout.
 
-=======  ===================================================================================
-view     content
-=======  ===================================================================================
-GDS      ``mcfi_top`` with the eight partitions merged. The SRAMs are the kit's abstract
-         macros and the PLL is a black box, so both appear as references without layout.
-LEF      abstract of ``mcfi_top`` with its pins, the notch as an obstruction on all layers,
-         and the PLL's keep-out ring
-Liberty  timing model of ``mcfi_top`` for SS (0.63 V, 100 C), TT (0.7 V, 25 C) and FF (0.77
-         V, 0 C), written with one corner loaded at a time
-netlist  routed Verilog of ``mcfi_top`` with the partitions as instances, and the routed
-         netlist of ``mcfi_section``
-SPEF     parasitics of the top and of the partition. The kit has one RC set, so one file
-         serves all corners.
-SDC      one file for each mode, func and shift, with ``pix_clk_out`` as generated clocks on
-         their ports
-=======  ===================================================================================
+================  ================================================================
+folder            content
+================  ================================================================
+``mcfi_top``      GDS with the eight partitions merged, LEF, Liberty at SS
+                  (0.63 V, 100 C), TT (0.7 V, 25 C) and FF (0.77 V, 0 C), routed
+                  netlist with the partitions as instances, SPEF, and the SDC of
+                  the func and shift modes
+``mcfi_section``  the same set for the partition, and its port budgets
+``disp_pll``      the PLL's LEF, Liberty at the three corners and simulation model
+================  ================================================================
 
-The PLL's LEF and Liberty are written by this project from the analog team's
-figures, and its layout comes from the analog team.
+Each Liberty is written in a session with its corner alone, from the routed
+database and its parasitics, and from the functional SDC without
+``set_driving_cell``, so the chip adds its own drivers. The SRAMs in the GDS
+are the kit's abstract macros and the PLL is a black box, so both appear as
+references without layout. The PLL's views are written by this project from
+the analog team's figures. The kit has one RC set, so one SPEF serves all
+corners.
+
+pix_clk starts inside the block at the PLL, so the timing model cannot carry
+it from a port. The model's stream arcs are therefore related to the
+forwarded pins, which it declares as clock pins: setup and hold of each stream
+input and the clock-to-output of each stream output against the rising edge at
+its ``pix_clk_out`` pin, taken from the routed top at that corner with its
+derates and common-path credit. The chip must define a clock on each
+``pix_clk_out`` pin of the instance (a generated clock of its own pix_clk, or a
+clock of the same period), or these arcs time nothing. The APB arcs are
+related to pclk as usual. ``make handoff-compare`` sets a sample of the models'
+arcs against the routed timing, and *Views-1* in ``runs/`` records the result.
 
 
-Outline
-=======
+Outline and notch
+=================
 
 The bounding box is 1016.82 x 508.41 um with its origin at the south-west
 corner. The notch is the north-east rectangle from x = 610.092 um and
 y = 254.07 um to the corners of the box, 40% of the width by half the height.
-The block places no cell, wire, pin or supply metal in the notch, which belongs
-to the estimator. Signals use M1 to M7, and the top's power grid uses M8 and M9.
+It belongs to the estimator, and the block places no cell, wire, pin or supply
+metal in it. Signals use M1 to M7, and the block's power grid uses M8 and M9.
+
+The LEF gives ``SIZE`` as the bounding box and draws the L as a polygon on the
+``OVERLAP`` layer. Its obstructions cover the L alone on M1 to M9, with a
+pocket of 72 nm around each signal pin, so the chip can place the estimator in
+the notch and route over it. The kit's technology LEF has the ``OVERLAP``
+layer commented out, and a tool that reads the block without it takes the
+whole bounding box, which closes the notch again. The chip's technology LEF
+must therefore define ``OVERLAP``. ``make handoff-check`` compares the LEF with
+the routed DEF (outline, 858 pins and their shapes, no obstruction in the
+notch) and places a cell in the notch, where it must be legal, and in the L,
+where it must not.
 
 
 Pins
@@ -77,7 +99,96 @@ north              pclk, presetn, the APB      158
 
 The source stream sits at the foot of a channel of the lower partition row, the
 vectors at the east end of the notch's south edge, and the sections at the
-spine's height on the west edge. The LEF gives the exact positions.
+spine's height on the west edge. Signal pins are on M4 and M5, and the LEF
+gives their exact positions.
+
+
+Clocks and modes
+================
+
+=============  =================  =================================================
+clock          period             source
+=============  =================  =================================================
+pix_clk        842 ps (1.188      the PLL's ``clk_out``, 90 ps of source latency
+               GHz)
+pclk           5 ns               port ``pclk``
+refclk         37.037 ns          port ``refclk``, the PLL's reference
+test_clk       10 ns              port ``test_clk``, shift mode only
+=============  =================  =================================================
+
+The three functional clocks are asynchronous to each other, and every crossing
+between them is a handshake with held data. In functional mode ``test_mode``,
+``scan_en``, ``scan_in`` and ``test_clk`` are tied low. With ``test_mode`` at 1,
+test_clk replaces pix_clk, pclk and refclk through the block's clock muxes, the
+PLL's enable is 0, and the 36 scan chains shift on test_clk while ``scan_en``
+is 1 (4 ns in and out of the 10 ns period). ``pix_clk_out`` then carries
+test_clk. The SDC of each mode states this as case analysis.
+
+
+Forwarded clocks
+================
+
+Each neighbour clocks its interface from its ``pix_clk_out`` bit, and the
+block's port timing counts from the rising edge at that pin. A neighbour's
+inputs to the block may arrive as late as the budget after its edge, and the
+block's outputs are valid the budget before the next edge. Both hold from 0 ps
+after the edge at the pin.
+
+============  ==============  ==================  ==================  ========================
+neighbour     clock           block inputs        block outputs       worst slack at the block
+============  ==============  ==================  ==================  ========================
+fetch engine  pix_clk_out[0]  src_valid,          src_ready, 420 ps   setup +62.6 ps,
+                              src_data, 460 ps    before the edge     hold +14.7 ps
+                              after the edge
+estimator     pix_clk_out[1]  mv_valid, mv_data,  mv_ready, 300 ps    setup +67.8 ps,
+                              300 ps                                  hold +15.0 ps
+panel         pix_clk_out[2]  sec_ready, 380 ps   sec_valid,          setup +59.1 ps,
+                                                  sec_data, 380 ps    hold +55.7 ps
+============  ==============  ==================  ==================  ========================
+
+The slack is the worst of the interface's inputs and outputs in flat timing of
+both levels in release-1.0, setup at SS and hold at FF.
+
+The neighbour's insertion delay behind the pin is part of its share, and it
+covers that delay in its hold timing as well. The edge at each pin also lies
+within 42 ps of the mean clock arrival at the port registers of its interface
+at SS, TT and FF (25.0 ps at worst, ``pix_clk_out[0]`` at SS, in the port skew
+check of release-1.0), which is the window that the neighbours plan their own
+trees against.
+
+pix_clk_out stops while the PLL is disabled and may run outside its constraint
+while the PLL locks. The neighbours therefore stop with the block.
+
+
+Reset sequence
+==============
+
+=========  ================  ===================================================
+reset      minimum length    effect
+=========  ================  ===================================================
+pix_rst_n  4 pix_clk cycles  stream ports closed, pix logic and partitions reset
+presetn    2 pclk cycles     ``apb_pready`` 0, APB registers at reset values
+ref_rst_n  2 refclk cycles   PLL enable 0, divider 44
+=========  ================  ===================================================
+
+1. At power-up, assert ``presetn``, ``ref_rst_n`` and ``pix_rst_n`` with pclk
+   and refclk running, for at least the lengths above. Their release order is
+   free. Each reset is asserted asynchronously inside the block and released
+   by its own synchronizer, so the chip may drive them from any clock, also
+   while pix_clk is stopped.
+2. Write PLL_CTRL with enable 1 and the divider (44 for 1.188 GHz from 27 MHz),
+   and read PLL_STATUS until lock is 1. The pix side leaves reset at least 32
+   cycles after lock and takes a full copy of the configuration.
+3. GEOM, PHASE and THRESH may be written at any time. Write CTRL with run 1
+   last.
+4. The fetch engine and the estimator need no reset with the block, because the
+   block discards their streams up to a common frame start.
+5. The output carries no frame markers, and after each pix reset it restarts at
+   row 0 of a new frame. Reset the panel together with ``pix_rst_n``, and
+   restart it after a PLL relock, which also resets the pix side.
+
+*Chamois-MCFI ports and registers*, sections Resets and PLL bring-up and
+relock, gives the first access after each reset and the relock sequence.
 
 
 Power
@@ -85,93 +196,73 @@ Power
 
 The chip's grid feeds the block only on its M9. The block's M9 straps come in
 VDD and VSS pairs, 16 pairs to a partition column (11.871 um apart), one pair
-centred on each channel between partition columns, and the chip's grid meets
-every strap of each rail every 50 um along it, from 25 um above the die's foot,
-over the whole outline except the notch. Over the PLL the straps are 3.9 um
-wide on the same columns, and the points in the PLL's rows land on them. The
-feed points are these meeting points; flow/top/finish.tcl writes them for each
-layout. They are the sources of the top's IR analysis, and the block draws no
-current anywhere else. The drop from the supply to these points belongs to the
-chip and lies outside the block's limit of 2% per rail, which is split as 0.5%
-in a partition and 1.5% at the top.
+centred on each channel between partition columns, and the chip's grid must
+meet every strap of each rail every 50 um along it, from 25 um above the die's
+foot, over the whole outline except the notch. Over the PLL the straps are
+3.9 um wide on the same columns. These meeting points are the feed points, and
+``flow/top/finish.tcl`` writes them for each layout into
+``build/top/power_sources.toml``. They are the sources of the block's IR
+analysis. The drop from the chip's supply to the feed points belongs to the
+chip.
 
-The PLL's core supply is on dedicated M8 pins, which the block's M9 straps reach.
-It draws 12 mA, and its static drop must stay within 1% at those pins.
+The static drop limit of 2% per rail is split between the levels:
+
+==============  =======  ===============================  ======================
+level           share    measured VDD / VSS               run
+==============  =======  ===============================  ======================
+partition       0.5%     0.272% / 0.315%                  release-1.0
+top             1.5%     0.960% (6.72 mV) / 1.245%        release-1.0
+                         (8.72 mV)
+==============  =======  ===============================  ======================
+
+The block draws 1,039.5 mW in the workload, the eight partitions included
+(top-record-1).
 
 
-PLL keep-out
-============
+PLL
+===
 
 The PLL (36 x 28 um) sits in the south-east corner inside a 6 um keep-out ring.
 The ring holds no cells, and on M1 to M7 no wire except the PLL's own nets,
 which leave through its west side. Chip-level wiring must not enter the ring on
-M1 to M7 either.
+M1 to M7 either. The PLL's core supply is on its own M8 pins, which the block's
+M9 straps reach. It draws 12 mA, and its static drop at those pins must stay
+within 1% (0.887% on VDD and 0.118% on VSS in release-1.0).
+
+The enable and the 11 divider bits are sampled on refclk with 150 ps of setup
+and 60 ps of hold, and the divider may only change while the PLL is disabled.
+The block enforces this: a divider write while the PLL is enabled, or while an
+enable write is pending, gets ``apb_pslverr`` and changes nothing. Lock is
+asynchronous and enters through a synchronizer on each clock that reads it.
 
 
-Forwarded clocks
+Partition budgets
+=================
+
+Every port of ``mcfi_section`` is registered on both sides of the partition
+edge, and one set of budgets holds in all eight placements, N and FS alike.
+They count from the mean clock arrival at the partition's registers, and
+*Partition port budgets*, which the hand-off carries, derives them. Of the
+817 ps that the cycle leaves after the setup uncertainty, the top's wire along
+the spine gets 330 ps, and the partition keeps 65 ps of margin beyond its own
+worst input path. The partition's sign-off and the flat timing of both levels
+hold these budgets (flat timing in release-1.0: setup +23.2 ps at SS and hold
++14.4 ps at FF in func mode).
+
+
+Known weaknesses
 ================
 
-Each neighbour clocks its interface from its ``pix_clk_out`` bit. In test
-mode the bit carries test_clk.
-
-============  ==============  ==========================  ==================================
-neighbour     clock           to the block's inputs       from the block's outputs
-============  ==============  ==========================  ==================================
-fetch engine  pix_clk_out[0]  src_valid and src_data at   src_ready at the pin 422 ps after
-                              the pin within 460 ps of    the edge, 420 ps left
-                              the edge
-estimator     pix_clk_out[1]  mv_valid and mv_data        mv_ready at 542 ps, 300 ps left
-                              within 300 ps
-panel         pix_clk_out[2]  sec_ready within 380 ps     sec_valid and sec_data at 462 ps,
-                                                          380 ps left
-============  ==============  ==========================  ==================================
-
-The edge at each ``pix_clk_out`` pin lies within 42 ps of the mean clock
-arrival at the block's port registers of that interface, at SS and at FF, so
-the times above hold against the forwarded edge. The neighbour's insertion
-delay behind the pin is part of its share. It also delays the neighbour's
-capture of the block's outputs, which may change from 0 ps after the edge, so
-the neighbour must cover that insertion delay in its hold timing.
-
-pix_clk_out stops while the PLL is disabled and may run outside its constraint
-while the PLL locks. The neighbours therefore stop with the block.
-
-The window is measured on the routed layout at SS, TT and FF by the port skew
-check, from nominal arrivals of the rising pix_clk edge at each pin and at the
-port registers of its interface, without OCV derates. The earlier form, output
-delays against OCV-derated clock paths and the mean of all registers, was
-dropped because it was stricter than the rule and failed by 46 ps on pins that
-lay nominally within the window.
-
-
-Reset sequence
-==============
-
-1. At power-up, assert ``presetn``, ``ref_rst_n`` and ``pix_rst_n`` with pclk
-   and refclk running, for at least the minimum lengths in *Chamois-MCFI ports
-   and registers*, section Resets. Their release order is free. All three are
-   asserted asynchronously inside the block and released by its own
-   synchronizers, so the chip may drive them from any clock, also while
-   pix_clk is stopped.
-2. Bring up the PLL and the configuration over APB as in that document, section
-   PLL bring-up and relock.
-3. The fetch engine and the estimator need no reset with the block, because the
-   block discards their streams up to a common frame start.
-4. The output carries no frame markers, and after each pix reset it restarts at
-   row 0 of a new frame. Reset the panel together with ``pix_rst_n``, and
-   restart it after a PLL relock, which also resets the pix side.
-
-
-Open points
-===========
-
-The README gives the state of sign-off at each level, with the run and commit
-of each figure. For the hand-off these points stand:
-
-* SRAM timing, power and drop rest on the SRAMs' typical-only views, and the
-  PLL's on its abstract views, so those figures are estimates.
-* The drop from the chip's supply to the feed points (see Power_) belongs to
-  the chip and is not part of the block's analysis.
-* The forwarded clocks' window is judged on nominal arrivals by the port skew
-  check (see `Forwarded clocks`_); the neighbours' own insertion delays are
-  theirs to cover.
+* The SRAMs have typical-only timing and power views, derated by 10% at SS and
+  FF, so the bank read slack, the SRAM power and the drop they cause are
+  estimates.
+* The PLL is an abstract written from the analog team's figures, so its timing,
+  power and pin positions stand until its own views arrive.
+* The stream arcs of the top's Liberty were compared with the routed timing at
+  their first table point only, and at SS and FF, not at TT (*Views-1*).
+* Sign-off's DRC deck checks a sample of the top's windows: 1,041 of 5,202 in release-1.0, and
+  two more draws of 1,041 each with seeds 2 and 3 (drc-seeds-1), all without a
+  marker. Their overlap was not worked out. The partition's deck ran on 83 of
+  its 414 windows.
+* The drop from the chip's supply to the feed points is not part of the block's
+  analysis.
