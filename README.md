@@ -9,93 +9,111 @@ registers and the display PLL `disp_pll`, on an L-shaped die in ASAP7.
 
 ![Top level after routing: eight partitions, the spine between the rows, the PLL at the south-east corner, the notch kept empty](runs/pictures/mcfi_top_routed.png)
 
-Both levels are **signed off**: the partition passes sign-off (section-signoff-5) and so does the top
-(top-signoff-6, SIGNOFF PASS, on the layout of commit b50ffc4 with the sign-off configuration of
-0446584), in both modes, func and shift, at SS, TT and FF. `signoff/pending` is empty. What the
-figures rest on, and the known weaknesses, are listed under what is open below.
+**Release 1.0 is commit 3d81d80.** A clean checkout of it was built from RTL to GDS at both levels
+and signed off with `signoff run --release` at both levels in the run recorded as release-1.0
+(`runs/release-1.0.rst`): **SIGNOFF PASS for `mcfi_section` and for `mcfi_top`**, in both modes,
+func and shift, at SS, TT and FF, under the locked limits, and every own check passed on the same
+layouts. `signoff/pending` is empty. `make handoff` built the hand-off views from that checkout
+(`runs/handoff-1.rst`). Commits after 3d81d80 change only records and documents. What stays open is
+listed below.
 
 ## Targets and results
 
-Figures come from the runs named in the last column; each run's record is in `runs/`. The top's
-figures are from the layout of commit b50ffc4 (built again from 37de98b with four threads, the flow
-gave the same routed DEF) and the partition's from its layout of fe4a712, built again at b50ffc4.
-Slack is at SS (0.63 V, 100 C) with 5% OCV, unless a corner is named. SRAM timing, power and IR rest
-on the SRAMs' typical-only views and are estimates.
+Every figure comes from release-1.0 on commit 3d81d80 (routed DEF MD5 d47dcd4e... for the top and
+8b7fb480... for the partition) unless its row names another run. Slack is at SS (0.63 V, 100 C) with
+5% OCV unless a corner is named; hold is at FF (0.77 V, 0 C). SRAM timing, power and IR rest on the
+SRAMs' typical-only views and are estimates.
 
-| target | specification | measured | run (commit) |
+| target | specification | measured | run |
 |---|---|---|---|
-| throughput | 2 pixels per cycle | 2.000 pixels per cycle | top-signoff-6 bench |
-| quad latency, first fetch to partition port | at most 30 cycles | 28 cycles, asserted in every partition run | partition testbench (24bde82) |
-| partition setup at 842 ps | slack >= 0 | +29.1 ps | section-signoff-5 (b50ffc4) |
-| partition hold, FF | slack >= 0 | +5.5 ps | section-signoff-5 (b50ffc4) |
-| partition static IR drop | 0.5% (share of 2%) | 0.272% VDD, 0.315% VSS | section-signoff-5 (b50ffc4) |
-| partition utilization | 52% | 52.6% | section-signoff-5 (b50ffc4) |
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS | section-signoff-5 (b50ffc4) |
-| top setup, func and shift | slack >= 0 | +13.2 ps at SS | top-signoff-6 (layout of b50ffc4) |
-| top hold, func and shift | slack >= 0 | +11.5 ps | top-signoff-6 (layout of b50ffc4) |
-| top routing and DRC | no violation | 0 DRC markers, 0 router markers | top-signoff-6 (layout of b50ffc4) |
-| top electrical (slew, capacitance) | Liberty and SDC limits | no pin over | top-signoff-6 (layout of b50ffc4) |
-| top static IR drop | 1.5% | 1.19% VDD (8.35 mV), 1.17% VSS (8.21 mV), 1,039.6 mW | top-signoff-6 (layout of b50ffc4) |
-| PLL pin drop | 1% | 0.887% VDD, 0.118% VSS | own check on top-signoff-6 |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS | top-signoff-6 (layout of b50ffc4, configuration of 0446584) |
-| port-register skew | within 42 ps of the mean | 26.8 ps at worst (src, FF) | own check on build/top (b50ffc4) |
-| forwarded clock pins | within 42 ps of their interface's port registers | 19.9 ps at worst (pix_clk_out[0], FF) | own check on build/top (b50ffc4) |
-| flat timing across both levels | slack >= 0 | func SS setup +13.9 ps, func FF hold +11.7 ps, shift SS hold +40.8 ps, shift FF hold +14.4 ps | own check on top-signoff-5 (b50ffc4) |
-| coverage, lines and branches | 90% | top 99.7% lines, 99.7% branches, partition 100% | top-signoff-6, section-signoff-5 |
-| mutants | locked bars | passing at both levels | top-signoff-6, section-signoff-5, CI |
-| outline | L-shape, 2:1 bounding box | 1016.82 x 508.41 um, notch 40% by 50% | floorplan check (CI) |
-| channels between partitions | at most 12 um | 11.95 um | floorplan check (CI) |
-| PLL keep-out, notch | no cells, no foreign wires on M1-M7 | none (15 PLL nets cross the ring) | own check on build/top (b50ffc4) |
-| SLVT share | at most 32% of cells | partition 5.5%, top 17.8%, overall 7.1% | own check on the routed netlists (b50ffc4) |
-| cells | 26,000 per partition, 14,000 top (estimates) | 16,695 per partition, 19,513 top, 153,073 in all, routed | section-signoff-5, top-signoff-6 |
+| throughput | 2 pixels per cycle | 2.000 pixels per cycle in the workload | release-1.0 |
+| quad latency, first fetch to partition port | at most 30 cycles | 28 cycles, asserted in every partition bench run | release-1.0 (bench) |
+| partition setup at 842 ps | slack >= 0 | +29.1 ps | release-1.0 |
+| partition hold, FF | slack >= 0 | +5.5 ps | release-1.0 |
+| partition static IR drop | 0.5% (share of 2%) | 0.272% VDD, 0.315% VSS | release-1.0 |
+| partition utilization, die area | 52%, at most 40,000 um2 | 51.9%, 39,742 um2 | release-1.0 |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release` | release-1.0 |
+| top setup, func and shift | slack >= 0 | +25.1 ps at SS (func) | release-1.0 |
+| top hold, func and shift | slack >= 0 | +14.7 ps func, +7.2 ps shift, at FF | release-1.0 |
+| stream ports from the forwarded clocks, flat | slack >= 0 | setup at SS: src +62.6, mv +67.8, sec +59.1 ps; hold at FF: src +14.7, mv +15.0, sec +55.7 ps | release-1.0 (flat timing) |
+| flat timing across both levels | slack >= 0 | func SS setup +23.2 ps, func FF hold +14.4 ps, shift SS hold +36.0 ps, shift FF hold +7.3 ps | release-1.0 (flat timing) |
+| top routing and DRC | no violation | 0 router violations; 0 DRC markers in 1,041 of 5,202 windows, and in two more draws | release-1.0, drc-seeds-1 |
+| top electrical (slew, capacitance) | Liberty and SDC limits | no pin over | release-1.0 |
+| top static IR drop | 1.5% | 0.960% VDD (6.72 mV), 1.245% VSS (8.72 mV) at 1,039.5 mW | release-1.0 |
+| PLL pin drop | 1% | 0.887% VDD, 0.118% VSS | release-1.0 (own check) |
+| top die area | at most 520,000 um2 | 516,961 um2 | release-1.0 |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release` | release-1.0 |
+| port-register skew | within 42 ps of the mean | 23.9 ps at worst (mv, FF) | release-1.0 (clocks, own check) |
+| forwarded clock pins | within 42 ps of their interface's port registers | 25.0 ps at worst (pix_clk_out[0], SS) | release-1.0 (own check) |
+| coverage, lines and branches | 90% | top 99.7% and 99.7%, partition 100% and 100% | release-1.0 |
+| mutants caught, all and control | 85% and 70% | top 30/30 and 20/20, partition 30/30 and 18/20 | release-1.0 |
+| outline | L-shape, 2:1 bounding box | 1016.82 x 508.41 um, notch 40% by 50% | release-1.0 (floorplan check) |
+| channels between partitions | at most 12 um | within the limit | release-1.0 (floorplan check) |
+| PLL keep-out, notch | no cells, no foreign wires on M1-M7 | none (15 PLL nets cross the ring) | release-1.0 (own check) |
+| SLVT share | at most 32% of cells | partition 5.5%, top 17.8%, overall 7.1% | release-1.0 (own check) |
+| cells | 26,000 per partition, 14,000 top (estimates) | 16,695 per partition, 19,620 top, 153,180 in all | release-1.0 |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | 24 files, abstract check PASS | handoff-1 (3d81d80) |
 
 ## What is closed and what is open
 
 Closed:
-- Specification, interface and review documents (`doc/`), bit-exact reference model (`model/`).
-- RTL of both levels, frozen at b35800e with one later change (4b3e0e1, the reset synchronizers'
-  test bypass, from the crossings report); both testbenches with twelve runs each, coverage and
-  mutants at both levels, all in CI.
-- The partition through routing, GDS and views, with SIGNOFF PASS (section-signoff-5).
-- The top through scan (36 chains, lockup latches), the pix_clk pre-trunk and branches, the power
-  grid from M6 pins to the M9 feed points, routing, an ECO on the routed database, fill, extraction
-  and GDS. Every sign-off group passes (top-signoff-6), setup, hold, electrical, static
-  IR drop, DRC, LVS, routing and the levels check among them.
-- Own checks, run on the placed and routed layouts of b50ffc4 and on the sign-off outputs: floorplan
-  and chain tracing, routed keep-out and notch, scan shift through all 36 chains, four-state outputs
-  after reset, SLVT share, port-register skew with the forwarded clock pins, PLL pin drop, flat
-  timing; and the equivalence of the placed partition in CI. Each has a fault that makes it fail.
+- Specification, interface, review and chip integration documents (`doc/`), bit-exact reference
+  model (`model/`).
+- RTL of both levels, frozen; both testbenches with twelve runs each, coverage and mutants at both
+  levels, all in CI.
+- Both levels through routing, GDS, extraction and views, with SIGNOFF PASS under `--release`
+  (release-1.0). The top's stream ports are timed from the forwarded clocks `pix_clk_out[0]` to
+  `[2]` at every corner, in sign-off and in flat timing.
+- The shift mode's false path to the scan flops' D pins has an equivalence proof: every scan flop
+  type of both routed netlists loads SI with scan enable tied high (12 of 12 types), and the same
+  proof fails with scan enable tied low (`make check-scan-cells`, `make fault-scan-cells`).
+- Own checks on the release layouts: floorplan and chain tracing, routed keep-out and notch, scan
+  shift through all 36 chains, four-state outputs after reset, SLVT share, port-register skew with
+  the forwarded clock pins, PLL pin drop, flat timing of both levels in both modes at SS and FF, and
+  the scan cell proof; the equivalence of the placed partition in CI. Each has a fault that makes it
+  fail.
+- Hand-off (`make handoff`): GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of both
+  levels, the PLL's views and the partition budgets, with a manifest. The top's LEF keeps the notch
+  free (the L on `OVERLAP`, obstructions over the L alone), and `make handoff-check` places a cell in
+  the notch and in the L to show it (handoff-1). `make handoff-compare` sets the models' arcs against
+  the routed timing (views-1).
 
 Open and known weaknesses:
-- Nothing is pending in sign-off at either level.
+- Two control mutants of the partition (102 and 103) survive its bench. After release-1.0 they were
+  run against port traces, random start states and injected resets, and no output differed, so no
+  test was added (argued in `runs/release-1.0.rst`, not proved).
+- Sign-off's DRC deck checks a sample of windows: at the top 1,041 of 5,202 in release-1.0 and two
+  more draws of 1,041 (drc-seeds-1), whose overlap was not worked out; at the partition 83 of 414.
 - The SRAMs have typical-only timing views and the PLL abstract views written here from the analog
   team's figures, so paths into them, their power and the drop are estimates.
-- The shift mode's false path to the scan flops' D pins rests on the cell's function with scan_en
-  held at 1 (QN = !(SE ? SI : D)); the scan shift check flushes every chain in that mode, and no
-  formal proof was run.
-- Sign-off's DRC deck runs on a sample of the top's windows (1,041 of 5,202), as the command does by
-  default; other windows were not checked in these runs.
+- The stream arcs of the top's Liberty were compared with the routed timing at their first table
+  point, at SS and FF, not at TT (views-1).
+- The top's LEF needs the `OVERLAP` layer in the chip's technology LEF; the kit's has it commented
+  out, and a tool that reads the block without it takes the whole bounding box.
+- The drop from the chip's supply to the block's feed points is the chip's, and not analysed here.
 - The layout tool's timer gives constant nets almost no slew, so the scan enable tree is repaired in
-  the ECO with its case analysis lifted (b50ffc4); other case-constant nets are left to sign-off's
-  electrical check, which passes.
+  the ECO with its case analysis lifted; other case-constant nets are left to sign-off's electrical
+  check, which passes.
 
 ## Building and testing
 
 The test command is `bash .ci/run`, which CI runs on a clean checkout. It checks that the tools are
 installed, builds the partition to its routed views, and runs `make ci`: the model tests, a rebuild of
 the test cases, sign-off's lock, design and bench checks at both levels, both flows through placement,
-the mutants of both levels, the equivalence check of the placed partition, early sign-off of both
-levels, and the own checks. A clean checkout of 0446584 passed it in 18 minutes with an empty HOME,
-beside a sign-off run.
+the mutants of both levels, the equivalence check of the placed partition, the scan cell proof, early
+sign-off of both levels, and the own checks. A clean checkout of 3d81d80 passed it in 16 minutes with an empty HOME.
 
 Other targets:
 - `make section-views`: the partition from RTL to routed database, GDS and timing views.
 - `make top-place`: the top's synthesis, floorplan and placement on the partition's views.
-- `make top-final`: the top from RTL to GDS on the partition's views (about three minutes).
-- `make signoff`: both levels to GDS, both whole sign-off runs and every own check. The layout
-  comes out the same at four and at eight threads (the routed DEFs of both levels compared).
-- `signoff run signoff/mcfi_section.toml`: the partition's whole sign-off run (11 to 23 minutes);
-  the top's takes one and a half to two hours with ten threads.
+- `make top-final`: the top from RTL to GDS on the partition's views.
+- `make signoff`: both levels to GDS, both whole sign-off runs and every own check;
+  `SIGNOFF_FLAGS=--release` passes `--release` to both runs. The layout comes out the same at four,
+  seven, eight, ten, eleven and twelve threads (the routed DEFs of both levels compared).
+- `make handoff`, `make handoff-check`, `make handoff-compare`: the hand-off views, the abstract's
+  check, and the models against the routed timing.
+- `signoff run signoff/mcfi_section.toml`: the partition's whole sign-off run (about 20 minutes);
+  the top's takes about two hours with eleven threads, most of it in the DRC deck.
 
 Tools needed: the `signoff` command, which is the project's sign-off; the synthesis, layout,
 simulation and equivalence tools named in `tools/README.rst` with their versions; OpenROAD and KLayout;
@@ -110,7 +128,7 @@ Verilator; Python 3.11 with numpy and pytest. The ASAP7 platform is read from `$
 | `tb/` | testbenches and simulation models of the SRAMs and the PLL |
 | `model/`, `tests/cases/` | reference model and the cases it generates for the testbenches |
 | `constraints/` | SDC by level and mode, and the partition budgets |
-| `flow/` | layout scripts by level and stage, driven by make |
+| `flow/` | layout and hand-off scripts by level and stage, driven by make |
 | `views/` | the PLL's LEF and Liberty, with their generator |
 | `checks/`, `tests/faults/` | own checks and the faults that show each one failing |
 | `signoff/`, `designs/` | sign-off configurations, locked limits, open items |
