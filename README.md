@@ -101,7 +101,8 @@ The test command is `bash .ci/run`, which CI runs on a clean checkout. It checks
 installed, builds the partition to its routed views, and runs `make ci`: the model tests, a rebuild of
 the test cases, sign-off's lock, design and bench checks at both levels, both flows through placement,
 the mutants of both levels, the equivalence check of the placed partition, the scan cell proof, early
-sign-off of both levels, and the own checks. A clean checkout of 3d81d80 passed it in 16 minutes with an empty HOME.
+sign-off of both levels, and the own checks. A clean checkout of f10f8bc, which differs from 3d81d80 in records and documents only, passed it
+in 16 minutes with an empty HOME.
 
 Other targets:
 - `make section-views`: the partition from RTL to routed database, GDS and timing views.
