@@ -269,8 +269,14 @@ Write rules
   ``apb_pslverr`` and changes nothing.
 * A PHASE write over 64 gets ``apb_pslverr`` and changes nothing.
 * PLL_CTRL writes follow `PLL control`_.
-* A write to a read-only register or to an unused address is ignored with
-  ``apb_pslverr`` 0. Unused addresses read 0.
+* A write to a read-only register (ID, PLL_STATUS, STATUS or ERRORS) is
+  ignored with ``apb_pslverr`` 0.
+* An access to a word address that no register uses, a read or a write
+  anywhere in the 4 KB window, completes with ``apb_pslverr`` 1 in its access
+  phase. The read returns 0 and the write changes nothing. Release 1.0 answers
+  such an access with ``apb_pslverr`` 0. The error is decided with the access,
+  so an access that starts during the pclk reset gets it in the cycle after
+  its wait state (see `First access after a reset`_).
 
 Configuration transfer
 ----------------------
