@@ -16,8 +16,9 @@ PYTHON ?= python3
 -include tools/simulate.mk
 -include checks/checks.mk
 -include flow/handoff.mk
+-include flow/eco.mk
 
-.PHONY: ci signoff model-test cases-check bench mutants early check-floorplan clean-signoff
+.PHONY: ci signoff eco-checks model-test cases-check bench mutants early check-floorplan clean-signoff
 
 # MODEL AND CASES
 model-test:
@@ -27,16 +28,19 @@ cases-check:
 	$(PYTHON) model/gen_cases.py --check
 
 # FUNCTION SIGN-OFF (lock, design, bench)
-bench:
+# The ECO's configuration runs on the patched copy of the RTL and testbench.
+bench: eco-sources
 	mkdir -p $(BUILD)/signoff-ci
 	signoff run signoff/mcfi_section.toml --only lock,design,bench --out $(BUILD)/signoff-ci/mcfi_section
 	signoff run signoff/mcfi_top.toml --only lock,design,bench --out $(BUILD)/signoff-ci/mcfi_top
+	signoff run signoff/mcfi_top_eco.toml --only lock,design,bench --out $(BUILD)/signoff-ci/mcfi_top_eco
 
 # MUTANTS
-mutants:
+mutants: eco-sources
 	mkdir -p $(BUILD)/signoff-ci
 	signoff run signoff/mcfi_section.toml --only mutants -j $(THREADS) --out $(BUILD)/signoff-ci/mcfi_section.mutants
 	signoff run signoff/mcfi_top.toml --only mutants -j $(THREADS) --out $(BUILD)/signoff-ci/mcfi_top.mutants
+	signoff run signoff/mcfi_top_eco.toml --only mutants -j $(THREADS) --out $(BUILD)/signoff-ci/mcfi_top_eco.mutants
 
 # EARLY SIGN-OFF ON THE PLACED PARTITION AND THE TOP
 early: $(SECTION_PLACED_DEF) $(TOP_PLACED_DEF)
@@ -62,16 +66,37 @@ SIGNOFF_CHECKS := check-floorplan check-keepout check-scan-section check-scan-to
 	check-vt-section check-vt-top check-port-skew check-flat-timing check-pll-ir check-scan-cells
 SIGNOFF_NETLISTS := CHECK_SECTION_NETLIST=$(SB)/6_final.v CHECK_TOP_NETLIST=$(TB)/6_final.v
 
-# SIGNOFF_FLAGS passes flags to both sign-off runs, such as --release --record for a release.
+# OWN CHECKS ON THE ECO LAYOUT
+# The same scripts on the ECO's netlist, layout, sign-off run and patched RTL, in a check folder of their own.
+# The partition is not changed by the ECO, so its own checks are those above.
+ECO_CHECKS := check-floorplan check-keepout check-scan-top check-unknown-top check-vt-top check-port-skew \
+	check-flat-timing check-pll-ir check-scan-cells
+ECO_CHECK_SETTINGS = CHECKS_BUILD=build/checks-eco SCAN_CELL_BUILD=build/checks-eco/scan_cells \
+	TOP_PLACED_DEF=$(EB)/6_final.def CHECK_TOP_NETLIST=$(EB)/6_final.v CHECK_SECTION_NETLIST=$(SB)/6_final.v \
+	CHECK_RTL_DIR=$(ECO_SOURCES)/rtl CHECK_TOP_FINAL_DEF=$(EB)/6_final.def SKEW_ODB=$(EB)/6_final.odb \
+	SKEW_SPEF=$(EB)/6_final.spef PLL_IR_DIR=build/signoff/mcfi_top_eco/ir FLAT_TOP_RUN=build/signoff/mcfi_top_eco \
+	CHECK_SCAN_CELL_NETLISTS="$(SB)/6_final.v $(EB)/6_final.v"
+
+eco-checks:
+	@status=0; \
+	for check in $(ECO_CHECKS); do \
+		$(MAKE) --no-print-directory $$check $(ECO_CHECK_SETTINGS) THREADS=$(THREADS) || { echo "FAILED $$check"; status=1; }; \
+	done; exit $$status
+
+# SIGNOFF_FLAGS passes flags to the sign-off runs, such as --release for a release.
 SIGNOFF_FLAGS ?=
 
 # The top is made in a second make call: its flow takes the partition's routed views only where they exist
-# when make starts, and on a clean checkout they don't yet.
+# when make starts, and on a clean checkout they don't yet. The ECO starts from the top's routed database.
 signoff: section-views
 	$(MAKE) --no-print-directory top-final THREADS=$(THREADS)
+	$(MAKE) --no-print-directory eco-final THREADS=$(THREADS)
 	@status=0; \
 	signoff run signoff/mcfi_section.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/mcfi_top.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/mcfi_top_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(SIGNOFF_CHECKS); do \
 		$(MAKE) --no-print-directory $$check $(SIGNOFF_NETLISTS) THREADS=$(THREADS) || { echo "FAILED $$check"; status=1; }; \
-	done; exit $$status
+	done; \
+	$(MAKE) --no-print-directory eco-checks THREADS=$(THREADS) || status=1; \
+	exit $$status
