@@ -15,16 +15,21 @@ HW := $(HB)/work
 HANDOFF_FLOW := $(HANDOFF_ROOT)/flow/handoff
 
 # LAYOUTS
-# Made by top-final and section-views, and only read here.
-HANDOFF_LAYOUTS := $(TB)/6_final.odb $(TOP_FINAL_DEF) $(TB)/6_final.v $(TB)/6_final.spef $(TOP_GDS) \
+# Made by eco-final, top-final and section-views, and only read here. Release 1.1 hands off the ECO's layout
+# of the top; HANDOFF_TOP_BUILD=build/top HANDOFF_RELEASE=1.0 gives release 1.0's.
+HANDOFF_RELEASE ?= 1.1
+HANDOFF_TOP_BUILD ?= $(HANDOFF_ROOT)/build/eco
+HTB := $(HANDOFF_TOP_BUILD)
+HANDOFF_TOP_STAGE := $(notdir $(HTB))
+HANDOFF_LAYOUTS := $(HTB)/6_final.odb $(HTB)/6_final.def $(HTB)/6_final.v $(HTB)/6_final.spef $(HTB)/6_final.gds \
 	$(SECTION_GDS) $(SB)/6_final.v $(SB)/6_final.spef $(SECTION_LEF) $(SECTION_VIEW_LIBS)
 
 # DELIVERY
 # folder/name|source|stage that made the source
 HANDOFF_COPIES := \
-	mcfi_top/mcfi_top.gds|$(TOP_GDS)|top:6_gds \
-	mcfi_top/mcfi_top.v|$(TB)/6_final.v|top:6_final \
-	mcfi_top/mcfi_top.spef|$(TB)/6_final.spef|top:6_final \
+	mcfi_top/mcfi_top.gds|$(HTB)/6_final.gds|$(HANDOFF_TOP_STAGE):6_gds \
+	mcfi_top/mcfi_top.v|$(HTB)/6_final.v|$(HANDOFF_TOP_STAGE):6_final \
+	mcfi_top/mcfi_top.spef|$(HTB)/6_final.spef|$(HANDOFF_TOP_STAGE):6_final \
 	mcfi_top/mcfi_top.func.sdc|$(TOP_FUNC_SDC)|source \
 	mcfi_top/mcfi_top.shift.sdc|$(TOP_SHIFT_SDC)|source \
 	mcfi_section/mcfi_section.gds|$(SECTION_GDS)|section:6_gds \
@@ -44,8 +49,8 @@ HANDOFF_COPIES := \
 HANDOFF_TOP_LEF := $(HB)/mcfi_top/mcfi_top.lef
 HANDOFF_TOP_LIBS := $(foreach corner,ss tt ff,$(HB)/mcfi_top/mcfi_top_$(corner).lib)
 HANDOFF_MADE := \
-	mcfi_top/mcfi_top.lef|$(TB)/6_final.odb|handoff:top_abstract \
-	$(foreach corner,ss tt ff,mcfi_top/mcfi_top_$(corner).lib|$(TB)/6_final.odb|handoff:top_views)
+	mcfi_top/mcfi_top.lef|$(HTB)/6_final.odb|handoff:top_abstract \
+	$(foreach corner,ss tt ff,mcfi_top/mcfi_top_$(corner).lib|$(HTB)/6_final.odb|handoff:top_views)
 
 handoff_field = $(word $(2),$(subst |, ,$(1)))
 HANDOFF_FILES := $(foreach entry,$(HANDOFF_COPIES) $(HANDOFF_MADE),$(HB)/$(call handoff_field,$(entry),1))
@@ -77,14 +82,14 @@ HANDOFF_LIBS_ss = $(TOP_SS_LIBS) $(TOP_PLL_SS_LIB) $(SB)/mcfi_section_ss.lib
 HANDOFF_LIBS_tt = $(TOP_TT_LIBS) $(TOP_PLL_TT_LIB) $(SB)/mcfi_section_tt.lib
 HANDOFF_LIBS_ff = $(TOP_FF_LIBS) $(TOP_PLL_FF_LIB) $(SB)/mcfi_section_ff.lib
 
-$(HW)/top_views.stamp: $(TB)/6_final.odb $(TB)/6_final.spef $(TOP_FUNC_SDC) $(TOP_LAYOUT_SDC) $(SECTION_VIEW_LIBS) \
+$(HW)/top_views.stamp: $(HTB)/6_final.odb $(HTB)/6_final.spef $(TOP_FUNC_SDC) $(TOP_LAYOUT_SDC) $(SECTION_VIEW_LIBS) \
 		$(TOP_PLL_SS_LIB) $(TOP_PLL_TT_LIB) $(TOP_PLL_FF_LIB) $(HANDOFF_FLOW)/top_views.tcl $(HANDOFF_FLOW)/stream_arcs.tcl \
 		$(HANDOFF_MK) FORCE
 	$(call handoff_stamp,$@,$(filter-out FORCE,$^),$(PNR_VERSION) $(HANDOFF_LIBS_ss) $(HANDOFF_LIBS_tt) $(HANDOFF_LIBS_ff))
 
 # $(call handoff_model,CORNER)
-handoff_model = HANDOFF_CORNER=$(1) HANDOFF_LIBS="$(HANDOFF_LIBS_$(1))" HANDOFF_DB=$(TB)/6_final.odb \
-	HANDOFF_SPEF=$(TB)/6_final.spef HANDOFF_SDC=$(TOP_FUNC_SDC) HANDOFF_LAYOUT_SDC=$(TOP_LAYOUT_SDC) \
+handoff_model = HANDOFF_CORNER=$(1) HANDOFF_LIBS="$(HANDOFF_LIBS_$(1))" HANDOFF_DB=$(HTB)/6_final.odb \
+	HANDOFF_SPEF=$(HTB)/6_final.spef HANDOFF_SDC=$(TOP_FUNC_SDC) HANDOFF_LAYOUT_SDC=$(TOP_LAYOUT_SDC) \
 	HANDOFF_DESIGN=$(TOP_DESIGN) HANDOFF_LIB=$(HB)/mcfi_top/mcfi_top_$(1).lib HANDOFF_WORK=$(HW)/top_views \
 	$(call pnr_run,$(HANDOFF_FLOW)/top_views.tcl,$(HW)/logs/top_views_$(1).log)
 
@@ -95,13 +100,13 @@ $(HANDOFF_TOP_LIBS) &: $(HW)/top_views.stamp
 	@grep -h '^model ' $(foreach corner,ss tt ff,$(HW)/logs/top_views_$(corner).log)
 
 # ABSTRACT OF THE TOP
-$(HW)/top_abstract.stamp: $(TB)/6_final.odb $(HANDOFF_FLOW)/top_abstract.tcl $(HANDOFF_MK) FORCE
+$(HW)/top_abstract.stamp: $(HTB)/6_final.odb $(HANDOFF_FLOW)/top_abstract.tcl $(HANDOFF_MK) FORCE
 	$(call handoff_stamp,$@,$(filter-out FORCE,$^),$(PNR_VERSION))
 
 $(HANDOFF_TOP_LEF): $(HW)/top_abstract.stamp
 	@mkdir -p $(HB)/mcfi_top
 	@echo "handoff: abstract of $(TOP_DESIGN)"
-	@HANDOFF_DB=$(TB)/6_final.odb HANDOFF_LEF=$@ HANDOFF_WORK=$(HW) \
+	@HANDOFF_DB=$(HTB)/6_final.odb HANDOFF_LEF=$@ HANDOFF_WORK=$(HW) \
 		$(call pnr_run,$(HANDOFF_FLOW)/top_abstract.tcl,$(HW)/logs/top_abstract.log)
 	@grep -h '^abstract: ' $(HW)/logs/top_abstract.log
 
@@ -111,7 +116,8 @@ $(HANDOFF_TOP_LEF): $(HW)/top_abstract.stamp
 $(HB)/MANIFEST.txt: $(HANDOFF_FILES) FORCE
 	@{ commit=$$(git -C $(HANDOFF_ROOT) rev-parse --short HEAD); \
 		changes=$$(git -C $(HANDOFF_ROOT) status --porcelain); \
-		echo "# Hand-off of $(TOP_DESIGN) and $(SECTION_TOP)"; \
+		echo "# Hand-off of $(TOP_DESIGN) and $(SECTION_TOP), release $(HANDOFF_RELEASE)"; \
+		echo "top layout $(patsubst $(HANDOFF_ROOT)/%,%,$(HTB)), sign-off run build/signoff/$(if $(filter eco,$(HANDOFF_TOP_STAGE)),mcfi_top_eco,mcfi_top)"; \
 		if [ -z "$$changes" ]; then echo "commit $$commit"; \
 		else echo "commit $$commit, with $$(wc -l <<< "$$changes") files changed or new in the work tree:"; \
 			sed 's/^/#   /' <<< "$$changes"; fi; \
@@ -130,7 +136,7 @@ $(HB)/MANIFEST.txt: $(HANDOFF_FILES) FORCE
 # The final stage writes its database before extraction, so a SPEF older than the database is refused.
 handoff:
 	@$(call handoff_present,$(HANDOFF_LAYOUTS))
-	@[ ! $(TB)/6_final.spef -ot $(TB)/6_final.odb ] || { echo "$(TB)/6_final.spef is older than $(TB)/6_final.odb"; exit 1; }
+	@[ ! $(HTB)/6_final.spef -ot $(HTB)/6_final.odb ] || { echo "$(HTB)/6_final.spef is older than $(HTB)/6_final.odb"; exit 1; }
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(addprefix -o ,$(HANDOFF_LAYOUTS)) handoff-files
 
 handoff-files: $(HB)/MANIFEST.txt
@@ -138,7 +144,7 @@ handoff-files: $(HB)/MANIFEST.txt
 # CHECKS OF THE ABSTRACT
 # The LEF against the routed DEF, then the block placed in a chip with a test cell in and out of its notch.
 HANDOFF_CHECK_LEF ?= $(HANDOFF_TOP_LEF)
-HANDOFF_CHECK_DEF ?= $(TOP_FINAL_DEF)
+HANDOFF_CHECK_DEF ?= $(HTB)/6_final.def
 HANDOFF_CHECK_DIR := $(HW)/check
 HANDOFF_TEST_CELL := BUFx2_ASAP7_75t_R
 
@@ -171,7 +177,7 @@ HANDOFF_COMPARE_TOP_LIB ?= $(HB)/mcfi_top/mcfi_top_%.lib
 
 HANDOFF_COMPARE_LIBERTY_top = $(subst %,$(1),$(HANDOFF_COMPARE_TOP_LIB))
 HANDOFF_COMPARE_LIBERTY_section = $(SB)/mcfi_section_$(1).lib
-HANDOFF_COMPARE_ENV_top := COMPARE_NETLISTS="$(SB)/6_final.v $(TB)/6_final.v" COMPARE_SPEF=$(TB)/6_final.spef \
+HANDOFF_COMPARE_ENV_top := COMPARE_NETLISTS="$(SB)/6_final.v $(HTB)/6_final.v" COMPARE_SPEF=$(HTB)/6_final.spef \
 	COMPARE_SECTION_SPEF=$(SB)/6_final.spef COMPARE_SDC="$(TOP_FUNC_SDC) $(TOP_LAYOUT_SDC)"
 HANDOFF_COMPARE_ENV_section := COMPARE_NETLISTS=$(SB)/6_final.v COMPARE_SPEF=$(SB)/6_final.spef \
 	COMPARE_SECTION_SPEF= COMPARE_SDC=$(SECTION_FUNC_SDC)
@@ -186,7 +192,7 @@ HANDOFF_COMPARE_CASES := $(foreach level,top section,$(foreach corner,$(HANDOFF_
 
 handoff-compare:
 	@$(call handoff_present,$(foreach corner,$(HANDOFF_COMPARE_CORNERS),$(call HANDOFF_COMPARE_LIBERTY_top,$(corner)) \
-		$(call HANDOFF_COMPARE_LIBERTY_section,$(corner))) $(TB)/6_final.v $(TB)/6_final.spef $(SB)/6_final.v $(SB)/6_final.spef)
+		$(call HANDOFF_COMPARE_LIBERTY_section,$(corner))) $(HTB)/6_final.v $(HTB)/6_final.spef $(SB)/6_final.v $(SB)/6_final.spef)
 	@rm -rf $(HANDOFF_COMPARE_DIR) && mkdir -p $(HANDOFF_COMPARE_DIR)
 	@status=0; \
 	$(foreach case,$(HANDOFF_COMPARE_CASES),( $(call handoff_compare,$(basename $(case)),$(subst .,,$(suffix $(case)))) ) || status=1;) \

@@ -60,3 +60,17 @@ build = "sed -i 's/^SCAN_CELL_SE ?= 1/SCAN_CELL_SE ?= 0/' tools/scan_cells.mk"
 command = "make -s check-scan-cells CHECK_SCAN_CELL_NETLISTS='build/section/6_final.v build/eco/6_final.v'"
 says = "NOT-EQUIVALENT"
 needs = ["build/eco/6_final.v", "build/section/6_final.v"]
+
+# GOALS OF THE ECO
+# Fill is not counted among the cells: the new gates take the place of 26 fill cells.
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 60
