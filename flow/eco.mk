@@ -92,9 +92,10 @@ $(EB)/6_final.gds: $(EB)/6_final.def $(TOP_SECTION_GDS) $(TOP_FLOW)/common/gds_m
 		|| { tail -n 20 $(EB)/logs/6_gds.log; echo "GDS merge failed: $(EB)/logs/6_gds.log"; exit 1; }
 	@mv $@.tmp $@
 
-$(EB)/mcfi_top_eco.png: $(EB)/6_final.def $(ECO_FLOW)/picture.tcl
-	@$(ECO_ENV) PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_CELLS="apb_eco_*" PICTURE_MARGIN_UM=3 \
-		$(call view_run,$(ECO_FLOW)/picture.tcl,$(EB)/logs/6_picture.log)
+# The decode by the APB pins and the error gates by the register file, each in a picture of its own.
+$(EB)/eco_%.png: $(EB)/6_final.def $(ECO_FLOW)/picture.tcl
+	@$(ECO_ENV) PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_CELLS="apb_eco_$*_*" PICTURE_MARGIN_UM=3 \
+		$(call view_run,$(ECO_FLOW)/picture.tcl,$(EB)/logs/6_picture_$*.log)
 
 # SLACK BY CLOCK
 # The release's layout and the ECO's side by side, each with the flow's own extraction. Only pclk may move.
@@ -110,6 +111,6 @@ eco-slack:
 .PHONY: eco-sources eco-synth eco-final eco-slack FORCE
 eco-sources: $(ECO_SOURCES)/applied.txt
 eco-synth: $(ECO_SYNTH_BUILD)/synth/mcfi_top.v
-eco-final: $(EB)/6_final.odb $(EB)/6_final.spef $(EB)/6_final.gds $(EB)/mcfi_top_eco.png eco-synth
+eco-final: $(EB)/6_final.odb $(EB)/6_final.spef $(EB)/6_final.gds $(EB)/eco_decode.png $(EB)/eco_error.png eco-synth
 	@cat $(EB)/reports/6_final.summary
 FORCE:

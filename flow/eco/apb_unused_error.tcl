@@ -89,17 +89,19 @@ proc new_net {name} {
 set low_pair [new_net apb_eco_net_unused_low_pair]
 set low_word [new_net apb_eco_net_unused_low_word]
 set high_bits [new_net apb_eco_net_unused_high_bits]
-set low_or_top [new_net apb_eco_net_unused_low_or_top]
+set unused_word [new_net apb_eco_net_unused_word]
 set unused_access [new_net apb_eco_net_unused_access]
 set error_with_unused [new_net apb_eco_net_error_next]
 
-set new_cells [list \
-    [new_cell apb_eco_unused_low_pair OA21x2_ASAP7_75t_R [list A1 $address(3) A2 $address(2) B $address(4) Y $low_pair]] \
-    [new_cell apb_eco_unused_low_word AO31x2_ASAP7_75t_R [list A1 $address(5) A2 $address(3) A3 $address(2) B $low_pair Y $low_word]] \
-    [new_cell apb_eco_unused_high_bits OR4x1_ASAP7_75t_R [list A $address(6) B $address(7) C $address(8) D $address(9) Y $high_bits]] \
-    [new_cell apb_eco_unused_low_or_top OR3x1_ASAP7_75t_R [list A $address(10) B $address(11) C $low_word Y $low_or_top]] \
-    [new_cell apb_eco_unused_access OA211x2_ASAP7_75t_R [list A1 $high_bits A2 $low_or_top B $select C $decided_n Y $unused_access]] \
+set decode_cells [list \
+    [new_cell apb_eco_decode_low_pair OA21x2_ASAP7_75t_R [list A1 $address(3) A2 $address(2) B $address(4) Y $low_pair]] \
+    [new_cell apb_eco_decode_low_word AO31x2_ASAP7_75t_R [list A1 $address(5) A2 $address(3) A3 $address(2) B $low_pair Y $low_word]] \
+    [new_cell apb_eco_decode_high_bits OR4x1_ASAP7_75t_R [list A $address(6) B $address(7) C $address(8) D $address(9) Y $high_bits]] \
+    [new_cell apb_eco_decode_unused_word OR4x1_ASAP7_75t_R [list A $address(10) B $address(11) C $low_word D $high_bits Y $unused_word]]]
+set error_cells [list \
+    [new_cell apb_eco_error_access AND3x1_ASAP7_75t_R [list A $unused_word B $select C $decided_n Y $unused_access]] \
     [new_cell apb_eco_error_next AO21x1_ASAP7_75t_R [list A1 $unused_access A2 $pclk_reset_n B $error_next Y $error_with_unused]]]
+set new_cells [concat $decode_cells $error_cells]
 
 # The register's next state gains the unused access: its D pin moves to the new gate.
 set error_d [$error_register findITerm D]
@@ -107,20 +109,34 @@ $error_d disconnect
 $error_d connect $error_with_unused
 
 # PLACEMENT
-# The new gates go into the fill next to the error register. Fill within the box gives way, every other cell is
-# held fixed while the gates are legalized, and the fill that the gates do not cover is put back as it was.
-set anchor [$error_register getLocation]
+# The address buffers sit at the APB pins on the north edge, 200 um from the register file, so the decode goes
+# next to them and only its result travels south, where the last two gates sit next to the error register. Fill
+# near either spot gives way, every other cell is held fixed while the gates are legalized, and the fill that
+# the gates do not cover is put back as it was.
+set buffers_x 0
+set buffers_y 0
+foreach bit [array names address] {
+    lassign [[[$address($bit) getFirstOutput] getInst] getLocation] x y
+    incr buffers_x $x
+    incr buffers_y $y
+}
+set decode_anchor [list [expr {$buffers_x / [array size address]}] [expr {$buffers_y / [array size address]}]]
+set error_anchor [$error_register getLocation]
 set reach [ord::microns_to_dbu $::env(ECO_REACH_UM)]
-lassign $anchor anchor_x anchor_y
 set fill_taken {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getType] ne "CORE_SPACER"} continue
     lassign [$inst getLocation] x y
-    if {abs($x - $anchor_x) > $reach || abs($y - $anchor_y) > $reach} continue
+    set near 0
+    foreach anchor [list $decode_anchor $error_anchor] {
+        lassign $anchor anchor_x anchor_y
+        if {abs($x - $anchor_x) <= $reach && abs($y - $anchor_y) <= $reach} { set near 1 }
+    }
+    if {!$near} continue
     lappend fill_taken [list [$inst getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
     odb::dbInst_destroy $inst
 }
-puts "eco: [llength $fill_taken] fill cells lifted within $::env(ECO_REACH_UM) um of the error register"
+puts "eco: [llength $fill_taken] fill cells lifted within $::env(ECO_REACH_UM) um of the address buffers and the error register"
 
 set held {}
 foreach inst [$block getInsts] {
@@ -131,8 +147,12 @@ foreach inst [$block getInsts] {
         lappend held $inst
     }
 }
-foreach inst $new_cells {
-    $inst setLocation {*}$anchor
+foreach inst $decode_cells {
+    $inst setLocation {*}$decode_anchor
+    $inst setPlacementStatus PLACED
+}
+foreach inst $error_cells {
+    $inst setLocation {*}$error_anchor
     $inst setPlacementStatus PLACED
 }
 detailed_placement
