@@ -13,6 +13,24 @@ Figures below name the run that measured them. The runs are recorded in
 ``runs/``, and the README gives the commit of each.
 
 
+Releases
+========
+
+Release 1.0 is the first signed-off layout. Release 1.1 changes one rule of
+the APB interface: an access to a word address that no register uses now
+completes with ``apb_pslverr`` 1, where release 1.0 completes it with 0. The
+read still returns 0 and the write still changes nothing. Software that probes
+the register window must expect the error from release 1.1 on.
+
+Release 1.1 is an ECO of release 1.0's routed top. Six gates were added in
+free sites, four next to the APB input buffers at the north edge and two next
+to the register file, and only the nets on those gates were routed again
+(*ECO-1*). Ports, pins, pin order, outline, the clock tree and the placement of
+every other cell are those of release 1.0, so the LEF and the chip's floorplan
+need no change. The partition, the PLL and their views are unchanged. Every
+view of the top is delivered again, since the netlist, GDS, SPEF and Liberty
+carry the change.
+
 Views
 =====
 

@@ -93,11 +93,13 @@ set unused_word [new_net apb_eco_net_unused_word]
 set unused_access [new_net apb_eco_net_unused_access]
 set error_with_unused [new_net apb_eco_net_error_next]
 
+# The decode's result crosses 220 um to the register file, and a gate of the smallest size drove it with
+# 343 ps of slew at SS against the 320 ps limit, so the last OR is of twice that size.
 set decode_cells [list \
     [new_cell apb_eco_decode_low_pair OA21x2_ASAP7_75t_R [list A1 $address(3) A2 $address(2) B $address(4) Y $low_pair]] \
     [new_cell apb_eco_decode_low_word AO31x2_ASAP7_75t_R [list A1 $address(5) A2 $address(3) A3 $address(2) B $low_pair Y $low_word]] \
     [new_cell apb_eco_decode_high_bits OR4x1_ASAP7_75t_R [list A $address(6) B $address(7) C $address(8) D $address(9) Y $high_bits]] \
-    [new_cell apb_eco_decode_unused_word OR4x1_ASAP7_75t_R [list A $address(10) B $address(11) C $low_word D $high_bits Y $unused_word]]]
+    [new_cell apb_eco_decode_unused_word OR4x2_ASAP7_75t_R [list A $address(10) B $address(11) C $low_word D $high_bits Y $unused_word]]]
 set error_cells [list \
     [new_cell apb_eco_error_access AND3x1_ASAP7_75t_R [list A $unused_word B $select C $decided_n Y $unused_access]] \
     [new_cell apb_eco_error_next AO21x1_ASAP7_75t_R [list A1 $unused_access A2 $pclk_reset_n B $error_next Y $error_with_unused]]]
