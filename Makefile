@@ -18,7 +18,7 @@ PYTHON ?= python3
 -include flow/handoff.mk
 -include flow/eco.mk
 
-.PHONY: ci signoff eco-checks model-test cases-check bench mutants early check-floorplan clean-signoff
+.PHONY: ci signoff eco-checks eco-drc-boxes model-test cases-check bench mutants early check-floorplan clean-signoff
 
 # MODEL AND CASES
 model-test:
@@ -76,6 +76,15 @@ ECO_CHECK_SETTINGS = CHECKS_BUILD=build/checks-eco SCAN_CELL_BUILD=build/checks-
 	CHECK_RTL_DIR=$(ECO_SOURCES)/rtl CHECK_TOP_FINAL_DEF=$(EB)/6_final.def SKEW_ODB=$(EB)/6_final.odb \
 	SKEW_SPEF=$(EB)/6_final.spef PLL_IR_DIR=build/signoff/mcfi_top_eco/ir FLAT_TOP_RUN=build/signoff/mcfi_top_eco \
 	CHECK_SCAN_CELL_NETLISTS="$(SB)/6_final.v $(EB)/6_final.v"
+
+# Boxes of the ECO's new cells and rerouted wires, committed in runs/eco-drc/ for checks/drc_windows.py.
+ECO_REROUTED_NETS := _02733_ _03443_ _07688_ net1 net2 net3 net4 net5 net6 net7 net8 net9 net10 net12 \
+	apb_eco_net_error_next apb_eco_net_unused_access apb_eco_net_unused_high_bits apb_eco_net_unused_word \
+	apb_eco_net_unused_low_pair apb_eco_net_unused_low_word
+eco-drc-boxes:
+	$(PYTHON) checks/eco_boxes.py --def build/eco/6_final.def --lef $(TOP_PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+		--cells apb_eco_ $(addprefix --net ,$(ECO_REROUTED_NETS)) \
+		--cells-out runs/eco-drc/cells.txt --wires-out runs/eco-drc/wires.txt
 
 eco-checks:
 	@status=0; \
