@@ -10,14 +10,14 @@ foreach corner $timing_corners {
 }
 
 # SLACK BY CLOCK
-# The worst setup and hold slack of the endpoints of each clock at each corner, in the functional mode.
+# The worst setup and hold slack of each clock's path group at each corner, in the functional mode.
 set table [open $::env(SLACK_REPORT) w]
 puts $table [format "%-8s %-6s %10s %10s" clock corner setup_ps hold_ps]
 foreach clock {pix_clk pclk refclk} {
     foreach corner $timing_corners {
         set row {}
         foreach delay {max min} {
-            set paths [find_timing_paths -path_delay $delay -corner $corner -group_path_count 1 -to [get_clocks $clock]]
+            set paths [find_timing_paths -path_delay $delay -corner $corner -group_path_count 1 -path_group $clock]
             lappend row [expr {[llength $paths] ? [format %.1f [get_property [lindex $paths 0] slack]] : "none"}]
         }
         puts $table [format "%-8s %-6s %10s %10s" $clock $corner {*}$row]
