@@ -16,8 +16,12 @@ set ports(top) {
     sec_data[300] pix_clk_out2 pix_clk_out[2]
     sec_valid[0] pix_clk_out2 pix_clk_out[2]
     apb_pwdata[0] pclk pclk
+    apb_paddr[2] pclk pclk
+    apb_paddr[11] pclk pclk
+    apb_psel pclk pclk
     apb_prdata[0] pclk pclk
     apb_pready pclk pclk
+    apb_pslverr pclk pclk
 }
 set ports(section) {
     win_valid pix_clk clk
