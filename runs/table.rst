@@ -250,3 +250,23 @@ without taps. Each run has its own record in this folder.
      - not run
      - 0 markers in each draw of 1,041 windows
      - 19,620 / 2,429
+   * - eco-1
+     - ECO of the APB decode on release 1.0's routed top, figure groups with --record
+     - top (ECO)
+     - routed, figure groups: PASS (a first placement of the decode failed slew at 343 ps against 320)
+     - +25.1
+     - 0
+     - +14.3 (shift FF)
+     - 0
+     - not run (0 router violations)
+     - 19,626 / 2,430
+   * - drc-seeds-2
+     - release layout of the partition, drc group without a seed and with seeds 1 to 7
+     - partition
+     - drc: PASS eight times
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0 markers; 197 of 414 windows checked at least once
+     - 16,695 / 2,732
