@@ -228,8 +228,8 @@ The static drop limit of 2% per rail is split between the levels:
 ==============  =======  ===============================  ======================
 level           share    measured VDD / VSS               run
 ==============  =======  ===============================  ======================
-partition       0.5%     0.272% / 0.315%                  release-1.0
-top             1.5%     0.960% (6.72 mV) / 1.245%        release-1.0
+partition       0.5%     0.272% / 0.315%                  release-1.1
+top             1.5%     0.960% (6.72 mV) / 1.245%        release-1.1
                          (8.72 mV)
 ==============  =======  ===============================  ======================
 
@@ -245,7 +245,7 @@ The ring holds no cells, and on M1 to M7 no wire except the PLL's own nets,
 which leave through its west side. Chip-level wiring must not enter the ring on
 M1 to M7 either. The PLL's core supply is on its own M8 pins, which the block's
 M9 straps reach. It draws 12 mA, and its static drop at those pins must stay
-within 1% (0.887% on VDD and 0.118% on VSS in release-1.0).
+within 1% (0.887% on VDD and 0.118% on VSS in release-1.0 and release-1.1).
 
 The enable and the 11 divider bits are sampled on refclk with 150 ps of setup
 and 60 ps of hold, and the divider may only change while the PLL is disabled.
@@ -278,9 +278,14 @@ Known weaknesses
   power and pin positions stand until its own views arrive.
 * The stream arcs of the top's Liberty were compared with the routed timing at
   their first table point only, and at SS and FF, not at TT (*Views-1*).
-* Sign-off's DRC deck checks a sample of the top's windows: 1,041 of 5,202 in release-1.0, and
-  two more draws of 1,041 each with seeds 2 and 3 (drc-seeds-1), all without a
-  marker. Their overlap was not worked out. The partition's deck ran on 83 of
-  its 414 windows.
+* Sign-off's DRC deck checks a sample of windows that favours windows with
+  logic cells: 1,041 of the top's 5,202 in each draw, without a marker in
+  release-1.0, drc-seeds-1 and release-1.1, where the windows of the ECO's new
+  cells were among them (*ECO-DRC-1*). Eight draws of the partition checked 197
+  of its 414 windows (*DRC-seeds-2*). The 217 never checked hold 447 logic
+  cells in 29 windows, and otherwise only fill, taps or the metal over the
+  SRAMs.
+* Release 1.1's ECO raised the shift mode's hold slack at FF from +7.2 to
+  +14.3 ps, because its new wire adds 2.4 fF to a scan input's wire (*ECO-1*).
 * The drop from the chip's supply to the feed points is not part of the block's
   analysis.

@@ -270,3 +270,13 @@ without taps. Each run has its own record in this folder.
      - not run
      - 0 markers; 197 of 414 windows checked at least once
      - 16,695 / 2,732
+   * - release-1.1
+     - clean checkout of fee94a1, partition, release 1.0's top and the ECO with --release, own checks
+     - all three
+     - signed off: SIGNOFF PASS for all three, every own check passed
+     - +25.1 (both tops), +29.1 (partition)
+     - 0
+     - +14.3 (ECO, shift FF), +7.2 (release 1.0's top), +5.5 (partition)
+     - 0
+     - 0 markers (1,041 of 5,202 windows each top, 83 of 414 partition)
+     - 19,626 / 2,430 (ECO); 19,620 / 2,429; 16,695 / 2,732

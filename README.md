@@ -9,81 +9,112 @@ registers and the display PLL `disp_pll`, on an L-shaped die in ASAP7.
 
 ![Top level after routing: eight partitions, the spine between the rows, the PLL at the south-east corner, the notch kept empty](runs/pictures/mcfi_top_routed.png)
 
-**Release 1.0 is commit 3d81d80.** A clean checkout of it was built from RTL to GDS at both levels
-and signed off with `signoff run --release` at both levels in the run recorded as release-1.0
-(`runs/release-1.0.rst`): **SIGNOFF PASS for `mcfi_section` and for `mcfi_top`**, in both modes,
-func and shift, at SS, TT and FF, under the locked limits, and every own check passed on the same
-layouts. `signoff/pending` is empty. `make handoff` built the hand-off views from that checkout
-(`runs/handoff-1.rst`). Commits after 3d81d80 change only records and documents. What stays open is
-listed below.
+**Release 1.1 is commit fee94a1.** It changes one rule of the APB interface: an access to a word
+address that no register uses now completes with `apb_pslverr` 1, where release 1.0 completes it with
+0 (*Chamois-MCFI ports and registers*, Write rules). The change was made as an ECO of six gates on
+release 1.0's routed top (`runs/eco-1.rst`): `make top-final` still rebuilds release 1.0's layout
+exactly, the RTL and testbench changes are patches in `eco/` applied to a copy, and the ECO has its
+own sign-off configuration, `signoff/mcfi_top_eco.toml`, with a frozen table against release 1.0's
+routed layout. A clean checkout of fee94a1 gave **SIGNOFF PASS with `--release` for `mcfi_section`,
+`mcfi_top` (release 1.0's layout) and `mcfi_top_eco` (release 1.1's)**, and every own check passed on
+the ECO layout (`runs/release-1.1.rst`). `make handoff` builds release 1.1's views from the ECO
+layout. `signoff/pending` is empty. What stays open is listed below.
+
+Release 1.0 is commit 3d81d80 (`runs/release-1.0.rst`). To rebuild either release from a checkout of
+fee94a1 or later: `make section-views`, then `make top-final` for release 1.0's top (routed DEF MD5
+d47dcd4e...), then `make eco-final` for release 1.1's (routed DEF MD5 d9f22a25...).
+`make handoff HANDOFF_TOP_BUILD=$PWD/build/top HANDOFF_RELEASE=1.0 HANDOFF_BUILD=$PWD/build/handoff-1.0` gives release 1.0's views.
 
 ## Targets and results
 
-Every figure comes from release-1.0 on commit 3d81d80 (routed DEF MD5 d47dcd4e... for the top and
-8b7fb480... for the partition) unless its row names another run. Slack is at SS (0.63 V, 100 C) with
+Every figure comes from release-1.1 on the clean checkout of fee94a1 unless its row names another run:
+the ECO layout of the top (routed DEF MD5 d9f22a25...) and the partition (8b7fb480...), whose layouts
+and figures equal release-1.0's except where the ECO row says. Slack is at SS (0.63 V, 100 C) with
 5% OCV unless a corner is named; hold is at FF (0.77 V, 0 C). SRAM timing, power and IR rest on the
 SRAMs' typical-only views and are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| throughput | 2 pixels per cycle | 2.000 pixels per cycle in the workload | release-1.0 |
-| quad latency, first fetch to partition port | at most 30 cycles | 28 cycles, asserted in every partition bench run | release-1.0 (bench) |
-| partition setup at 842 ps | slack >= 0 | +29.1 ps | release-1.0 |
-| partition hold, FF | slack >= 0 | +5.5 ps | release-1.0 |
-| partition static IR drop | 0.5% (share of 2%) | 0.272% VDD, 0.315% VSS | release-1.0 |
-| partition utilization, die area | 52%, at most 40,000 um2 | 51.9%, 39,742 um2 | release-1.0 |
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release` | release-1.0 |
-| top setup, func and shift | slack >= 0 | +25.1 ps at SS (func) | release-1.0 |
-| top hold, func and shift | slack >= 0 | +14.7 ps func, +7.2 ps shift, at FF | release-1.0 |
-| stream ports from the forwarded clocks, flat | slack >= 0 | setup at SS: src +62.6, mv +67.8, sec +59.1 ps; hold at FF: src +14.7, mv +15.0, sec +55.7 ps | release-1.0 (flat timing) |
-| flat timing across both levels | slack >= 0 | func SS setup +23.2 ps, func FF hold +14.4 ps, shift SS hold +36.0 ps, shift FF hold +7.3 ps | release-1.0 (flat timing) |
-| top routing and DRC | no violation | 0 router violations; 0 DRC markers in 1,041 of 5,202 windows, and in two more draws | release-1.0, drc-seeds-1 |
-| top electrical (slew, capacitance) | Liberty and SDC limits | no pin over | release-1.0 |
-| top static IR drop | 1.5% | 0.960% VDD (6.72 mV), 1.245% VSS (8.72 mV) at 1,039.5 mW | release-1.0 |
-| PLL pin drop | 1% | 0.887% VDD, 0.118% VSS | release-1.0 (own check) |
-| top die area | at most 520,000 um2 | 516,961 um2 | release-1.0 |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release` | release-1.0 |
-| port-register skew | within 42 ps of the mean | 23.9 ps at worst (mv, FF) | release-1.0 (clocks, own check) |
-| forwarded clock pins | within 42 ps of their interface's port registers | 25.0 ps at worst (pix_clk_out[0], SS) | release-1.0 (own check) |
-| coverage, lines and branches | 90% | top 99.7% and 99.7%, partition 100% and 100% | release-1.0 |
-| mutants caught, all and control | 85% and 70% | top 30/30 and 20/20, partition 30/30 and 18/20 | release-1.0 |
-| outline | L-shape, 2:1 bounding box | 1016.82 x 508.41 um, notch 40% by 50% | release-1.0 (floorplan check) |
-| channels between partitions | at most 12 um | within the limit | release-1.0 (floorplan check) |
-| PLL keep-out, notch | no cells, no foreign wires on M1-M7 | none (15 PLL nets cross the ring) | release-1.0 (own check) |
-| SLVT share | at most 32% of cells | partition 5.5%, top 17.8%, overall 7.1% | release-1.0 (own check) |
-| cells | 26,000 per partition, 14,000 top (estimates) | 16,695 per partition, 19,620 top, 153,180 in all | release-1.0 |
-| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | 24 files, abstract check PASS | handoff-1 (3d81d80) |
+| throughput | 2 pixels per cycle | 2.000 pixels per cycle in the workload | release-1.1 |
+| quad latency, first fetch to partition port | at most 30 cycles | 28 cycles, asserted in every partition bench run | release-1.1 (bench) |
+| partition setup at 842 ps | slack >= 0 | +29.1 ps | release-1.1 |
+| partition hold, FF | slack >= 0 | +5.5 ps | release-1.1 |
+| partition static IR drop | 0.5% (share of 2%) | 0.272% VDD, 0.315% VSS | release-1.1 |
+| partition utilization, die area | 52%, at most 40,000 um2 | 51.9%, 39,742 um2 | release-1.1 |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release` | release-1.1 |
+| unused APB word addresses | `apb_pslverr` 1, read 0, no write | checked at every address one bit from a register, the window's edges and top, after a reset | release-1.1 (bench of the ECO) |
+| ECO: cells moved, removed, added | 0, 0 (fill aside), at most 60 | 0, 0, 6 (27 fill cells gave way) | eco-1, release-1.1 (goals) |
+| ECO: ports, pins, outline, clock tree, placement | unchanged | unchanged (frozen check) | release-1.1 |
+| ECO: equivalence with the patched RTL | proved | equiv and rtl PASS | release-1.1 |
+| ECO: pix_clk and shift timing | within 1 ps of release 1.0 | func setup +25.1, func hold +14.7 ps, flat +23.2 / +14.4 ps, unchanged; shift FF hold +14.3 ps, 7.1 ps above release 1.0's +7.2 (open) | release-1.1, eco-1 |
+| top setup, func and shift | slack >= 0 | +25.1 ps at SS (func) | release-1.1 |
+| top hold, func and shift | slack >= 0 | +14.7 ps func, +14.3 ps shift, at FF | release-1.1 |
+| stream ports from the forwarded clocks, flat | slack >= 0 | setup at SS: src +62.6, mv +67.8, sec +59.1 ps; hold at FF: src +14.7, mv +15.0, sec +55.7 ps | release-1.1 (flat timing) |
+| flat timing across both levels | slack >= 0 | func SS setup +23.2 ps, func FF hold +14.4 ps, shift SS hold +36.0 ps, shift FF hold +14.4 ps | release-1.1 (flat timing) |
+| top routing and DRC | no violation | 0 router violations; 0 DRC markers in 1,041 of 5,202 windows of the ECO layout, among them both windows that hold new cells | release-1.1, eco-drc-1 |
+| top electrical (slew, capacitance) | Liberty and SDC limits | no pin over | release-1.1 |
+| top static IR drop | 1.5% | 0.96% VDD (6.72 mV), 1.25% VSS (8.72 mV) at 1,039.5 mW | release-1.1 |
+| PLL pin drop | 1% | 0.887% VDD, 0.118% VSS | release-1.1 (own check) |
+| top die area | at most 520,000 um2 | 516,961 um2 | release-1.1 |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release`, release 1.0's top and the ECO's | release-1.1 |
+| port-register skew | within 42 ps of the mean | 23.9 ps at worst (mv, FF) | release-1.1 (clocks, own check) |
+| forwarded clock pins | within 42 ps of their interface's port registers | 25.0 ps at worst (pix_clk_out[0], SS) | release-1.1 (own check) |
+| coverage, lines and branches | 90% | top 99.7% and 99.7%, partition 100% and 100% | release-1.1 |
+| mutants caught, all and control | 85% and 70% | top 30/30 and 20/20, partition 30/30 and 18/20 | release-1.1 |
+| outline | L-shape, 2:1 bounding box | 1016.82 x 508.41 um, notch 40% by 50% | release-1.1 (floorplan check) |
+| channels between partitions | at most 12 um | within the limit | release-1.1 (floorplan check) |
+| PLL keep-out, notch | no cells, no foreign wires on M1-M7 | none (15 PLL nets cross the ring) | release-1.1 (own check) |
+| SLVT share | at most 32% of cells | partition 5.5%, top 17.8%, overall 7.1% | release-1.1 (own check) |
+| cells | 26,000 per partition, 14,000 top (estimates) | 16,695 per partition, 19,626 top, 153,186 in all | release-1.1 |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | 24 files from the ECO layout, abstract check PASS, models within 1.0 ps of the routed timing | release-1.1 |
 
 ## What is closed and what is open
 
 Closed:
 - Specification, interface, review and chip integration documents (`doc/`), bit-exact reference
   model (`model/`).
-- RTL of both levels, frozen; both testbenches with twelve runs each, coverage and mutants at both
-  levels, all in CI.
+- RTL of both levels, frozen at release 1.0; both testbenches with twelve runs each, coverage and
+  mutants at both levels, all in CI.
 - Both levels through routing, GDS, extraction and views, with SIGNOFF PASS under `--release`
-  (release-1.0). The top's stream ports are timed from the forwarded clocks `pix_clk_out[0]` to
-  `[2]` at every corner, in sign-off and in flat timing.
+  (release-1.0, and again on the release 1.1 checkout in release-1.1). The top's stream ports are
+  timed from the forwarded clocks `pix_clk_out[0]` to `[2]` at every corner, in sign-off and in flat
+  timing.
+- Release 1.1's ECO (`runs/eco-1.rst`): the interface change, the RTL and testbench patches in `eco/`,
+  the scripted ECO on release 1.0's routed database (`flow/eco/`), six cells added and no cell
+  moved or removed, 20 nets rerouted, all of them nets of the change; equivalence of the ECO's
+  netlist with the resynthesized patched RTL and with the patched RTL; the patched bench, its
+  mutants and coverage; the ECO's configuration in CI (lock, design, bench, mutants); SIGNOFF PASS
+  with `--release` and every own check on the ECO layout (release-1.1).
 - The shift mode's false path to the scan flops' D pins has an equivalence proof: every scan flop
-  type of both routed netlists loads SI with scan enable tied high (12 of 12 types), and the same
+  type of the routed netlists loads SI with scan enable tied high (12 of 12 types), and the same
   proof fails with scan enable tied low (`make check-scan-cells`, `make fault-scan-cells`).
 - Own checks on the release layouts: floorplan and chain tracing, routed keep-out and notch, scan
   shift through all 36 chains, four-state outputs after reset, SLVT share, port-register skew with
   the forwarded clock pins, PLL pin drop, flat timing of both levels in both modes at SS and FF, and
   the scan cell proof; the equivalence of the placed partition in CI. Each has a fault that makes it
-  fail.
+  fail, and the ECO's configuration plants those faults in the ECO layout.
 - Hand-off (`make handoff`): GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of both
-  levels, the PLL's views and the partition budgets, with a manifest. The top's LEF keeps the notch
-  free (the L on `OVERLAP`, obstructions over the L alone), and `make handoff-check` places a cell in
-  the notch and in the L to show it (handoff-1). `make handoff-compare` sets the models' arcs against
-  the routed timing (views-1).
+  levels, the PLL's views and the partition budgets, with a manifest, from release 1.1's layout. The
+  top's LEF keeps the notch free, and `make handoff-check` places a cell in the notch and in the L
+  to show it. `make handoff-compare` sets the models' arcs against the routed timing.
 
 Open and known weaknesses:
+- The ECO moved one timing figure that it was meant to leave within 1 ps: the shift mode's hold at
+  FF rose from +7.2 to +14.3 ps, because the decode's result wire runs over 94 um of a scan input's
+  wire and adds 2.4 fF to it (`runs/eco-1.rst`). Every pix_clk figure is unchanged.
+- The ECO's figures were recorded by the figure groups (`--only ... --record`), as for the top in
+  top-record-1. No whole run with `--record` was made; the whole runs are release-1.1's, with
+  `--release`.
+- Release 1.0 holds no spare cells, so the ECO changes every layer. A metal-only ECO would need
+  spare gates placed before routing (`runs/eco-1.rst`).
 - Two control mutants of the partition (102 and 103) survive its bench. After release-1.0 they were
   run against port traces, random start states and injected resets, and no output differed, so no
   test was added (argued in `runs/release-1.0.rst`, not proved).
-- Sign-off's DRC deck checks a sample of windows: at the top 1,041 of 5,202 in release-1.0 and two
-  more draws of 1,041 (drc-seeds-1), whose overlap was not worked out; at the partition 83 of 414.
+- Sign-off's DRC deck checks a sample of windows, which favours windows with logic cells. Eight
+  draws of the partition checked 197 of its 414 windows (drc-seeds-2); the 217 never checked hold
+  447 logic cells in 29 windows, and the rest only fill, taps or the metal over the SRAMs. At the
+  top, each draw checks 1,041 of 5,202 windows; the ECO layout's draw checked both windows
+  that hold its new cells and 11 of the 32 windows that its rerouted wires cross (eco-drc-1).
 - The SRAMs have typical-only timing views and the PLL abstract views written here from the analog
   team's figures, so paths into them, their power and the drop are estimates.
 - The stream arcs of the top's Liberty were compared with the routed timing at their first table
@@ -92,29 +123,33 @@ Open and known weaknesses:
   out, and a tool that reads the block without it takes the whole bounding box.
 - The drop from the chip's supply to the block's feed points is the chip's, and not analysed here.
 - The layout tool's timer gives constant nets almost no slew, so the scan enable tree is repaired in
-  the ECO with its case analysis lifted; other case-constant nets are left to sign-off's electrical
-  check, which passes.
+  the ECO stage of the flow with its case analysis lifted; other case-constant nets are left to
+  sign-off's electrical check, which passes.
 
 ## Building and testing
 
 The test command is `bash .ci/run`, which CI runs on a clean checkout. It checks that the tools are
 installed, builds the partition to its routed views, and runs `make ci`: the model tests, a rebuild of
-the test cases, sign-off's lock, design and bench checks at both levels, both flows through placement,
-the mutants of both levels, the equivalence check of the placed partition, the scan cell proof, early
-sign-off of both levels, and the own checks. A clean checkout of f10f8bc, which differs from 3d81d80 in records and documents only, passed it
-in 16 minutes with an empty HOME.
+the test cases, sign-off's lock, design and bench checks of the partition, the top and the ECO (on
+the patched copy), both flows through placement, the mutants of all three configurations, the
+equivalence check of the placed partition, the scan cell proof, early sign-off of both levels, and
+the own checks. A clean checkout of 64ac157 passed it with an empty HOME in 24 minutes, beside two sign-off runs on the same machine; later commits change a flow script outside CI, records and documents.
 
 Other targets:
 - `make section-views`: the partition from RTL to routed database, GDS and timing views.
 - `make top-place`: the top's synthesis, floorplan and placement on the partition's views.
-- `make top-final`: the top from RTL to GDS on the partition's views.
-- `make signoff`: both levels to GDS, both whole sign-off runs and every own check;
-  `SIGNOFF_FLAGS=--release` passes `--release` to both runs. The layout comes out the same at four,
+- `make top-final`: the top from RTL to GDS on the partition's views, which is release 1.0's top.
+- `make eco-sources`, `make eco-final`: the patched copy of the RTL and testbench, and release 1.1's
+  ECO on release 1.0's routed top, with extraction, GDS and pictures; `make eco-slack` compares
+  the two layouts' slack by clock, `make eco-checks` runs the own checks on the ECO layout.
+- `make signoff`: both levels to GDS and the ECO, the three whole sign-off runs and every own check;
+  `SIGNOFF_FLAGS=--release` passes `--release` to the runs. The layout comes out the same at four,
   seven, eight, ten, eleven and twelve threads (the routed DEFs of both levels compared).
 - `make handoff`, `make handoff-check`, `make handoff-compare`: the hand-off views, the abstract's
   check, and the models against the routed timing.
-- `signoff run signoff/mcfi_section.toml`: the partition's whole sign-off run (about 20 minutes);
-  the top's takes about two hours with eleven threads, most of it in the DRC deck.
+- `signoff run signoff/mcfi_section.toml`: the partition's whole sign-off run (about 25 minutes);
+  each of the top's takes about one and a half to two hours on a shared machine, most of it in the
+  DRC deck.
 
 Tools needed: the `signoff` command, which is the project's sign-off; the synthesis, layout,
 simulation and equivalence tools named in `tools/README.rst` with their versions; OpenROAD and KLayout;
