@@ -133,7 +133,7 @@ installed, builds the partition to its routed views, and runs `make ci`: the mod
 the test cases, sign-off's lock, design and bench checks of the partition, the top and the ECO (on
 the patched copy), both flows through placement, the mutants of all three configurations, the
 equivalence check of the placed partition, the scan cell proof, early sign-off of both levels, and
-the own checks. A clean checkout of 64ac157 passed it with an empty HOME in 24 minutes, beside two sign-off runs on the same machine; later commits change a flow script outside CI, records and documents.
+the own checks. A clean checkout of 64ac157 passed it with an empty HOME in 24 minutes, beside two sign-off runs on the same machine; later commits change two scripts that CI does not run (the ECO slack table and the hand-off comparison), records and documents.
 
 Other targets:
 - `make section-views`: the partition from RTL to routed database, GDS and timing views.
