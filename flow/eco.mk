@@ -51,6 +51,10 @@ $(ECO_SYNTH_BUILD)/synth/mcfi_top.v: $(ECO_SOURCES)/applied.txt FORCE
 # ECO_REACH_UM of the changed register for its new gates.
 ECO_START := $(TB)/6_final.odb
 ECO_REACH_UM := 4
+# The scan input net that runs from the north edge beside the APB pins to the status crossing, on the worst
+# shift-mode hold path at FF.
+ECO_QUIET_NETS := net816
+ECO_QUIET_UM := 1.2
 ECO_FILL_CELLS := $(foreach flavour,R L SL,FILLERxp5_ASAP7_75t_$(flavour) FILLER_ASAP7_75t_$(flavour))
 ECO_ENV = TECH_LEF=$(TOP_TECH_LEF) SC_LEF="$(TOP_CELL_LEFS)" ADDITIONAL_LEFS="$(TOP_MACRO_LEFS)" \
 	LIB_FILES="$(TOP_SS_LIBS)" ADDITIONAL_LIBS="$(TOP_MACRO_LIBS)" DONT_USE_CELLS="$(TOP_DONT_USE)" \
@@ -61,11 +65,11 @@ ECO_ENV = TECH_LEF=$(TOP_TECH_LEF) SC_LEF="$(TOP_CELL_LEFS)" ADDITIONAL_LEFS="$(
 
 $(EB)/6_final.stamp: $(ECO_START) $(ECO_FLOW)/apb_unused_error.tcl $(TOP_SHARED_TCL) $(TOP_FUNC_SDC) $(TOP_LAYOUT_SDC) \
 		$(TOP_MACRO_LEFS) $(TOP_MACRO_LIBS) $(TOP_MACRO_TT_LIBS) $(TOP_MACRO_FF_LIBS) $(ECO_MK) FORCE
-	$(call eco_stamp,$@,$(filter-out FORCE,$^),$(TOP_LAYOUT_WORDS) $(ECO_REACH_UM) $(ECO_FILL_CELLS))
+	$(call eco_stamp,$@,$(filter-out FORCE,$^),$(TOP_LAYOUT_WORDS) $(ECO_REACH_UM) $(ECO_QUIET_NETS) $(ECO_QUIET_UM) $(ECO_FILL_CELLS))
 
 $(EB)/6_final.odb: $(EB)/6_final.stamp
 	@echo "eco: layout"
-	@start=$$(date +%s); $(ECO_ENV) ECO_START=$(ECO_START) ECO_REACH_UM=$(ECO_REACH_UM) \
+	@start=$$(date +%s); $(ECO_ENV) ECO_START=$(ECO_START) ECO_REACH_UM=$(ECO_REACH_UM) ECO_QUIET_NETS="$(ECO_QUIET_NETS)" ECO_QUIET_UM=$(ECO_QUIET_UM) \
 		$(call pnr_run,$(ECO_FLOW)/apb_unused_error.tcl,$(EB)/logs/6_eco.log); \
 		echo "6_eco $$(( $$(date +%s) - start )) s" > $(EB)/logs/6_eco.time
 	@cat $(EB)/reports/eco.summary | cut -c 1-200
@@ -108,7 +112,26 @@ eco-slack:
 	done
 	@paste $(EB)/reports/clock_slack_release.txt $(EB)/reports/clock_slack_eco.txt
 
-.PHONY: eco-sources eco-synth eco-final eco-slack FORCE
+# PATHS BY MODE
+# The worst paths of each mode on both layouts, and the worst through each net named in ECO_PROBE_THROUGH,
+# with the nets of each path, so that a test-mode or pix_clk figure that moves can be traced to the net that
+# a new wire runs beside. Hold at FF by default, setup with ECO_PROBE_CORNER=ss ECO_PROBE_DELAY=max.
+ECO_PROBE_PATHS ?= 5
+ECO_PROBE_THROUGH ?=
+ECO_PROBE_CORNER ?= ff
+ECO_PROBE_DELAY ?= min
+eco-paths:
+	@for layout in release:$(TB) eco:$(EB); do for mode in shift:$(TOP_SHIFT_SDC) func:$(TOP_FUNC_SDC); do \
+		name=$${layout%%:*}; folder=$${layout#*:}; mode_name=$${mode%%:*}; \
+		report=$(EB)/reports/paths_$${mode_name}_$(ECO_PROBE_CORNER)_$(ECO_PROBE_DELAY)_$$name.txt; \
+		$(ECO_ENV) SDC_FILE=$${mode#*:} PROBE_DB=$$folder/6_final.odb PROBE_SPEF=$$folder/6_final.spef \
+			PROBE_CORNER=$(ECO_PROBE_CORNER) PROBE_DELAY=$(ECO_PROBE_DELAY) PROBE_PATHS=$(ECO_PROBE_PATHS) \
+			PROBE_THROUGH="$(ECO_PROBE_THROUGH)" PROBE_REPORT=$$report \
+			$(call pnr_run,$(ECO_FLOW)/mode_paths.tcl,$(EB)/logs/paths_$${mode_name}_$$name.log) || exit 1; \
+		grep "^path" $$report | sed "s/^/$$name $$mode_name $(ECO_PROBE_CORNER) $(ECO_PROBE_DELAY): /"; \
+	done; done
+
+.PHONY: eco-sources eco-synth eco-final eco-slack eco-paths FORCE
 eco-sources: $(ECO_SOURCES)/applied.txt
 eco-synth: $(ECO_SYNTH_BUILD)/synth/mcfi_top.v
 eco-final: $(EB)/6_final.odb $(EB)/6_final.spef $(EB)/6_final.gds $(EB)/eco_decode.png $(EB)/eco_error.png eco-synth

@@ -9,6 +9,7 @@ set_propagated_clock [all_clocks]
 set_routing_layers -signal $place(signal_layers) -clock $place(clock_layers)
 lassign [split $place(signal_layers) -] bottom_layer top_layer
 set block [ord::get_db_block]
+set tech_db [[ord::get_db] getTech]
 set reports $::env(REPORTS_DIR)
 
 proc only {list what} {
@@ -66,6 +67,39 @@ proc cell_states {block} {
     return $states
 }
 set before [cell_states $block]
+
+# QUIET NETS
+# The new wires must not run along a wire of a path that sets a test or pix_clk figure: on release 1.0 the
+# decode's result ran 94 um on M7 straight over the scan input net of the worst shift-mode hold path and
+# added 2.5 fF to it. The global router gets no room on the quiet nets' own layer, or on the layers two
+# above and below, within ECO_QUIET_UM of their straight runs, so the detailed router never comes there.
+set quiet_um $::env(ECO_QUIET_UM)
+set quiet_boxes 0
+foreach name $::env(ECO_QUIET_NETS) {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} { error "eco: quiet net $name has no wire" }
+    set shapes [odb::dbWireShapeItr]
+    $shapes begin [$net getWire]
+    set shape [odb::dbShape]
+    while {[$shapes next $shape]} {
+        if {[$shape isVia]} continue
+        set box [$shape getBox]
+        set layer [$shape getTechLayer]
+        if {max([$box getDX], [$box getDY]) < [ord::microns_to_dbu 2]} continue
+        set region [list [expr {[ord::dbu_to_microns [$box xMin]] - $quiet_um}] [expr {[ord::dbu_to_microns [$box yMin]] - $quiet_um}] \
+            [expr {[ord::dbu_to_microns [$box xMax]] + $quiet_um}] [expr {[ord::dbu_to_microns [$box yMax]] + $quiet_um}]]
+        foreach step {-2 0 2} {
+            set near [$tech_db findRoutingLayer [expr {[$layer getRoutingLevel] + $step}]]
+            if {$near eq "NULL"} continue
+            set level [$near getRoutingLevel]
+            if {$level < [[$tech_db findLayer $bottom_layer] getRoutingLevel] || $level > [[$tech_db findLayer $top_layer] getRoutingLevel]} continue
+            set_global_routing_region_adjustment $region -layer [$near getName] -adjustment 1.0
+            incr quiet_boxes
+            puts "eco: quiet $name [$near getName] $region"
+        }
+    }
+}
+puts "eco: $quiet_boxes quiet boxes along [llength $::env(ECO_QUIET_NETS)] nets"
 global_route -start_incremental
 
 # DECODE OF THE UNUSED WORDS
