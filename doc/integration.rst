@@ -25,8 +25,11 @@ the register window must expect the error from release 1.1 on.
 Release 1.1 is an ECO of release 1.0's routed top. Six gates were added in
 free sites, four next to the APB input buffers at the north edge and two next
 to the register file, and only the nets on those gates were routed again
-(*ECO-1*). Ports, pins, pin order, outline, the clock tree and the placement of
-every other cell are those of release 1.0, so the LEF and the chip's floorplan
+(*ECO-1*). The new wires are kept off the scan input net that a first layout
+of the change ran over, so every pix_clk and test timing figure is that of
+release 1.0 to within 0.01 ps. Ports, pins, pin order, outline, the clock tree
+and the placement of every other cell are those of release 1.0, so the LEF and
+the chip's floorplan
 need no change. The partition, the PLL and their views are unchanged. Every
 view of the top is delivered again, since the netlist, GDS, SPEF and Liberty
 carry the change.
@@ -285,7 +288,5 @@ Known weaknesses
   of its 414 windows (*DRC-seeds-2*). The 217 never checked hold 447 logic
   cells in 29 windows, and otherwise only fill, taps or the metal over the
   SRAMs.
-* Release 1.1's ECO raised the shift mode's hold slack at FF from +7.2 to
-  +14.3 ps, because its new wire adds 2.4 fF to a scan input's wire (*ECO-1*).
 * The drop from the chip's supply to the feed points is not part of the block's
   analysis.

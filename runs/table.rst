@@ -251,7 +251,7 @@ without taps. Each run has its own record in this folder.
      - 0 markers in each draw of 1,041 windows
      - 19,620 / 2,429
    * - eco-1
-     - ECO of the APB decode on release 1.0's routed top, figure groups with --record
+     - first ECO layout of the APB decode on release 1.0's routed top (fee94a1), figure groups with --record
      - top (ECO)
      - routed, figure groups: PASS (a first placement of the decode failed slew at 343 ps against 320)
      - +25.1
@@ -271,12 +271,12 @@ without taps. Each run has its own record in this folder.
      - 0 markers; 197 of 414 windows checked at least once
      - 16,695 / 2,732
    * - release-1.1
-     - clean checkout of fee94a1, partition, release 1.0's top and the ECO with --release, own checks
+     - clean checkout of 9b39d07, partition and the ECO (result wire kept off net816) with --release, own checks and hand-off; release 1.0's top on cec0996
      - all three
      - signed off: SIGNOFF PASS for all three, every own check passed
      - +25.1 (both tops), +29.1 (partition)
      - 0
-     - +14.3 (ECO, shift FF), +7.2 (release 1.0's top), +5.5 (partition)
+     - +7.3 (ECO, shift FF), +7.2 (release 1.0's top), +5.5 (partition)
      - 0
      - 0 markers (1,041 of 5,202 windows each top, 83 of 414 partition)
      - 19,626 / 2,430 (ECO); 19,620 / 2,429; 16,695 / 2,732

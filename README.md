@@ -9,27 +9,33 @@ registers and the display PLL `disp_pll`, on an L-shaped die in ASAP7.
 
 ![Top level after routing: eight partitions, the spine between the rows, the PLL at the south-east corner, the notch kept empty](runs/pictures/mcfi_top_routed.png)
 
-**Release 1.1 is commit fee94a1.** It changes one rule of the APB interface: an access to a word
+**Release 1.1 is commit 9b39d07.** It changes one rule of the APB interface: an access to a word
 address that no register uses now completes with `apb_pslverr` 1, where release 1.0 completes it with
 0 (*Chamois-MCFI ports and registers*, Write rules). The change was made as an ECO of six gates on
 release 1.0's routed top (`runs/eco-1.rst`): `make top-final` still rebuilds release 1.0's layout
 exactly, the RTL and testbench changes are patches in `eco/` applied to a copy, and the ECO has its
 own sign-off configuration, `signoff/mcfi_top_eco.toml`, with a frozen table against release 1.0's
-routed layout. A clean checkout of fee94a1 gave **SIGNOFF PASS with `--release` for `mcfi_section`,
-`mcfi_top` (release 1.0's layout) and `mcfi_top_eco` (release 1.1's)**, and every own check passed on
-the ECO layout (`runs/release-1.1.rst`). `make handoff` builds release 1.1's views from the ECO
-layout. `signoff/pending` is empty. What stays open is listed below.
+routed layout. A clean checkout of 9b39d07 gave **SIGNOFF PASS with `--release` for `mcfi_section`
+and `mcfi_top_eco` (release 1.1's layout)**, and every own check and the hand-off passed on the ECO
+layout (`runs/release-1.1.rst`). Release 1.0's top (`mcfi_top`), whose layout and configuration are
+unchanged, has SIGNOFF PASS with `--release` from the clean checkout of cec0996; its run on 9b39d07
+was ended by the machine running out of memory. `make handoff` builds release 1.1's views from the
+ECO layout. `signoff/pending` is empty. What stays open is listed below.
+
+A first ECO layout of the same change (commit fee94a1) routed the decode's result over a scan
+input's wire and raised the shift mode's hold at FF from +7.2 to +14.3 ps. The ECO now keeps its new
+wires off that net, and every pix_clk and test figure is within 0.01 ps of release 1.0's.
 
 Release 1.0 is commit 3d81d80 (`runs/release-1.0.rst`). To rebuild either release from a checkout of
-fee94a1 or later: `make section-views`, then `make top-final` for release 1.0's top (routed DEF MD5
-d47dcd4e...), then `make eco-final` for release 1.1's (routed DEF MD5 d9f22a25...).
+9b39d07 or later: `make section-views`, then `make top-final` for release 1.0's top (routed DEF MD5
+d47dcd4e...), then `make eco-final` for release 1.1's (routed DEF MD5 d3931b4a...).
 `make handoff HANDOFF_TOP_BUILD=$PWD/build/top HANDOFF_RELEASE=1.0 HANDOFF_BUILD=$PWD/build/handoff-1.0` gives release 1.0's views.
 
 ## Targets and results
 
-Every figure comes from release-1.1 on the clean checkout of fee94a1 unless its row names another run:
-the ECO layout of the top (routed DEF MD5 d9f22a25...) and the partition (8b7fb480...), whose layouts
-and figures equal release-1.0's except where the ECO row says. Slack is at SS (0.63 V, 100 C) with
+Every figure comes from release-1.1 on the clean checkout of 9b39d07 unless its row names another run:
+the ECO layout of the top (routed DEF MD5 d3931b4a...) and the partition (8b7fb480...), whose layouts
+and figures equal release-1.0's except where the ECO rows say. Slack is at SS (0.63 V, 100 C) with
 5% OCV unless a corner is named; hold is at FF (0.77 V, 0 C). SRAM timing, power and IR rest on the
 SRAMs' typical-only views and are estimates.
 
@@ -46,17 +52,17 @@ SRAMs' typical-only views and are estimates.
 | ECO: cells moved, removed, added | 0, 0 (fill aside), at most 60 | 0, 0, 6 (27 fill cells gave way) | eco-1, release-1.1 (goals) |
 | ECO: ports, pins, outline, clock tree, placement | unchanged | unchanged (frozen check) | release-1.1 |
 | ECO: equivalence with the patched RTL | proved | equiv and rtl PASS | release-1.1 |
-| ECO: pix_clk and shift timing | within 1 ps of release 1.0 | func setup +25.1, func hold +14.7 ps, flat +23.2 / +14.4 ps, unchanged; shift FF hold +14.3 ps, 7.1 ps above release 1.0's +7.2 (open) | release-1.1, eco-1 |
+| ECO: pix_clk and shift timing | within 1 ps of release 1.0 | func setup +25.1, func hold +14.7, shift hold +7.254 ps (release 1.0: +7.248); sign-off figures within 0.01 ps; flat +23.2 / +14.4 / +7.3 ps, equal to the tenth | release-1.1, eco-1 |
 | top setup, func and shift | slack >= 0 | +25.1 ps at SS (func) | release-1.1 |
-| top hold, func and shift | slack >= 0 | +14.7 ps func, +14.3 ps shift, at FF | release-1.1 |
+| top hold, func and shift | slack >= 0 | +14.7 ps func, +7.3 ps shift, at FF | release-1.1 |
 | stream ports from the forwarded clocks, flat | slack >= 0 | setup at SS: src +62.6, mv +67.8, sec +59.1 ps; hold at FF: src +14.7, mv +15.0, sec +55.7 ps | release-1.1 (flat timing) |
-| flat timing across both levels | slack >= 0 | func SS setup +23.2 ps, func FF hold +14.4 ps, shift SS hold +36.0 ps, shift FF hold +14.4 ps | release-1.1 (flat timing) |
+| flat timing across both levels | slack >= 0 | func SS setup +23.2 ps, func FF hold +14.4 ps, shift SS hold +36.0 ps, shift FF hold +7.3 ps | release-1.1 (flat timing) |
 | top routing and DRC | no violation | 0 router violations; 0 DRC markers in 1,041 of 5,202 windows of the ECO layout, among them both windows that hold new cells | release-1.1, eco-drc-1 |
 | top electrical (slew, capacitance) | Liberty and SDC limits | no pin over | release-1.1 |
 | top static IR drop | 1.5% | 0.96% VDD (6.72 mV), 1.25% VSS (8.72 mV) at 1,039.5 mW | release-1.1 |
 | PLL pin drop | 1% | 0.887% VDD, 0.118% VSS | release-1.1 (own check) |
 | top die area | at most 520,000 um2 | 516,961 um2 | release-1.1 |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release`, release 1.0's top and the ECO's | release-1.1 |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release`, the ECO's top on 9b39d07 and release 1.0's top on cec0996 | release-1.1 |
 | port-register skew | within 42 ps of the mean | 23.9 ps at worst (mv, FF) | release-1.1 (clocks, own check) |
 | forwarded clock pins | within 42 ps of their interface's port registers | 25.0 ps at worst (pix_clk_out[0], SS) | release-1.1 (own check) |
 | coverage, lines and branches | 90% | top 99.7% and 99.7%, partition 100% and 100% | release-1.1 |
@@ -76,12 +82,14 @@ Closed:
 - RTL of both levels, frozen at release 1.0; both testbenches with twelve runs each, coverage and
   mutants at both levels, all in CI.
 - Both levels through routing, GDS, extraction and views, with SIGNOFF PASS under `--release`
-  (release-1.0, and again on the release 1.1 checkout in release-1.1). The top's stream ports are
+  (release-1.0, and again in release-1.1). The top's stream ports are
   timed from the forwarded clocks `pix_clk_out[0]` to `[2]` at every corner, in sign-off and in flat
   timing.
 - Release 1.1's ECO (`runs/eco-1.rst`): the interface change, the RTL and testbench patches in `eco/`,
   the scripted ECO on release 1.0's routed database (`flow/eco/`), six cells added and no cell
-  moved or removed, 20 nets rerouted, all of them nets of the change; equivalence of the ECO's
+  moved or removed, 20 nets rerouted, all of them nets of the change, and the new wires kept off
+  the scan input net that they first ran over, so that no pix_clk or test figure moved by more than
+  0.01 ps; equivalence of the ECO's
   netlist with the resynthesized patched RTL and with the patched RTL; the patched bench, its
   mutants and coverage; the ECO's configuration in CI (lock, design, bench, mutants); SIGNOFF PASS
   with `--release` and every own check on the ECO layout (release-1.1).
@@ -99,9 +107,6 @@ Closed:
   to show it. `make handoff-compare` sets the models' arcs against the routed timing.
 
 Open and known weaknesses:
-- The ECO moved one timing figure that it was meant to leave within 1 ps: the shift mode's hold at
-  FF rose from +7.2 to +14.3 ps, because the decode's result wire runs over 94 um of a scan input's
-  wire and adds 2.4 fF to it (`runs/eco-1.rst`). Every pix_clk figure is unchanged.
 - The ECO's figures were recorded by the figure groups (`--only ... --record`), as for the top in
   top-record-1. No whole run with `--record` was made; the whole runs are release-1.1's, with
   `--release`.
