@@ -57,7 +57,7 @@ SRAMs' typical-only views and are estimates.
 | top hold, func and shift | slack >= 0 | +14.7 ps func, +7.3 ps shift, at FF | release-1.1 |
 | stream ports from the forwarded clocks, flat | slack >= 0 | setup at SS: src +62.6, mv +67.8, sec +59.1 ps; hold at FF: src +14.7, mv +15.0, sec +55.7 ps | release-1.1 (flat timing) |
 | flat timing across both levels | slack >= 0 | func SS setup +23.2 ps, func FF hold +14.4 ps, shift SS hold +36.0 ps, shift FF hold +7.3 ps | release-1.1 (flat timing) |
-| top routing and DRC | no violation | 0 router violations; 0 DRC markers in 1,041 of 5,202 windows of the ECO layout, among them both windows that hold new cells | release-1.1, eco-drc-1 |
+| top routing and DRC | no violation | 0 router violations; 0 DRC markers in 1,041 of 5,202 windows of the ECO layout, among them both windows that hold new cells and 11 of the 32 that its rerouted wires touch | release-1.1, eco-drc-2 |
 | top electrical (slew, capacitance) | Liberty and SDC limits | no pin over | release-1.1 |
 | top static IR drop | 1.5% | 0.96% VDD (6.72 mV), 1.25% VSS (8.72 mV) at 1,039.5 mW | release-1.1 |
 | PLL pin drop | 1% | 0.887% VDD, 0.118% VSS | release-1.1 (own check) |
