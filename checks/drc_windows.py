@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import glob
+import json
 import math
 import os
 import re
@@ -114,7 +115,10 @@ def name(tile):
 # WINDOW CONTENT
 def shape_boxes(path):
     layout = kdb.Layout()
-    layout.read(path)
+    try:
+        layout.read(path)
+    except RuntimeError as error:
+        raise WindowError(f"{path}: unreadable: {str(error).splitlines()[0]}")
     tops = layout.top_cells()
     if len(tops) != 1:
         raise WindowError(f"{path}: {len(tops)} top cells")
@@ -187,9 +191,30 @@ def window_files(folder):
     drc = os.path.join(folder, "drc")
     if os.path.isdir(drc):
         folder = drc
-    files = glob.glob(os.path.join(folder, "window*.gds"))
-    files = [path for path in files if re.fullmatch(r"window\d+\.gds", os.path.basename(path))]
+    files = glob.glob(os.path.join(folder, "window*.gds*"))
+    files = [path for path in files if re.fullmatch(r"window\d+\.gds(\.gz)?", os.path.basename(path))]
     return folder, sorted(files, key=lambda path: int(re.search(r"\d+", os.path.basename(path)).group()))
+
+
+def numbering(label, files):
+    numbers = [int(re.search(r"\d+", os.path.basename(path)).group()) for path in files]
+    problems = []
+    doubled = sorted({number for number in numbers if numbers.count(number) > 1})
+    if doubled:
+        problems.append(f"{label}: window files stored twice (plain and gzipped): "
+                        + " ".join(f"window{number}" for number in doubled))
+    missing = sorted(set(range(max(numbers) + 1)) - set(numbers))
+    if missing:
+        problems.append(f"{label}: window files missing from the numbering 0 to {max(numbers)}: "
+                        + " ".join(f"window{number}.gds" for number in missing))
+    return problems
+
+
+def finished_run(folder):
+    for path in (os.path.join(folder, "report.json"), os.path.join(os.path.dirname(folder), "report.json")):
+        if os.path.isfile(path):
+            return path
+    return None
 
 
 def read_note(folder):
@@ -231,6 +256,8 @@ def judge(label, windows, note, grid):
     for tile, files in sorted(owners.items()):
         if len(files) > 1:
             problems.append(f"{label}: {len(files)} files map to window {name(tile)}: {', '.join(files)}")
+    if note is None:
+        return problems
     path, checked, total = note
     if checked != len(windows):
         problems.append(f"{label}: {len(windows)} window files, but {path} says the deck ran on {checked}")
@@ -238,6 +265,89 @@ def judge(label, windows, note, grid):
         problems.append(f"{label}: {path} counts {total} windows on the die, the grid has "
                         f"{grid.columns} x {grid.rows}")
     return problems
+
+
+# PLACEMENT CACHE
+class Cache:
+    # Entries are keyed by the file's path, size and time, and by the grid and margin, so a
+    # folder that a new run emptied and wrote again is read afresh.
+    def __init__(self, path):
+        self.path = path
+        self.entries = {}
+        if path and os.path.isfile(path):
+            with open(path) as handle:
+                self.entries = json.load(handle)
+
+    def key(self, path, grid, margin):
+        status = os.stat(path)
+        return (f"{os.path.realpath(path)}|{status.st_size}|{status.st_mtime_ns}|{margin:g}|"
+                f"{grid.x0:.4f},{grid.y0:.4f},{grid.pitch_x:.4f},{grid.pitch_y:.4f}")
+
+    def get(self, key):
+        entry = self.entries.get(key)
+        if entry is None:
+            return None
+        entry = dict(entry)
+        entry["tiles"] = [tuple(tile) for tile in entry["tiles"]]
+        return entry
+
+    def put(self, key, window):
+        self.entries[key] = window
+
+    def save(self):
+        # Merge with what other runs of the script saved meanwhile
+        if not self.path:
+            return
+        entries = {}
+        if os.path.isfile(self.path):
+            with open(self.path) as handle:
+                entries = json.load(handle)
+        entries.update(self.entries)
+        temporary = f"{self.path}.{os.getpid()}"
+        with open(temporary, "w") as handle:
+            json.dump(entries, handle)
+        os.replace(temporary, self.path)
+
+
+def map_files(files, grid, margin, pool, cache):
+    keys = [cache.key(path, grid, margin) for path in files]
+    windows = [cache.get(key) for key in keys]
+    todo = [index for index, window in enumerate(windows) if window is None]
+    jobs = [(files[index], grid, margin) for index in todo]
+    found = pool.starmap(place, jobs) if pool else [place(*job) for job in jobs]
+    for index, window in zip(todo, found):
+        cache.put(keys[index], window)
+        windows[index] = dict(window)
+    return windows
+
+
+def cover(targets, previews):
+    # Greedy, with ties going to the preview given first
+    left = set(targets)
+    picked = []
+    while left:
+        label, tiles = max(previews, key=lambda preview: len(left & preview[1]))
+        gain = len(left & tiles)
+        if not gain:
+            break
+        picked.append((label, tiles, gain))
+        left -= tiles
+
+    # Later picks can hold every window that an earlier one added, so drop such picks,
+    # smallest gain first.
+    wanted = set(targets) - left
+    for label, _, _ in sorted(picked, key=lambda pick: pick[2]):
+        rest = [tiles for other, tiles, _ in picked if other != label]
+        if wanted <= set().union(*rest):
+            picked = [pick for pick in picked if pick[0] != label]
+
+    chosen = []
+    seen = set()
+    for label, tiles, _ in picked:
+        gained = (tiles & wanted) - seen
+        chosen.append((label, sorted(gained)))
+        seen |= gained
+    return chosen, sorted(left)
 
 
 # BOXES TO LOOK UP
@@ -272,7 +382,13 @@ def read_boxes(path):
 def main():
     parser = argparse.ArgumentParser(
         description="Maps the window files of sampled DRC runs to the die's windows and sums the coverage.")
-    parser.add_argument("folders", nargs="+", help="--out folders of drc runs (or their drc/ folders)")
+    parser.add_argument("folders", nargs="*", help="--out folders of drc runs (or their drc/ folders)")
+    parser.add_argument("--preview", nargs="+", action="extend", default=[], metavar="FOLDER",
+                        help="--out folders of runs stopped before the deck: mapped, never counted as checked")
+    parser.add_argument("--expect", type=int, help="number of window files that each preview must hold")
+    parser.add_argument("--cover", action="store_true",
+                        help="choose previews whose draws together hold the windows never checked (greedy)")
+    parser.add_argument("--cache", metavar="FILE", help="keep each window file's placement in this file")
     parser.add_argument("--def", dest="def_file", required=True, help="layout whose DIEAREA gives the die")
     parser.add_argument("--window", type=float, default=WINDOW_UM, help="largest window side, um")
     parser.add_argument("--margin", type=float, default=MARGIN_UM,
@@ -290,6 +406,12 @@ def main():
     parser.add_argument("-j", "--jobs", type=int, default=1, help="processes reading window files")
     parser.add_argument("-v", "--verbose", action="store_true", help="print every window file's mapping")
     args = parser.parse_args()
+    if not args.folders and not args.preview:
+        parser.error("give the folders of drc runs, of previews (--preview), or both")
+    if args.preview and args.expect is None:
+        parser.error("--preview needs --expect N: a stopped run has no report.json to count its windows")
+    if args.cover and not args.preview:
+        parser.error("--cover chooses among previews (--preview)")
 
     try:
         units, die = read_die(args.def_file)
@@ -299,18 +421,20 @@ def main():
                   for x0, y0, x1, y1 in args.box]
         for path in args.boxes:
             items += [(path, label, box) for label, box in read_boxes(path)]
-    except (OSError, WindowError) as error:
+        cache = Cache(args.cache)
+    except (OSError, ValueError, WindowError) as error:
         print(f"drc_windows: {error}", file=sys.stderr)
         return 1
     print(f"die {grid.columns * grid.pitch_x:.3f} x {grid.rows * grid.pitch_y:.3f} um: "
           f"{grid.columns} x {grid.rows} = {grid.columns * grid.rows} windows of "
           f"{grid.pitch_x:.3f} x {grid.pitch_y:.3f} um")
 
-    # MAP EACH DRAW
+    # MAP EACH DRAW AND PREVIEW
     problems = []
     draws = []
+    previews = []
     pool = Pool(args.jobs) if args.jobs > 1 else None
-    for folder in args.folders:
+    for folder, preview in [(folder, False) for folder in args.folders] + [(folder, True) for folder in args.preview]:
         label = os.path.basename(os.path.normpath(folder))
         if label == "drc":
             label = os.path.basename(os.path.dirname(os.path.normpath(folder)))
@@ -318,23 +442,34 @@ def main():
             drc, files = window_files(folder)
             if not files:
                 raise WindowError(f"{label}: no window files in {drc}")
-            note = read_note(drc)
+            if preview:
+                note = None
+                report = finished_run(drc)
+                if report:
+                    raise WindowError(f"{label}: {report} exists, so this run was not stopped before the "
+                                      f"deck; give it as a draw, not with --preview")
+            else:
+                note = read_note(drc)
+            windows = map_files(files, grid, args.margin, pool, cache)
         except WindowError as error:
             problems.append(str(error))
             print(error)
             continue
-        jobs = [(path, grid, args.margin) for path in files]
-        windows = pool.starmap(place, jobs) if pool else [place(*job) for job in jobs]
         resolve(windows)
-        found = judge(label, windows, note, grid)
+        found = numbering(label, files) + judge(label, windows, note, grid)
+        if preview and len(files) != args.expect:
+            found.append(f"{label}: {len(files)} window files in a preview, {args.expect} expected")
         problems += found
         placed = sorted(window["tiles"][0] for window in windows if window["sure"])
         open_windows = [window for window in windows if not window["sure"]]
         reaches = [window["reach"] for window in windows if window["reach"] is not None]
         strays = sum(1 for window in windows if window["stray"])
-        print(f"{label}: {len(windows)} window files ({note[1]} of {note[2]} in the report), "
-              f"{len(placed)} mapped, {len(open_windows)} ambiguous, {strays} with a stray cell, "
-              f"shapes reach {max(reaches, default=0):.3f} um past their window")
+        if preview:
+            count = f"preview, {len(windows)} window files ({args.expect} expected), nothing checked"
+        else:
+            count = f"{len(windows)} window files ({note[1]} of {note[2]} in the report)"
+        print(f"{label}: {count}, {len(placed)} mapped, {len(open_windows)} ambiguous, "
+              f"{strays} with a stray cell, shapes reach {max(reaches, default=0):.3f} um past their window")
         print(f"  windows: {' '.join(name(tile) for tile in placed)}")
         for window in windows:
             inside = [tile for tile in window["tiles"] if tile not in grid.outside]
@@ -347,7 +482,8 @@ def main():
                       f"{window['shapes']} shapes, {window['stray']} outside")
         for problem in found:
             print(f"  {problem}")
-        draws.append((label, windows))
+        (previews if preview else draws).append((label, windows))
+    cache.save()
     if problems:
         plural = "s" if len(problems) > 1 else ""
         print(f"drc_windows: failed, {len(problems)} problem{plural}; no coverage given", file=sys.stderr)
@@ -367,7 +503,8 @@ def main():
     every = [(column, row) for row in range(grid.rows) for column in range(grid.columns)]
     outside = grid.outside
     never = [tile for tile in every if tile not in checked and tile not in outside]
-    print(f"checked at least once: {len(checked)} of {len(every)} windows in {len(draws)} draws")
+    print(f"checked at least once: {len(checked)} of {len(every)} windows in {len(draws)} draws"
+          + (f" (the {len(previews)} previews checked nothing and are not counted)" if previews else ""))
     if outside:
         print(f"outside the die's outline: {len(outside)} windows, not counted below")
     print(f"never checked: {len(never)}" + (": " + " ".join(name(tile) for tile in never) if never else ""))
@@ -375,14 +512,54 @@ def main():
     if possible:
         print(f"  {len(possible)} of them may have been checked by an ambiguous file: "
               + " ".join(name(tile) for tile in possible))
-    if args.contents and never:
+    kinds = {}
+    if args.contents:
         logic, filler = count_cells(args.def_file, grid, units)
+        kinds = {tile: "logic" if tile in logic else "filler" if tile in filler else "empty" for tile in every}
+    if args.contents and never:
         with_logic = [tile for tile in never if tile in logic]
         fill_only = [tile for tile in never if tile not in logic and tile in filler]
         print(f"  by placed cells: {len(with_logic)} with logic cells, {len(fill_only)} with only fill, "
               f"decap or tap cells, {len(never) - len(with_logic) - len(fill_only)} with none")
         if with_logic:
             print("  logic cells: " + " ".join(f"{name(tile)} ({logic[tile]})" for tile in with_logic))
+
+    # WINDOWS NEVER CHECKED IN THE PREVIEWS
+    drawn = [(label, {window["tiles"][0] for window in windows if window["sure"]}) for label, windows in previews]
+    if previews:
+        times = {tile: sum(1 for _, tiles in drawn if tile in tiles) for tile in never}
+        seen = [tile for tile in never if times[tile]]
+        print(f"previews: {len(previews)}, stopped before the deck; they checked nothing")
+        print(f"  never checked but drawn by a preview: {len(seen)} of {len(never)}")
+        spread = {}
+        for tile in never:
+            spread[times[tile]] = spread.get(times[tile], 0) + 1
+        print("  previews drawing each: " + ", ".join(f"{count} windows in {number}"
+                                                       for number, count in sorted(spread.items())))
+        for kind, text in (("logic", "with logic cells"), ("filler", "with only fill, decap or tap cells"),
+                           ("empty", "with no placed cell")) if kinds else ():
+            group = [tile for tile in every if kinds[tile] == kind and tile not in outside]
+            late = [tile for tile in never if kinds[tile] == kind]
+            if not group:
+                continue
+            rate = sum(1 for tile in group for _, tiles in drawn if tile in tiles) / len(group) / len(previews)
+            print(f"  {text}: {len(group)} on the die, drawn in {100 * rate:.1f}% of the previews; "
+                  f"{sum(1 for tile in late if times[tile])} of the {len(late)} never checked drawn")
+        unseen = [tile for tile in never if not times[tile]]
+        if unseen:
+            print(f"  drawn by no preview: {len(unseen)}: " + " ".join(name(tile) for tile in unseen))
+        if args.verbose:
+            print("  previews drawing each never checked: "
+                  + " ".join(f"{name(tile)} ({times[tile]})" for tile in never))
+
+    # SEEDS TO RUN
+    if args.cover:
+        chosen, left = cover(never, drawn)
+        print(f"cover: {len(chosen)} previews draw {len(never) - len(left)} of the {len(never)} windows never checked")
+        for label, gained in chosen:
+            print(f"  {label}: {len(gained)} new: {' '.join(name(tile) for tile in gained)}")
+        if left:
+            print(f"  in no preview: {len(left)}: {' '.join(name(tile) for tile in left)}")
 
     # LOOK-UPS
     def draws_of(tile):
