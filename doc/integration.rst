@@ -284,9 +284,9 @@ Known weaknesses
 * Sign-off's DRC deck checks a sample of windows that favours windows with
   logic cells: 1,041 of the top's 5,202 in each draw, without a marker in
   release-1.0, drc-seeds-1 and release-1.1, where the windows of the ECO's new
-  cells were among them (*ECO-DRC-1*). Eight draws of the partition checked 197
-  of its 414 windows (*DRC-seeds-2*). The 217 never checked hold 447 logic
-  cells in 29 windows, and otherwise only fill, taps or the metal over the
+  cells were among them (*ECO-DRC-2*). Twenty draws of the partition checked
+  308 of its 414 windows (*Drc-seeds-3*). The 106 never checked hold 63 logic
+  cells in 8 windows, and otherwise only fill, taps or the metal over the
   SRAMs.
 * The drop from the chip's supply to the feed points is not part of the block's
   analysis.

@@ -179,7 +179,8 @@ What was not checked, or stays open
 -----------------------------------
 
 - ``mcfi_top`` was not signed off again on 9b39d07 (above).
-- DRC is a sample. Each top run checked 1,041 of 5,202 windows and the partition's 83 of 414
-  (ECO-DRC-2, drc-seeds-3).
+- DRC is a sample. Each top run checked 1,041 of 5,202 windows and the partition's 83 of 414. The
+  ECO layout's draw checked both windows with new cells and 11 of the 32 along its rerouted wires
+  (ECO-DRC-2). Twenty partition draws checked 308 of its 414 windows (drc-seeds-3).
 - Mutants 102 and 103 of the partition still survive, as in release-1.0.
 - SRAM and PLL views are typical-only or abstract, so paths, power and drop into them are estimates.

@@ -115,11 +115,12 @@ Open and known weaknesses:
 - Two control mutants of the partition (102 and 103) survive its bench. After release-1.0 they were
   run against port traces, random start states and injected resets, and no output differed, so no
   test was added (argued in `runs/release-1.0.rst`, not proved).
-- Sign-off's DRC deck checks a sample of windows, which favours windows with logic cells. Eight
-  draws of the partition checked 197 of its 414 windows (drc-seeds-2); the 217 never checked hold
-  447 logic cells in 29 windows, and the rest only fill, taps or the metal over the SRAMs. At the
-  top, each draw checks 1,041 of 5,202 windows; the ECO layout's draw checked both windows
-  that hold its new cells and 11 of the 32 windows that its rerouted wires cross (eco-drc-1).
+- Sign-off's DRC deck checks a sample of windows, which favours windows with logic cells. Twenty
+  draws of the partition checked 308 of its 414 windows, with no marker (drc-seeds-2, drc-seeds-3);
+  the 106 never checked hold 63 logic cells in 8 windows, and the rest only fill, taps or the metal
+  over the SRAMs. Previews of 200 seeds found 53 that would together draw all but two of them; 12
+  were run. At the top, each draw checks 1,041 of 5,202 windows; the ECO layout's draw checked both
+  windows that hold its new cells and 11 of the 32 windows that its rerouted wires touch (eco-drc-2).
 - The SRAMs have typical-only timing views and the PLL abstract views written here from the analog
   team's figures, so paths into them, their power and the drop are estimates.
 - The stream arcs of the top's Liberty were compared with the routed timing at their first table
@@ -138,7 +139,7 @@ installed, builds the partition to its routed views, and runs `make ci`: the mod
 the test cases, sign-off's lock, design and bench checks of the partition, the top and the ECO (on
 the patched copy), both flows through placement, the mutants of all three configurations, the
 equivalence check of the placed partition, the scan cell proof, early sign-off of both levels, and
-the own checks. A clean checkout of 64ac157 passed it with an empty HOME in 24 minutes, beside two sign-off runs on the same machine; later commits change two scripts that CI does not run (the ECO slack table and the hand-off comparison), records and documents.
+the own checks. A clean checkout of 9ed7524 passed it with an empty HOME in 24 minutes, beside a sign-off run on the same machine; later commits change records, documents and the DRC window script, which CI does not run.
 
 Other targets:
 - `make section-views`: the partition from RTL to routed database, GDS and timing views.
