@@ -280,3 +280,23 @@ without taps. Each run has its own record in this folder.
      - 0
      - 0 markers (1,041 of 5,202 windows each top, 83 of 414 partition)
      - 19,626 / 2,430 (ECO); 19,620 / 2,429; 16,695 / 2,732
+   * - eco-drc-2
+     - ECO layout of release 1.1, windows of its default draw over the new cells and rerouted wires
+     - top (ECO)
+     - drc: PASS
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0 markers; both new-cell windows and 11 of 32 wire windows checked
+     - 19,626 / 2,430
+   * - drc-seeds-3
+     - release layout of the partition, previews of seeds 8 to 207, drc group with twelve seeds of their cover
+     - partition
+     - drc: PASS twelve times
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0 markers; 308 of 414 windows checked at least once
+     - 16,695 / 2,732
