@@ -55,7 +55,10 @@ time and run again at nine.
 The ECO's record check compared this run's figures with the rows that the first layout's figure
 runs had left in ``runs/signoff.csv``, and passed, since every figure but the shift mode's hold lies
 within a tenth of a picosecond or a few hundredths of a percent of them, and that hold within the
-check's bound. The lock check has nothing to compare in a clone. ``signoff lock`` in the working
+check's bound. A whole run with ``--record`` (``signoff run signoff/mcfi_top_eco.toml -j 10 --record``
+in the working checkout of a523acc, on the same layouts) then gave SIGNOFF PASS with 31 checks
+passed, lock included, and wrote the ECO's rows: the shift mode's hold from 0.014268 to 0.007254 ns
+and the wire from 615,456 to 615,455 um, the rest unchanged. The lock check has nothing to compare in a clone. ``signoff lock`` in the working
 checkout gave LOCK PASS.
 
 The earlier release-1.1 runs, on the clean checkout of cec0996 with the first ECO layout, gave:

@@ -40,11 +40,11 @@ mcfi_top_eco,core_area_um2,515864
 mcfi_top_eco,die_area_um2,516961
 mcfi_top_eco,excepted_endpoints,3944
 mcfi_top_eco,exceptions,31
-mcfi_top_eco,hold_slack_ns,0.014268
+mcfi_top_eco,hold_slack_ns,0.007254
 mcfi_top_eco,max_delays_ns,52.879
 mcfi_top_eco,period_ns,5
 mcfi_top_eco,power_mw,1039.45
 mcfi_top_eco,setup_slack_ns,0.025133
 mcfi_top_eco,synth_cells,7613
 mcfi_top_eco,timed_endpoints,12893
-mcfi_top_eco,wire_length_um,615456
+mcfi_top_eco,wire_length_um,615455

@@ -17,7 +17,8 @@ exactly, the RTL and testbench changes are patches in `eco/` applied to a copy, 
 own sign-off configuration, `signoff/mcfi_top_eco.toml`, with a frozen table against release 1.0's
 routed layout. A clean checkout of 9b39d07 gave **SIGNOFF PASS with `--release` for `mcfi_section`
 and `mcfi_top_eco` (release 1.1's layout)**, and every own check and the hand-off passed on the ECO
-layout (`runs/release-1.1.rst`). Release 1.0's top (`mcfi_top`), whose layout and configuration are
+layout (`runs/release-1.1.rst`). A whole run of `mcfi_top_eco` with `--record` in the working checkout
+of a523acc (SIGNOFF PASS, 31 passed) wrote the ECO's rows of `runs/signoff.csv`. Release 1.0's top (`mcfi_top`), whose layout and configuration are
 unchanged, has SIGNOFF PASS with `--release` from the clean checkout of cec0996; its run on 9b39d07
 was ended by the machine running out of memory. `make handoff` builds release 1.1's views from the
 ECO layout. `signoff/pending` is empty. What stays open is listed below.
@@ -107,9 +108,6 @@ Closed:
   to show it. `make handoff-compare` sets the models' arcs against the routed timing.
 
 Open and known weaknesses:
-- The ECO's figures were recorded by the figure groups (`--only ... --record`), as for the top in
-  top-record-1. No whole run with `--record` was made; the whole runs are release-1.1's, with
-  `--release`.
 - Release 1.0 holds no spare cells, so the ECO changes every layer. A metal-only ECO would need
   spare gates placed before routing (`runs/eco-1.rst`).
 - Two control mutants of the partition (102 and 103) survive its bench. After release-1.0 they were
