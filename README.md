@@ -137,7 +137,7 @@ installed, builds the partition to its routed views, and runs `make ci`: the mod
 the test cases, sign-off's lock, design and bench checks of the partition, the top and the ECO (on
 the patched copy), both flows through placement, the mutants of all three configurations, the
 equivalence check of the placed partition, the scan cell proof, early sign-off of both levels, and
-the own checks. A clean checkout of 9ed7524 passed it with an empty HOME in 24 minutes, beside a sign-off run on the same machine; later commits change records, documents and the DRC window script, which CI does not run.
+the own checks. A clean checkout of 9ed7524 passed it with an empty HOME in 24 minutes, beside a sign-off run on the same machine; later commits change records, documents, the recorded figures and the DRC window script, none of which CI reads.
 
 Other targets:
 - `make section-views`: the partition from RTL to routed database, GDS and timing views.
