@@ -9,20 +9,21 @@ raised the shift mode's hold at FF from +7.2 to +14.3 ps (ECO-1).
 
 We cloned the repository at 9b39d07 into an empty folder and ran the steps of ``make signoff`` from
 there: ``make section-views``, ``make top-final`` and ``make eco-final``, then ``signoff run`` with
-``--release`` on ``mcfi_section`` and ``mcfi_top_eco``, then every own check on the ECO layout with
-``make eco-checks``, then ``make handoff``, ``make handoff-check`` and ``make handoff-compare``. The
+``--release`` on ``mcfi_section``, ``mcfi_top_eco`` and ``mcfi_top``, then every own check on the
+ECO layout with ``make eco-checks``, then ``make handoff``, ``make handoff-check`` and ``make handoff-compare``. The
 layouts came out as recorded: routed DEF MD5 8b7fb48017a16b60bb8d0d49374428af for the partition,
 d47dcd4e40d2c79574e805471f80ea38 for release 1.0's top and d3931b4adf4d60fe6be23fbc8554c494 for the
 ECO's, the same as in the working checkout.
 
-``mcfi_top`` (release 1.0's top) was not signed off again on this clone. Its run was started beside
-the partition's and two runs of the ECO configuration, and the machine ran out of memory 25 minutes
-in, which ended it (exit 137). Its layout, configuration and recorded figures are those that gave
-SIGNOFF PASS with ``--release`` on the clean checkout of cec0996 (below), since the commits after
-cec0996 change only the ECO's scripts, its pictures, the boxes of its wires and records. The first
-partition run started before ``make top-final`` had written the partition's GDS and failed its drc
-and lvs groups on the missing file, as in the first release-1.1 attempt. It was stopped and run
-again once the GDS was there. The ECO's first ``--release`` run at three cores was stopped for
+``mcfi_top`` (release 1.0's top) was started beside the partition's run and two runs of the ECO
+configuration, and the machine ran out of memory 25 minutes in, which ended it (exit 137). It was run
+again on 2026-12-25 on the same clone, unchanged (``git status`` clean at 9b39d07, the same routed
+DEFs), as the only top-level run on the machine, beside partition DRC draws of three cores each:
+``signoff run signoff/mcfi_top.toml -j 6 --release`` gave SIGNOFF PASS with 30 checks passed in 143
+minutes, with release 1.0's figures (its figures line: setup_slack_ns=0.025133,
+hold_slack_ns=0.007248, wire_length_um=6.1503e+05). The first partition run started before ``make
+top-final`` had written the partition's GDS and failed its drc and lvs groups on the missing file,
+as in the first release-1.1 attempt. It was stopped and run again once the GDS was there. The ECO's first ``--release`` run at three cores was stopped for
 time and run again at nine.
 
 .. code-block:: text
@@ -52,6 +53,18 @@ time and run again at nine.
    PASS  record       19 of 19 items passed, 0 s
    SIGNOFF PASS mcfi_top_eco: 31 passed; not applicable: lock, antenna, rebuilt
 
+   PASS  equiv        6 of 6 items passed, 174 s
+   PASS  mutants      2 of 2 items passed, 957 s
+   PASS  slack        39 of 39 items passed, 4745 s
+   PASS  ir           2 of 2 items passed, 6509 s
+   PASS  routing      6 of 6 items passed, 6952 s
+   PASS  drc          3 of 3 items passed, 8506 s
+           note: the deck ran on 1041 of the die's 5202 windows; --seed draws others
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  faults       7 of 7 items passed, 57 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS mcfi_top: 30 passed; not applicable: lock, frozen, antenna, rebuilt
+
 The ECO's record check compared this run's figures with the rows that the first layout's figure
 runs had left in ``runs/signoff.csv``, and passed, since every figure but the shift mode's hold lies
 within a tenth of a picosecond or a few hundredths of a percent of them, and that hold within the
@@ -61,7 +74,8 @@ passed, lock included, and wrote the ECO's rows: the shift mode's hold from 0.01
 and the wire from 615,456 to 615,455 um, the rest unchanged. The lock check has nothing to compare in a clone. ``signoff lock`` in the working
 checkout gave LOCK PASS.
 
-The earlier release-1.1 runs, on the clean checkout of cec0996 with the first ECO layout, gave:
+The earlier release-1.1 runs, on the clean checkout of cec0996 with the first ECO layout, gave for the
+same top:
 
 .. code-block:: text
 
@@ -181,7 +195,6 @@ The manifest begins:
 What was not checked, or stays open
 -----------------------------------
 
-- ``mcfi_top`` was not signed off again on 9b39d07 (above).
 - DRC is a sample. Each top run checked 1,041 of 5,202 windows and the partition's 83 of 414. The
   ECO layout's draw checked both windows with new cells and 11 of the 32 along its rerouted wires
   (ECO-DRC-2). Twenty partition draws checked 308 of its 414 windows (drc-seeds-3).

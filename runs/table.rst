@@ -271,7 +271,7 @@ without taps. Each run has its own record in this folder.
      - 0 markers; 197 of 414 windows checked at least once
      - 16,695 / 2,732
    * - release-1.1
-     - clean checkout of 9b39d07, partition and the ECO (result wire kept off net816) with --release, own checks and hand-off; release 1.0's top on cec0996
+     - clean checkout of 9b39d07: partition, the ECO (result wire kept off net816) and release 1.0's top with --release, own checks and hand-off
      - all three
      - signed off: SIGNOFF PASS for all three, every own check passed
      - +25.1 (both tops), +29.1 (partition)

@@ -15,12 +15,11 @@ address that no register uses now completes with `apb_pslverr` 1, where release 
 release 1.0's routed top (`runs/eco-1.rst`): `make top-final` still rebuilds release 1.0's layout
 exactly, the RTL and testbench changes are patches in `eco/` applied to a copy, and the ECO has its
 own sign-off configuration, `signoff/mcfi_top_eco.toml`, with a frozen table against release 1.0's
-routed layout. A clean checkout of 9b39d07 gave **SIGNOFF PASS with `--release` for `mcfi_section`
-and `mcfi_top_eco` (release 1.1's layout)**, and every own check and the hand-off passed on the ECO
-layout (`runs/release-1.1.rst`). A whole run of `mcfi_top_eco` with `--record` in the working checkout
-of a523acc (SIGNOFF PASS, 31 passed) wrote the ECO's rows of `runs/signoff.csv`. Release 1.0's top (`mcfi_top`), whose layout and configuration are
-unchanged, has SIGNOFF PASS with `--release` from the clean checkout of cec0996; its run on 9b39d07
-was ended by the machine running out of memory. `make handoff` builds release 1.1's views from the
+routed layout. A clean checkout of 9b39d07 gave **SIGNOFF PASS with `--release` for `mcfi_section`,
+`mcfi_top_eco` (release 1.1's layout) and `mcfi_top` (release 1.0's top)**, and every own check and
+the hand-off passed on the ECO layout (`runs/release-1.1.rst`). A whole run of `mcfi_top_eco` with
+`--record` in the working checkout of a523acc (SIGNOFF PASS, 31 passed) wrote the ECO's rows of
+`runs/signoff.csv`. `make handoff` builds release 1.1's views from the
 ECO layout. `signoff/pending` is empty. What stays open is listed below.
 
 A first ECO layout of the same change (commit fee94a1) routed the decode's result over a scan
@@ -63,7 +62,7 @@ SRAMs' typical-only views and are estimates.
 | top static IR drop | 1.5% | 0.96% VDD (6.72 mV), 1.25% VSS (8.72 mV) at 1,039.5 mW | release-1.1 |
 | PLL pin drop | 1% | 0.887% VDD, 0.118% VSS | release-1.1 (own check) |
 | top die area | at most 520,000 um2 | 516,961 um2 | release-1.1 |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release`, the ECO's top on 9b39d07 and release 1.0's top on cec0996 | release-1.1 |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release` on 9b39d07, the ECO's top and release 1.0's top | release-1.1 |
 | port-register skew | within 42 ps of the mean | 23.9 ps at worst (mv, FF) | release-1.1 (clocks, own check) |
 | forwarded clock pins | within 42 ps of their interface's port registers | 25.0 ps at worst (pix_clk_out[0], SS) | release-1.1 (own check) |
 | coverage, lines and branches | 90% | top 99.7% and 99.7%, partition 100% and 100% | release-1.1 |
