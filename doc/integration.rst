@@ -284,9 +284,8 @@ Known weaknesses
 * Sign-off's DRC deck checks a sample of windows that favours windows with
   logic cells: 1,041 of the top's 5,202 in each draw, without a marker in
   release-1.0, drc-seeds-1 and release-1.1, where the windows of the ECO's new
-  cells were among them (*ECO-DRC-2*). Twenty draws of the partition checked
-  308 of its 414 windows (*Drc-seeds-3*). The 106 never checked hold 63 logic
-  cells in 8 windows, and otherwise only fill, taps or the metal over the
-  SRAMs.
+  cells were among them (*ECO-DRC-2*). The partition's 414 windows have each
+  been checked at least once, in 61 draws, without a marker (*Drc-seeds-4*);
+  the SRAMs are black boxes there.
 * The drop from the chip's supply to the feed points is not part of the block's
   analysis.

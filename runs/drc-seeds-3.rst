@@ -68,3 +68,5 @@ What was not checked
   SRAMs, whose layout is a black box here).
 - The other 41 seeds of the cover, about seven hours of deck time at two draws side by side, were
   not run, and windows 5,9 and 8,9 appeared in no preview.
+
+Drc-seeds-4 later ran the rest of this cover and two more seeds, and checked every window.

@@ -197,6 +197,7 @@ What was not checked, or stays open
 
 - DRC is a sample. Each top run checked 1,041 of 5,202 windows and the partition's 83 of 414. The
   ECO layout's draw checked both windows with new cells and 11 of the 32 along its rerouted wires
-  (ECO-DRC-2). Twenty partition draws checked 308 of its 414 windows (drc-seeds-3).
+  (ECO-DRC-2). Later partition draws on the same layout checked every one of its 414 windows at
+  least once, in 61 draws, with no marker (drc-seeds-4).
 - Mutants 102 and 103 of the partition still survive, as in release-1.0.
 - SRAM and PLL views are typical-only or abstract, so paths, power and drop into them are estimates.

@@ -300,3 +300,13 @@ without taps. Each run has its own record in this folder.
      - not run
      - 0 markers; 308 of 414 windows checked at least once
      - 16,695 / 2,732
+   * - drc-seeds-4
+     - release layout of the partition, previews of even seeds 208 to 232, drc group with 41 more seeds
+     - partition
+     - drc: PASS 41 times
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0 markers; 414 of 414 windows checked at least once in 61 draws
+     - 16,695 / 2,732

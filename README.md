@@ -48,6 +48,7 @@ SRAMs' typical-only views and are estimates.
 | partition static IR drop | 0.5% (share of 2%) | 0.272% VDD, 0.315% VSS | release-1.1 |
 | partition utilization, die area | 52%, at most 40,000 um2 | 51.9%, 39,742 um2 | release-1.1 |
 | partition sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release` | release-1.1 |
+| partition DRC | no marker | 0 markers judged; all 414 windows checked at least once in 61 draws of the deck | release-1.1, drc-seeds-4 |
 | unused APB word addresses | `apb_pslverr` 1, read 0, no write | checked at every address one bit from a register, the window's edges and top, after a reset | release-1.1 (bench of the ECO) |
 | ECO: cells moved, removed, added | 0, 0 (fill aside), at most 60 | 0, 0, 6 (27 fill cells gave way) | eco-1, release-1.1 (goals) |
 | ECO: ports, pins, outline, clock tree, placement | unchanged | unchanged (frozen check) | release-1.1 |
@@ -112,12 +113,11 @@ Open and known weaknesses:
 - Two control mutants of the partition (102 and 103) survive its bench. After release-1.0 they were
   run against port traces, random start states and injected resets, and no output differed, so no
   test was added (argued in `runs/release-1.0.rst`, not proved).
-- Sign-off's DRC deck checks a sample of windows, which favours windows with logic cells. Twenty
-  draws of the partition checked 308 of its 414 windows, with no marker (drc-seeds-2, drc-seeds-3);
-  the 106 never checked hold 63 logic cells in 8 windows, and the rest only fill, taps or the metal
-  over the SRAMs. Previews of 200 seeds found 53 that would together draw all but two of them; 12
-  were run. At the top, each draw checks 1,041 of 5,202 windows; the ECO layout's draw checked both
-  windows that hold its new cells and 11 of the 32 windows that its rerouted wires touch (eco-drc-2).
+- Sign-off's DRC deck checks a sample of windows, which favours windows with logic cells. At the
+  top, each draw checks 1,041 of 5,202 windows; the ECO layout's draw checked both windows that hold
+  its new cells and 11 of the 32 windows that its rerouted wires touch (eco-drc-2), and the rest of
+  the top was not drawn seed by seed. The partition has now had every one of its 414 windows checked
+  at least once, in 61 draws, with no marker (drc-seeds-4); the SRAMs themselves are black boxes.
 - The SRAMs have typical-only timing views and the PLL abstract views written here from the analog
   team's figures, so paths into them, their power and the drop are estimates.
 - The stream arcs of the top's Liberty were compared with the routed timing at their first table
