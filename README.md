@@ -93,7 +93,10 @@ Closed:
   0.01 ps; equivalence of the ECO's
   netlist with the resynthesized patched RTL and with the patched RTL; the patched bench, its
   mutants and coverage; the ECO's configuration in CI (lock, design, bench, mutants); SIGNOFF PASS
-  with `--release` and every own check on the ECO layout (release-1.1).
+  with `--release` for all three configurations on the clean checkout of 9b39d07 and every own check
+  on the ECO layout (release-1.1).
+- DRC of the partition on every one of its 414 windows, in 61 draws of sign-off's deck, with no
+  marker (drc-seeds-4).
 - The shift mode's false path to the scan flops' D pins has an equivalence proof: every scan flop
   type of the routed netlists loads SI with scan enable tied high (12 of 12 types), and the same
   proof fails with scan enable tied low (`make check-scan-cells`, `make fault-scan-cells`).
@@ -136,7 +139,7 @@ installed, builds the partition to its routed views, and runs `make ci`: the mod
 the test cases, sign-off's lock, design and bench checks of the partition, the top and the ECO (on
 the patched copy), both flows through placement, the mutants of all three configurations, the
 equivalence check of the placed partition, the scan cell proof, early sign-off of both levels, and
-the own checks. A clean checkout of 9ed7524 passed it with an empty HOME in 24 minutes, beside a sign-off run on the same machine; later commits change records, documents, the recorded figures and the DRC window script, none of which CI reads.
+the own checks. A clean checkout of 853e96a passed it with an empty HOME in 24 minutes.
 
 Other targets:
 - `make section-views`: the partition from RTL to routed database, GDS and timing views.
