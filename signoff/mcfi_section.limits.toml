@@ -20,7 +20,7 @@ uncertainty_ns = [0.008, 0.025]
 
 [[timing.clock]]
 name = ["test_clk"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 period_ns = 10.0
 
 [[timing.clock]]

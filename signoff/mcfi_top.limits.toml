@@ -29,7 +29,7 @@ period_ns = 37.037
 
 [[timing.clock]]
 name = ["test_clk"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 period_ns = 10.0
 
 [[timing.clock]]
@@ -38,7 +38,7 @@ uncertainty_ns = [0.008, 0.025]
 
 [[timing.port]]
 name = ["scan_in*", "scan_out*", "scan_en", "test_mode"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 
@@ -68,6 +68,13 @@ name = ["apb_*"]
 modes = ["func"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = ["src_*", "mv_*", "sec_*", "apb_*", "presetn", "pix_rst_n", "ref_rst_n"]
+modes = ["capture"]
+optional = true
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
 
 [[timing.port]]
 name = ["*"]
