@@ -426,29 +426,53 @@ pix_clk   PLL ``clk_out`` (source latency 90 ps),       0.842 ns   datapath, dis
                                                                    ``pix_clk_out``
 pclk      port, north                                   5 ns       APB registers
 refclk    port, south                                   37.037 ns  PLL reference and PLL control
-test_clk  port, north                                   10 ns      all scan flops in shift mode
+test_clk  port, north                                   10 ns      all scan flops in shift and
+                                                                   capture mode
 ========  ============================================  =========  =================================
 
 pix_clk, pclk and refclk are mutually asynchronous. The PLL multiplies refclk by
 the divider, and the reset value of 44 gives 27 MHz x 44 = 1.188 GHz. In the
 partition the clock port is ``clk``, and its constraints name the clock pix_clk
-in func and test_clk in shift, so flat timing sees one set of clock names.
+in func and test_clk in shift and capture, so flat timing sees one set of clock
+names.
 
 Configuration crosses from pclk to pix_clk and to refclk by a four-phase request
 and acknowledge with held data. The ERRORS counters return the same way, and
 the running flag, the refclk side's enable and lock enter pclk through two-flop
 synchronizers. Lock enters pix_clk as a reset (see Resets_).
 
-=====  =========  =======  ======================================================
-mode   test_mode  scan_en  clocking
-=====  =========  =======  ======================================================
-func   0          0        pix_clk from the PLL, pclk and refclk from their ports
-shift  1          1        test_clk on all scan flops through the clock muxes
-=====  =========  =======  ======================================================
+=======  =========  ===========  ===================================================
+mode     test_mode  scan_en      clocking
+=======  =========  ===========  ===================================================
+func     0          0            pix_clk from the PLL, pclk and refclk from their ports
+shift    1          1            test_clk on all scan flops through the clock muxes
+capture  1          0 at the     one test_clk pulse of the 10 ns cycle on all three
+                    capture      trees, PLL disabled and lock masked, reset
+                    edge         synchronizers bypassed, pclk and refclk held at 0
+=======  =========  ===========  ===================================================
 
 Clock gates are ICG cells with SE on ``scan_en``. Each partition has four scan
 chains and the top four, 36 in all, with a lockup latch where a chain passes
 between clock trees.
+
+In capture mode each scan flop takes its functional D on one ``test_clk``
+pulse between a load and an unload, which gives stuck-at patterns at 100 MHz.
+The three trees then carry one clock, and every path between them is timed for
+setup and hold at SS, TT and FF with the 5% derates and the uncertainty of
+shift, with no exception between trees. ``scan_en`` is a timed input in this
+mode, so its fall before the capture edge and its rise before the next shift
+edge are checked at every SE and clock gate SE pin. The scan ports and the
+functional ports have 4 ns of the cycle in and out, counted from the mean
+register arrival, because on the chip the neighbours' scan flops drive and
+capture the functional ports in this cycle.
+
+From release 1.2 the pclk and refclk muxes take ``test_clk`` from a tap of the
+pix tree's trunk through a leg of trunk stages, so that the three trees meet
+within a few tens of ps at every corner (see *Integration notes*, section
+Test). Releases 1.0 and 1.1 are not timed in capture mode: their pclk tree
+clocks about 1.1 ns and their refclk tree about 0.34 ns ahead of the pix tree
+at SS there. At-speed capture is out of scope, because it needs the PLL and an
+on-chip clock controller, which this block does not have.
 
 
 Resets

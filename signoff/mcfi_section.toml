@@ -14,6 +14,10 @@ sdc = ["constraints/mcfi_section.func.sdc"]
 name = "shift"
 sdc = ["constraints/mcfi_section.shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/mcfi_section.capture.sdc"]
+
 # Partition port budgets, derived in constraints/mcfi_section.budgets.rst
 [[timing.port]]
 name = ["*"]
@@ -30,6 +34,20 @@ input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
+
+[[timing.port]]
+name = ["rst_n", "win_*", "vec_*", "ctl_*", "quad_*", "stat_ready", "test_mode", "scan_in*", "scan_out*"]
+modes = ["capture"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = ["scan_en"]
+modes = ["capture"]
+input_ns = [0.1, 5.4]
+driver = "BUFx4_ASAP7_75t_L"
 
 [[macro]]
 name = "fakeram_256x64"
