@@ -17,6 +17,7 @@ PYTHON ?= python3
 -include checks/checks.mk
 -include flow/handoff.mk
 -include flow/eco.mk
+-include flow/capture.mk
 
 .PHONY: ci signoff eco-checks eco-drc-boxes model-test cases-check bench mutants early check-floorplan clean-signoff
 
