@@ -116,20 +116,24 @@ FLAT_TOP_RUN ?= build/signoff/mcfi_top
 FLAT_SECTION_RUN ?= build/signoff/mcfi_section
 FLAT_DIR := $(CHECKS_BUILD)/flat
 flat_corner_libs = $(call kit_libs,$(1)) $(SECTION_MACRO_LIBS) $(CHECKS_ROOT)/views/disp_pll_$(shell echo $(1) | tr A-Z a-z).lib
-FLAT_CASES := func-SS func-FF shift-SS shift-FF
+FLAT_CASES ?= func-SS func-FF shift-SS shift-FF capture-SS capture-TT capture-FF
+flat_libs = $(call flat_corner_libs,$(1))
+# FLAT_VIEWS=1 reads the partitions as their timing views, as the top's sign-off does (the top level alone).
+FLAT_VIEWS ?=
+flat_section_lib = $(if $(FLAT_VIEWS),$(TOP_SECTION_VIEWS)/mcfi_section_$$(echo $$corner | tr A-Z a-z).lib)
 
 .PHONY: check-flat-timing
 check-flat-timing:
 	@$(call check_present,$(FLAT_TOP_RUN)/layout/final.v $(FLAT_SECTION_RUN)/layout/final.v \
-		$(FLAT_TOP_RUN)/parasitics/SS.spef $(FLAT_TOP_RUN)/parasitics/FF.spef \
-		$(FLAT_SECTION_RUN)/parasitics/SS.spef $(FLAT_SECTION_RUN)/parasitics/FF.spef)
+		$(foreach corner,SS TT FF,$(FLAT_TOP_RUN)/parasitics/$(corner).spef $(FLAT_SECTION_RUN)/parasitics/$(corner).spef))
 	@status=0; for case in $(FLAT_CASES); do \
 		mode=$${case%-*}; corner=$${case#*-}; mkdir -p $(FLAT_DIR)/$$case; \
 		( export FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_REPORT_DIR=$(FLAT_DIR)/$$case \
-		FLAT_LIBS="$$(if [ $$corner = SS ]; then echo '$(call flat_corner_libs,SS)'; else echo '$(call flat_corner_libs,FF)'; fi)" \
+		FLAT_LIBS="$$(case $$corner in SS) echo '$(call flat_libs,SS)';; TT) echo '$(call flat_libs,TT)';; *) echo '$(call flat_libs,FF)';; esac)" \
 		FLAT_TOP_NETLIST=$(FLAT_TOP_RUN)/layout/final.v FLAT_SECTION_NETLIST=$(FLAT_SECTION_RUN)/layout/final.v \
 		FLAT_TOP_SPEF=$(FLAT_TOP_RUN)/parasitics/$$corner.spef FLAT_SECTION_SPEF=$(FLAT_SECTION_RUN)/parasitics/$$corner.spef \
-		FLAT_SDC=$(CHECKS_ROOT)/constraints/mcfi_top.$$mode.sdc FLAT_LAYOUT_SDC=$(CHECKS_ROOT)/constraints/mcfi_top.layout.sdc; \
+		FLAT_SDC=$(CHECKS_ROOT)/constraints/mcfi_top.$$mode.sdc FLAT_LAYOUT_SDC=$(CHECKS_ROOT)/constraints/mcfi_top.layout.sdc \
+		FLAT_SECTION_LIB=$(flat_section_lib); \
 		$(call pnr_run,$(CHECKS_ROOT)/checks/flat_timing.tcl,$(FLAT_DIR)/$$case/flat.log) ) || status=1; \
 		grep "^flat timing" $(FLAT_DIR)/$$case/flat.log || { tail -n 5 $(FLAT_DIR)/$$case/flat.log; status=1; }; \
 	done; exit $$status

@@ -6,8 +6,14 @@ foreach lib $::env(FLAT_LIBS) {
 
 # NETLISTS
 # The partition's routed netlist is read as a module, so every instance of the top links to it
-# and each copy takes the partition's parasitics under its own path.
-read_verilog $::env(FLAT_SECTION_NETLIST)
+# and each copy takes the partition's parasitics under its own path. With FLAT_SECTION_LIB set, the
+# partitions are their timing views instead, as at the top's own sign-off (the top level alone).
+set flat_level [expr {[info exists ::env(FLAT_SECTION_LIB)] && $::env(FLAT_SECTION_LIB) ne "" ? "top" : "flat"}]
+if {$flat_level eq "top"} {
+    read_liberty $::env(FLAT_SECTION_LIB)
+} else {
+    read_verilog $::env(FLAT_SECTION_NETLIST)
+}
 read_verilog $::env(FLAT_TOP_NETLIST)
 link_design mcfi_top
 
@@ -19,8 +25,10 @@ if {[llength $sections] != 8} {
 # PARASITICS
 # Read ahead of the constraints, so that the port reference below is chosen on extracted clock arrivals.
 read_spef $::env(FLAT_TOP_SPEF)
-foreach cell $sections {
-    read_spef -path [get_full_name $cell] $::env(FLAT_SECTION_SPEF)
+if {$flat_level eq "flat"} {
+    foreach cell $sections {
+        read_spef -path [get_full_name $cell] $::env(FLAT_SECTION_SPEF)
+    }
 }
 
 # PORT REFERENCE
@@ -113,6 +121,17 @@ if {$::env(FLAT_MODE) eq "func"} {
             }
         }
     }
+}
+
+# TEST CLOCK TREES
+# In the test modes test_clk reaches the registers through three muxes: the pix tree (u_pix_clock_mux, which
+# the partitions hang on), the pclk tree (u_pclk_mux) and the refclk tree (u_refclk_mux). For each tree, the
+# range of test_clk arrivals at its registers' clock pins, and the failing setup and hold endpoints by pair
+# of launching and capturing tree. Trees are told apart by a generated clock on each mux output, made after
+# every figure above is taken, so they change none of them.
+if {$::env(FLAT_MODE) ne "func"} {
+    source [file dirname [info script]]/test_trees.tcl
+    test_tree_report $summary $flat_level
 }
 close $summary
 puts [format "flat timing %s %s: setup %.1f ps, hold %.1f ps" $::env(FLAT_MODE) $::env(FLAT_CORNER) $setup $hold]
