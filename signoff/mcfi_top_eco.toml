@@ -62,7 +62,7 @@ says = "NOT-EQUIVALENT"
 needs = ["build/eco/6_final.v", "build/section/6_final.v"]
 
 # GOALS OF THE ECO
-# Fill is not counted among the cells: the new gates take the place of 26 fill cells.
+# Fill is not counted among the cells: the new gates take the place of 27 fill cells.
 [[goal]]
 figure = "cells_moved"
 max = 0
