@@ -68,14 +68,16 @@ $(CB)/6_1_legs.spef: $(CB)/6_1_legs.odb $(TOP_EXTRACT_SCRIPTS)
 # one delay buffer a round in front of each register input within the margin in capture, where that slack
 # leaves CAPTURE_ROOM_PS. The figures are derived in runs/capture-1.rst.
 CAPTURE_HOLD_MARGIN_PS := 10
-CAPTURE_ROOM_PS := 250
+CAPTURE_ROOM_PS := 30
 CAPTURE_HOLD_BUFFER := HB4xp67_ASAP7_75t_R
-CAPTURE_HOLD_BUFFER_FF_PS := 30
-CAPTURE_HOLD_BUFFER_SS_PS := 70
+CAPTURE_HOLD_BUFFER_PS := 125 80 55
+CAPTURE_HOLD_BUFFER_MIN_PS := 69 47 34
 CAPTURE_FINE_BUFFER := BUFx2_ASAP7_75t_L
+CAPTURE_FINE_BUFFER_PS := 33 23 18
+CAPTURE_FINE_BUFFER_MIN_PS := 22 16 12
 CAPTURE_HOLD_ROUNDS := 10
-CAPTURE_HOLD_WORDS = $(CAPTURE_HOLD_MARGIN_PS) $(CAPTURE_ROOM_PS) $(CAPTURE_HOLD_BUFFER) $(CAPTURE_HOLD_BUFFER_FF_PS) $(CAPTURE_HOLD_BUFFER_SS_PS) \
-	$(CAPTURE_FINE_BUFFER) $(CAPTURE_HOLD_ROUNDS)
+CAPTURE_HOLD_WORDS = $(CAPTURE_HOLD_MARGIN_PS) $(CAPTURE_ROOM_PS) $(CAPTURE_HOLD_BUFFER) $(CAPTURE_HOLD_BUFFER_PS) \
+	$(CAPTURE_HOLD_BUFFER_MIN_PS) $(CAPTURE_FINE_BUFFER) $(CAPTURE_FINE_BUFFER_PS) $(CAPTURE_FINE_BUFFER_MIN_PS) $(CAPTURE_HOLD_ROUNDS)
 
 $(CB)/6_2_room_%.txt: $(CB)/6_1_legs.spef $(ECO_FLOW)/capture_room.tcl $(TOP_FUNC_SDC)
 	@echo "capture: functional room at $*"
@@ -91,9 +93,9 @@ $(CB)/6_final.odb: $(CB)/6_final.stamp
 	@start=$$(date +%s); $(subst SDC_FILE=$(TOP_FUNC_SDC),SDC_FILE=$(TOP_CAPTURE_SDC),$(CAPTURE_ENV)) \
 		ECO_START=$(CB)/6_1_legs.odb ECO_RESULT=$(CB)/6_final CAPTURE_SPEF=$(CB)/6_1_legs.spef ECO_REACH_UM=$(CAPTURE_REACH_UM) \
 		CAPTURE_ROOM=$(CB)/6_2_room_CORNER.txt CAPTURE_HOLD_MARGIN_PS=$(CAPTURE_HOLD_MARGIN_PS) CAPTURE_ROOM_PS=$(CAPTURE_ROOM_PS) \
-		CAPTURE_HOLD_BUFFER=$(CAPTURE_HOLD_BUFFER) CAPTURE_HOLD_BUFFER_FF_PS=$(CAPTURE_HOLD_BUFFER_FF_PS) \
-		CAPTURE_HOLD_BUFFER_SS_PS=$(CAPTURE_HOLD_BUFFER_SS_PS) \
-		CAPTURE_FINE_BUFFER=$(CAPTURE_FINE_BUFFER) \
+		CAPTURE_HOLD_BUFFER=$(CAPTURE_HOLD_BUFFER) CAPTURE_HOLD_BUFFER_PS="$(CAPTURE_HOLD_BUFFER_PS)" \
+		CAPTURE_HOLD_BUFFER_MIN_PS="$(CAPTURE_HOLD_BUFFER_MIN_PS)" CAPTURE_FINE_BUFFER=$(CAPTURE_FINE_BUFFER) \
+		CAPTURE_FINE_BUFFER_PS="$(CAPTURE_FINE_BUFFER_PS)" CAPTURE_FINE_BUFFER_MIN_PS="$(CAPTURE_FINE_BUFFER_MIN_PS)" \
 		CAPTURE_HOLD_ROUNDS=$(CAPTURE_HOLD_ROUNDS) \
 		$(call pnr_run,$(ECO_FLOW)/capture_hold.tcl,$(CB)/logs/6_3_hold.log); \
 		echo "6_3_hold $$(( $$(date +%s) - start )) s" > $(CB)/logs/6_3_hold.time
@@ -121,10 +123,27 @@ $(CB)/6_final.gds: $(CB)/6_final.def $(TOP_SECTION_GDS) $(TOP_FLOW)/common/gds_m
 		|| { tail -n 20 $(CB)/logs/6_gds.log; echo "GDS merge failed: $(CB)/logs/6_gds.log"; exit 1; }
 	@mv $@.tmp $@
 
+# Each leg, and the hold cells of each region where they stand: by the APB registers and crossings in the
+# middle of the spine, by the PLL control and stream ports at its east end, and by the test pins on the north edge.
+CAPTURE_PICTURES := pclk refclk middle east north
+capture_picture_cells = $(if $(filter pclk refclk,$(1)),capture_leg_$(1)_*,capture_hold_*)
+capture_picture_within = $(if $(filter middle,$(1)),500 200 650 350,$(if $(filter east,$(1)),850 200 1017 300,$(if $(filter north,$(1)),500 450 650 509)))
+
 $(CB)/capture_%.png: $(CB)/6_final.def $(ECO_FLOW)/picture.tcl
-	@$(CAPTURE_ENV) PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_CELLS="capture_leg_$*_*" PICTURE_MARGIN_UM=10 \
+	@$(CAPTURE_ENV) PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_CELLS="$(call capture_picture_cells,$*)" \
+		PICTURE_WITHIN="$(call capture_picture_within,$*)" PICTURE_LIMIT=400 PICTURE_MARGIN_UM=10 \
 		$(call view_run,$(ECO_FLOW)/picture.tcl,$(CB)/logs/6_picture_$*.log)
 
-.PHONY: capture-final
-capture-final: $(CB)/6_final.odb $(CB)/6_final.spef $(CB)/6_final.gds $(CB)/capture_pclk.png $(CB)/capture_refclk.png
+# PADDED PINS IN FUNCTIONAL MODE
+# The functional setup path through every padded pin at each corner, against its bound or clock edge.
+capture-padded: $(CB)/6_final.odb $(CB)/6_final.spef
+	@for corner in ss tt ff; do \
+		$(CAPTURE_ENV) PADDED_CORNER=$$corner PADDED_DB=$(CB)/6_final.odb PADDED_SPEF=$(CB)/6_final.spef \
+			PADDED_SUMMARY=$(CB)/reports/capture_hold.summary PADDED_REPORT=$(CB)/reports/padded_$$corner.txt \
+			$(call pnr_run,$(ECO_FLOW)/capture_padded.tcl,$(CB)/logs/padded_$$corner.log) || exit 1; \
+		grep "^padded pins" $(CB)/logs/padded_$$corner.log; \
+	done
+
+.PHONY: capture-final capture-padded
+capture-final: $(CB)/6_final.odb $(CB)/6_final.spef $(CB)/6_final.gds $(foreach picture,$(CAPTURE_PICTURES),$(CB)/capture_$(picture).png)
 	@cat $(CB)/reports/6_final.summary

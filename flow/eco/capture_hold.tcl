@@ -48,35 +48,72 @@ puts "capture hold: functional room of [dict size [dict get $room ss]] pins read
 # HOLD IN CAPTURE
 # With the legs in place the trees meet within a few tens of ps, and what remains is within the derates of
 # the uncommon clock paths, or is the derate of a port's reference register. Each path whose capture hold
-# slack at any corner comes within the margin gets one delay cell a round: a hold buffer while it lacks more
-# than one hold buffer's delay at FF, a BUFx2 after that. The cell goes in front of the path's last input
-# pin whose functional setup slack, less all padding there at the hold buffer's SS delay, stays at least
-# CAPTURE_ROOM_PS and above the worst slack of the endpoint's clock at every corner, so that no functional
-# figure moves. A path with no such pin stays as it is and is reported.
+# slack at some corner lies within the margin gets, at once, the chain of delay cells that covers its deficit
+# at every corner with the cells' least delays: hold buffers and BUFx2, in the mix that costs functional
+# setup least. The chain goes in front of the path's last input pin whose functional setup slack, less all
+# padding there at the cells' greatest delays, stays at least CAPTURE_ROOM_PS at every corner and above the
+# worst slack of the endpoint's clock at SS, so that no functional setup figure moves. A path whose whole chain fits
+# nowhere gets none, since a part of it would spend functional slack and close nothing. It stays as it is
+# and is reported. Later rounds take what the estimates left.
 set margin $::env(CAPTURE_HOLD_MARGIN_PS)
 set room_floor $::env(CAPTURE_ROOM_PS)
 set hold_cell $::env(CAPTURE_HOLD_BUFFER)
 set fine_cell $::env(CAPTURE_FINE_BUFFER)
-set hold_cell_ff $::env(CAPTURE_HOLD_BUFFER_FF_PS)
-set hold_cell_ss $::env(CAPTURE_HOLD_BUFFER_SS_PS)
+set corners {ss tt ff}
+# Each cell's greatest delay (late derate, slower edge) and least delay (early derate, faster edge) at SS,
+# TT and FF, for the functional room and for the capture deficit.
+proc corner_table {values} {
+    global corners
+    return [dict create {*}[concat {*}[lmap corner $corners value $values { list $corner $value }]]]
+}
+set late_delay [dict create $hold_cell [corner_table $::env(CAPTURE_HOLD_BUFFER_PS)] $fine_cell [corner_table $::env(CAPTURE_FINE_BUFFER_PS)]]
+set early_delay [dict create $hold_cell [corner_table $::env(CAPTURE_HOLD_BUFFER_MIN_PS)] $fine_cell [corner_table $::env(CAPTURE_FINE_BUFFER_MIN_PS)]]
 # The kit's hold buffers are on the layout's dont-use list, which the platform sets for synthesis and repair.
 # Here they are chosen by name for their delay.
 unset_dont_use $hold_cell
 
-proc has_room {pin domain padding} {
-    global room wns room_floor
-    foreach corner {ss tt ff} {
+proc has_room {pin domain cells} {
+    global room wns room_floor late_delay corners
+    foreach corner $corners {
+        set padding 0
+        foreach cell $cells {
+            set padding [expr {$padding + [dict get $late_delay $cell $corner]}]
+        }
         if {![dict exists $room $corner $pin]} { return 0 }
         set slack [dict get $room $corner $pin]
         if {$slack eq "none"} continue
-        # A pin below its clock's worst slack lies on a crossing, whose bound puts it in a path group of its own.
+        # The figures are the clocks' worst setup slack at SS. A pin below its clock's worst slack lies on a
+        # crossing, whose bound puts it in a path group of its own.
         set floor $room_floor
-        if {$domain ne "-" && [dict exists $wns $corner $domain] && $slack >= [dict get $wns $corner $domain]} {
+        if {$corner eq "ss" && $domain ne "-" && [dict exists $wns $corner $domain] && $slack >= [dict get $wns $corner $domain]} {
             set floor [expr {max($floor, [dict get $wns $corner $domain] + 1)}]
         }
         if {$slack - $padding < $floor} { return 0 }
     }
     return 1
+}
+
+# The cells whose least delays cover the deficit (margin less slack) at every corner, at the least greatest
+# delay at SS, which is what the chain takes from functional setup.
+proc chain_for {deficits} {
+    global hold_cell fine_cell early_delay late_delay corners
+    set best {}
+    set cheapest -1
+    for {set holds 0} {$holds <= 6} {incr holds} {
+        set fines 0
+        foreach corner $corners {
+            set rest [expr {[dict get $deficits $corner] - $holds * [dict get $early_delay $hold_cell $corner]}]
+            if {$rest > 0} {
+                set fines [expr {max($fines, int(ceil($rest / double([dict get $early_delay $fine_cell $corner]))))}]
+            }
+        }
+        set cost [expr {$holds * [dict get $late_delay $hold_cell ss] + $fines * [dict get $late_delay $fine_cell ss]}]
+        if {$cheapest < 0 || $cost < $cheapest} {
+            set cheapest $cost
+            set best [concat [lrepeat $holds $hold_cell] [lrepeat $fines $fine_cell]]
+        }
+    }
+    return $best
 }
 
 set hold_buffers 0
@@ -89,35 +126,46 @@ for {set round 1} {$round <= $::env(CAPTURE_HOLD_ROUNDS)} {incr round} {
         if {[get_property $end is_port]} continue
         set end_name [get_full_name $end]
         set domain [expr {[dict exists $pin_clock $end_name] ? [dict get $pin_clock $end_name] : "-"}]
+        set deficits {}
+        foreach corner $corners {
+            set worst [lindex [find_timing_paths -to $end -path_delay min -corner $corner -group_path_count 1] 0]
+            dict set deficits $corner [expr {$worst eq "" ? 0 : max(0, $margin - [get_property $worst slack])}]
+        }
+        set chain [chain_for $deficits]
+        if {![llength $chain]} continue
         set spot ""
         foreach point [lreverse [lrange [get_property $path points] 1 end]] {
             set name [get_full_name [get_property $point pin]]
             if {![dict exists $pin_clock $name]} continue
-            set before [expr {[dict exists $padded $name] ? [llength [dict get $padded $name]] : 0}]
-            if {[has_room $name $domain [expr {($before + 1) * $hold_cell_ss}]]} {
+            set cells [concat [expr {[dict exists $padded $name] ? [dict get $padded $name] : {}}] $chain]
+            if {[has_room $name $domain $cells]} {
                 set spot $name
                 break
             }
         }
         if {$spot eq ""} {
-            dict set refused $end_name [format "no pin with room, functional setup slack %s ps at the endpoint, %.1f ps in capture, from %s" \
-                [expr {[dict exists $room ss $end_name] ? [dict get $room ss $end_name] : "unknown"}] \
+            dict set refused $end_name [format "no pin with room for %d cells, functional setup slack %s ps at the endpoint, %.1f ps in capture, from %s" \
+                [llength $chain] [expr {[dict exists $room ss $end_name] ? [dict get $room ss $end_name] : "unknown"}] \
                 [get_property $path slack] [get_full_name [get_property $path startpoint]]]
             continue
         }
         dict unset refused $end_name
         if {[dict exists $chosen $spot]} continue
-        dict set chosen $spot [expr {[get_property $path slack] - $margin < -$hold_cell_ff ? $hold_cell : $fine_cell}]
+        dict set chosen $spot $chain
     }
     if {![dict size $chosen]} break
-    dict for {name cell} $chosen {
-        set pin [get_pins $name]
-        set index [incr hold_buffers]
-        insert_buffer -net [get_full_name [get_nets -of_objects $pin]] -load_pins $pin \
-            -buffer_cell $cell -buffer_name capture_hold_$index -net_name capture_hold_net_$index
-        dict lappend padded $name $cell
+    set count 0
+    dict for {name chain} $chosen {
+        foreach cell $chain {
+            set pin [get_pins $name]
+            set index [incr hold_buffers]
+            insert_buffer -net [get_full_name [get_nets -of_objects $pin]] -load_pins $pin \
+                -buffer_cell $cell -buffer_name capture_hold_$index -net_name capture_hold_net_$index
+            dict lappend padded $name $cell
+            incr count
+        }
     }
-    puts "capture hold: round $round, [dict size $chosen] pins buffered"
+    puts "capture hold: round $round, [dict size $chosen] pins padded with $count cells"
 }
 foreach {name reason} $refused {
     puts "capture hold: not padded $name: $reason"
