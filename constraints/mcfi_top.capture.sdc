@@ -57,8 +57,14 @@ set_output_delay {*}$test -max 4000 $functional_outputs
 set_output_delay {*}$test -min 0 $functional_outputs
 
 # FORWARDED CLOCKS
-# The pix_clk_out pins carry test_clk from the pix tree. The output delay only marks them as constrained;
-# sign-off's timer finds no data path into them, and the layout's timer reads mcfi_top.layout.sdc.
+# The pix_clk_out pins carry test_clk from the pix tree to the neighbours, which capture on it, so each is a
+# clock as in func. The layout's timer, which times the network into them as data, reads mcfi_top.layout.sdc.
+foreach bit {0 1 2} {
+    create_generated_clock -name pix_clk_out$bit -source [get_ports test_clk] -master_clock test_clk \
+        -divide_by 1 [get_ports "pix_clk_out\[$bit\]"]
+}
+set_clock_uncertainty -setup 25 [get_clocks pix_clk_out*]
+set_clock_uncertainty -hold 8 [get_clocks pix_clk_out*]
 set_output_delay 0 -clock test_clk [get_ports {pix_clk_out[*]}]
 
 # CLOCK CROSSINGS
