@@ -15,10 +15,11 @@ HW := $(HB)/work
 HANDOFF_FLOW := $(HANDOFF_ROOT)/flow/handoff
 
 # LAYOUTS
-# Made by eco-final, top-final and section-views, and only read here. Release 1.1 hands off the ECO's layout
-# of the top; HANDOFF_TOP_BUILD=build/top HANDOFF_RELEASE=1.0 gives release 1.0's.
-HANDOFF_RELEASE ?= 1.1
-HANDOFF_TOP_BUILD ?= $(HANDOFF_ROOT)/build/eco
+# Made by capture-final, eco-final, top-final and section-views, and only read here. Release 1.2 hands off the
+# capture ECO's layout of the top; HANDOFF_TOP_BUILD=build/eco HANDOFF_RELEASE=1.1 gives release 1.1's, and
+# HANDOFF_TOP_BUILD=build/top HANDOFF_RELEASE=1.0 release 1.0's. The capture SDC applies from release 1.2.
+HANDOFF_RELEASE ?= 1.2
+HANDOFF_TOP_BUILD ?= $(HANDOFF_ROOT)/build/capture
 HTB := $(HANDOFF_TOP_BUILD)
 HANDOFF_TOP_STAGE := $(notdir $(HTB))
 HANDOFF_LAYOUTS := $(HTB)/6_final.odb $(HTB)/6_final.def $(HTB)/6_final.v $(HTB)/6_final.spef $(HTB)/6_final.gds \
@@ -32,6 +33,7 @@ HANDOFF_COPIES := \
 	mcfi_top/mcfi_top.spef|$(HTB)/6_final.spef|$(HANDOFF_TOP_STAGE):6_final \
 	mcfi_top/mcfi_top.func.sdc|$(TOP_FUNC_SDC)|source \
 	mcfi_top/mcfi_top.shift.sdc|$(TOP_SHIFT_SDC)|source \
+	$(if $(filter capture,$(HANDOFF_TOP_STAGE)),mcfi_top/mcfi_top.capture.sdc|$(HANDOFF_ROOT)/constraints/mcfi_top.capture.sdc|source) \
 	mcfi_section/mcfi_section.gds|$(SECTION_GDS)|section:6_gds \
 	mcfi_section/mcfi_section.lef|$(SECTION_LEF)|section:7_views \
 	$(foreach corner,ss tt ff,mcfi_section/mcfi_section_$(corner).lib|$(SB)/mcfi_section_$(corner).lib|section:7_views) \
@@ -39,6 +41,7 @@ HANDOFF_COPIES := \
 	mcfi_section/mcfi_section.spef|$(SB)/6_final.spef|section:6_final \
 	mcfi_section/mcfi_section.func.sdc|$(SECTION_FUNC_SDC)|source \
 	mcfi_section/mcfi_section.shift.sdc|$(SECTION_SHIFT_SDC)|source \
+	$(if $(filter capture,$(HANDOFF_TOP_STAGE)),mcfi_section/mcfi_section.capture.sdc|$(HANDOFF_ROOT)/constraints/mcfi_section.capture.sdc|source) \
 	mcfi_section/mcfi_section.budgets.rst|$(HANDOFF_ROOT)/constraints/mcfi_section.budgets.rst|source \
 	disp_pll/disp_pll.lef|$(TOP_PLL_LEF)|source \
 	disp_pll/disp_pll_ss.lib|$(TOP_PLL_SS_LIB)|source \
@@ -117,7 +120,7 @@ $(HB)/MANIFEST.txt: $(HANDOFF_FILES) FORCE
 	@{ commit=$$(git -C $(HANDOFF_ROOT) rev-parse --short HEAD); \
 		changes=$$(git -C $(HANDOFF_ROOT) status --porcelain); \
 		echo "# Hand-off of $(TOP_DESIGN) and $(SECTION_TOP), release $(HANDOFF_RELEASE)"; \
-		echo "top layout $(patsubst $(HANDOFF_ROOT)/%,%,$(HTB)), sign-off run build/signoff/$(if $(filter eco,$(HANDOFF_TOP_STAGE)),mcfi_top_eco,mcfi_top)"; \
+		echo "top layout $(patsubst $(HANDOFF_ROOT)/%,%,$(HTB)), sign-off run build/signoff/$(if $(filter capture,$(HANDOFF_TOP_STAGE)),mcfi_top_capture,$(if $(filter eco,$(HANDOFF_TOP_STAGE)),mcfi_top_eco,mcfi_top))"; \
 		if [ -z "$$changes" ]; then echo "commit $$commit"; \
 		else echo "commit $$commit, with $$(wc -l <<< "$$changes") files changed or new in the work tree:"; \
 			sed 's/^/#   /' <<< "$$changes"; fi; \
