@@ -20,7 +20,7 @@ PYTHON ?= python3
 -include flow/eco.mk
 -include flow/capture.mk
 
-.PHONY: ci signoff signoff-previous layouts eco-checks capture-checks eco-drc-boxes model-test cases-check bench mutants early check-floorplan clean-signoff
+.PHONY: ci signoff signoff-previous layouts eco-checks capture-checks eco-drc-boxes capture-drc-boxes model-test cases-check bench mutants early check-floorplan clean-signoff
 
 # MODEL AND CASES
 model-test:
@@ -107,6 +107,11 @@ eco-drc-boxes:
 	$(PYTHON) checks/eco_boxes.py --def build/eco/6_final.def --lef $(TOP_PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
 		--cells apb_eco_ $(addprefix --net ,$(ECO_REROUTED_NETS)) \
 		--cells-out runs/eco-drc/cells.txt --wires-out runs/eco-drc/wires.txt
+
+# Boxes of release 1.2's new cells, committed in runs/capture-drc/ for checks/drc_windows.py.
+capture-drc-boxes:
+	$(PYTHON) checks/eco_boxes.py --def $(patsubst $(ROOT)/%,%,$(CB))/6_final.def $(foreach vt,R L SL,--lef $(TOP_PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+		--cells capture_ --cells-out runs/capture-drc/cells.txt --wires-out runs/capture-drc/wires.txt
 
 eco-checks:
 	@status=0; $(call own_checks,$(ECO_CHECKS),$(ECO_CHECK_SETTINGS)); exit $$status

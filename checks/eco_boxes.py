@@ -71,7 +71,7 @@ def main():
     if missing:
         raise SystemExit(f"no routed wire for {' '.join(sorted(missing))}")
 
-    header = f"# Written by checks/eco_boxes.py (make eco-drc-boxes) from {args.def_file}\n"
+    header = f"# Written by checks/eco_boxes.py (make eco-drc-boxes or make capture-drc-boxes) from {args.def_file}\n"
     with open(args.cells_out, "w") as handle:
         handle.write(header + "\n".join(cells) + "\n")
     with open(args.wires_out, "w") as handle:
