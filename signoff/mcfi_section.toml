@@ -49,6 +49,11 @@ modes = ["capture"]
 input_ns = [0.1, 5.4]
 driver = "BUFx4_ASAP7_75t_L"
 
+[[timing.port]]
+name = ["clk"]
+modes = ["capture"]
+driver = "BUFx4_ASAP7_75t_L"
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
