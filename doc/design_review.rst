@@ -194,3 +194,47 @@ chroma footprint hits the four banks once, also across the wrap from slot 11 to
 0), the window capacity, the divider, the rate, the 30-cycle latency, section
 alignment, the pin counts on all edges, the spine and channel track counts,
 the I/O register slack, the bank read at SS and the SLVT limit.
+
+Release 1.2
+===========
+
+The plan of release 1.2, which adds the capture mode, was reviewed before the
+ECO was laid out and found C-1 to C-4. Their fixes are part of *Chamois-MCFI
+design specification*, section Clocks and modes, and of the ECO (*ECO-2*).
+
+====  ============================  ========  ===============================  ====================================
+id    failing case                  severity  fix                              covered by
+====  ============================  ========  ===============================  ====================================
+C-1   A delay line of cells on the  high      Each of the pclk and refclk      capture slack at SS, TT and FF in
+      pclk and refclk muxes, set              muxes takes test_clk from a      the top's sign-off and in flat
+      at SS, leaves the pix tree              gated tap of the pix trunk       timing (``make check-flat-timing``),
+      about 260 ps late at FF,                through stages of the trunk's    the trees' arrival ranges before and
+      because the pix path is half            own buffer and wire; hold cells  after (*Capture-1*, *ECO-2*), and
+      wire, and one shared line               cover only the remainder, and    the functional figures against
+      gives both muxes one delay              no functional figure moves.      release 1.1 (*ECO-2*)
+      from different distances.
+C-2   In capture the bank           medium    Both simulations of the capture  ``make check-capture`` and its fault
+      registers and the flops                 check hold the same SRAM         run; the integration notes list
+      behind the vector SRAM take             contents and read data, loaded   these flops for pattern generation
+      read data that the last                 by backdoor.                     (``make capture-sram-readers``)
+      shift pulse addressed, so the
+      netlist and the RTL differ
+      in those flops (508 a
+      partition, 4,064 in all).
+C-3   With ``scan_en`` a case       low       ``scan_en`` is a timed input in  capture slack in the partition's
+      value in capture, nothing               capture at both levels, with a   and the top's sign-off, and flat
+      times its fall before the               budget at the partition pin      timing in capture
+      capture edge or its rise                derived from the top's enable
+      before the next shift edge.             tree.
+C-4   In a simulation without       low       The capture check runs with the  ``make check-capture``, whose output
+      delays the shallower tree               layout's delays, or on a         names the method
+      clocks first, so a crossing             netlist whose trees reach every
+      into the deeper tree takes              flop in the same number of
+      the new value.                          steps.
+====  ============================  ========  ===============================  ====================================
+
+The same review found these sound: the direction of the hazard, setup at 10 ns on
+every crossing after padding, the lockup latches, the ``scan_en`` fall against the
+clock gate latch, the reset-to-port gating within the 2 ns between the input and
+output budgets, the 36 chains, the PLL enable held at 0 in test mode, and SRAM
+input hold with the early macro clock.

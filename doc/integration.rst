@@ -48,7 +48,7 @@ folder            content
 ``mcfi_top``      GDS with the eight partitions merged, LEF, Liberty at SS
                   (0.63 V, 100 C), TT (0.7 V, 25 C) and FF (0.77 V, 0 C), routed
                   netlist with the partitions as instances, SPEF, and the SDC of
-                  the func and shift modes
+                  the func, shift and (from release 1.2) capture modes
 ``mcfi_section``  the same set for the partition, and its port budgets
 ``disp_pll``      the PLL's LEF, Liberty at the three corners and simulation model
 ================  ================================================================
@@ -124,6 +124,18 @@ spine's height on the west edge. Signal pins are on M4 and M5, and the LEF
 gives their exact positions.
 
 
+Release 1.2 adds timing of the scan capture cycle, which releases 1.0 and 1.1
+do not have. In their capture cycle the pclk tree clocks about 1.1 ns and the
+refclk tree about 0.34 ns ahead of the pix tree at SS, so crossings from pclk
+take the new value and stuck-at patterns generated for them fail on the tester.
+Capture timing applies from release 1.2 on. Release 1.2 is an ECO of release
+1.1's routed top with no RTL change (*ECO-2*): each of the pclk and refclk clock
+muxes takes its test clock from a tap of the pix trunk through a leg of trunk
+stages, and delay cells on the remaining short paths close capture hold. Ports,
+pins, pin order, outline and the placement of every other cell are those of
+release 1.1, so the LEF and the chip's floorplan need no change, and the
+partition and its views are unchanged.
+
 Clocks and modes
 ================
 
@@ -134,7 +146,7 @@ pix_clk        842 ps (1.188      the PLL's ``clk_out``, 90 ps of source latency
                GHz)
 pclk           5 ns               port ``pclk``
 refclk         37.037 ns          port ``refclk``, the PLL's reference
-test_clk       10 ns              port ``test_clk``, shift mode only
+test_clk       10 ns              port ``test_clk``, shift and capture modes
 =============  =================  =================================================
 
 The three functional clocks are asynchronous to each other, and every crossing
@@ -144,6 +156,29 @@ test_clk replaces pix_clk, pclk and refclk through the block's clock muxes, the
 PLL's enable is 0, and the 36 scan chains shift on test_clk while ``scan_en``
 is 1 (4 ns in and out of the 10 ns period). ``pix_clk_out`` then carries
 test_clk. The SDC of each mode states this as case analysis.
+
+Capture mode (from release 1.2) is the cycle between a load and an unload:
+``test_mode`` 1, ``scan_en`` 0 at the capture edge, one test_clk pulse at the
+10 ns period on all three trees, the PLL disabled with its lock masked, the
+reset synchronizers bypassed, and ``pclk`` and ``refclk`` held at 0. Its SDC is
+``mcfi_top.capture.sdc`` (``mcfi_section.capture.sdc`` for the partition).
+``test_mode`` is its only case value. Every other port but the clocks has 4 ns
+of the cycle in and out, counted from the mean register arrival (0 ns at
+least), ``scan_en`` included, because on the chip the neighbours' scan flops
+drive and capture these ports in the capture cycle. The chip's pattern
+generator must apply ``scan_en`` low at least 4 ns before the capture edge and
+may raise it again from the capture edge on. Only stuck-at patterns at this
+speed are supported: at-speed capture needs the PLL and an on-chip clock
+controller, which the block does not have.
+
+Each partition holds 508 flops that take SRAM read data at the capture edge,
+4,064 in the block: 480 bits of the window banks' tile registers (60 of each
+64-bit word are read) and 28 of the 32 bits behind the vector SRAM. The SRAMs take every test_clk pulse, and during the
+load their enables and addresses come from toggling scan flops, so the word
+that these flops capture depends on the array's contents. Pattern generation
+must treat the SRAM outputs as unknown sources (or use RAM-sequential
+patterns), and mask these flops in the unload. ``make capture-sram-readers``
+lists them by name from the routed partition netlist.
 
 
 Forwarded clocks
