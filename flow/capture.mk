@@ -12,7 +12,8 @@ CAPTURE_BUILD ?= $(CAPTURE_ROOT)/build/capture
 TOP_CAPTURE_SDC := $(CAPTURE_ROOT)/constraints/mcfi_top.capture.sdc
 CB := $(CAPTURE_BUILD)
 
-# $(call capture_stamp,STAMP,FILES,WORDS): rewritten only when the inputs' contents or the words change
+# $(call capture_stamp,STAMP,FILES,WORDS): rewritten only when the inputs' contents or the words change. The
+# words carry every setting of the stage, so an edit elsewhere in this file redoes nothing.
 define capture_stamp
 	@mkdir -p $(dir $(1)) $(CB)/logs $(CB)/reports
 	@{ cd $(CAPTURE_ROOT) && sha256sum $(patsubst $(CAPTURE_ROOT)/%,%,$(2)); echo '$(3)'; } | sha256sum > $(1).new
@@ -41,7 +42,7 @@ CAPTURE_LEG_WORDS = $(CAPTURE_PCLK_TAP) $(CAPTURE_PCLK_PLACES) $(CAPTURE_REFCLK_
 	$(CAPTURE_TAP_REACH_UM) $(CAPTURE_REACH_UM) $(CAPTURE_QUIET_LEVELS) $(CAPTURE_GATE_CELL) $(ECO_QUIET_NETS) $(ECO_QUIET_UM) $(ECO_FILL_CELLS)
 
 $(CB)/6_1_legs.stamp: $(CAPTURE_START) $(ECO_FLOW)/capture_legs.tcl $(TOP_SHARED_TCL) $(TOP_FUNC_SDC) $(TOP_LAYOUT_SDC) \
-		$(TOP_MACRO_LEFS) $(TOP_MACRO_LIBS) $(TOP_MACRO_TT_LIBS) $(TOP_MACRO_FF_LIBS) $(CAPTURE_MK) FORCE
+		$(TOP_MACRO_LEFS) $(TOP_MACRO_LIBS) $(TOP_MACRO_TT_LIBS) $(TOP_MACRO_FF_LIBS) FORCE
 	$(call capture_stamp,$@,$(filter-out FORCE,$^),$(TOP_LAYOUT_WORDS) $(CAPTURE_LEG_WORDS))
 
 $(CB)/6_1_legs.odb: $(CB)/6_1_legs.stamp
@@ -85,7 +86,7 @@ $(CB)/6_2_room_%.txt: $(CB)/6_1_legs.spef $(ECO_FLOW)/capture_room.tcl $(TOP_FUN
 		$(call pnr_run,$(ECO_FLOW)/capture_room.tcl,$(CB)/logs/6_2_room_$*.log)
 	@mv $@.tmp $@
 
-$(CB)/6_final.stamp: $(CB)/6_1_legs.spef $(foreach corner,ss tt ff,$(CB)/6_2_room_$(corner).txt) $(ECO_FLOW)/capture_hold.tcl $(TOP_CAPTURE_SDC) $(CAPTURE_MK) FORCE
+$(CB)/6_final.stamp: $(CB)/6_1_legs.spef $(foreach corner,ss tt ff,$(CB)/6_2_room_$(corner).txt) $(ECO_FLOW)/capture_hold.tcl $(TOP_CAPTURE_SDC) FORCE
 	$(call capture_stamp,$@,$(filter-out FORCE,$^),$(TOP_LAYOUT_WORDS) $(CAPTURE_HOLD_WORDS))
 
 $(CB)/6_final.odb: $(CB)/6_final.stamp
@@ -131,8 +132,9 @@ capture_picture_within = $(if $(filter middle,$(1)),500 200 650 350,$(if $(filte
 
 $(CB)/capture_%.png: $(CB)/6_final.def $(ECO_FLOW)/picture.tcl
 	@$(CAPTURE_ENV) PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_CELLS="$(call capture_picture_cells,$*)" \
-		PICTURE_WITHIN="$(call capture_picture_within,$*)" PICTURE_LIMIT=400 PICTURE_MARGIN_UM=10 \
+		PICTURE_WITHIN="$(call capture_picture_within,$*)" PICTURE_LIMIT=1000 PICTURE_MARGIN_UM=10 \
 		$(call view_run,$(ECO_FLOW)/picture.tcl,$(CB)/logs/6_picture_$*.log)
+	@test -s $@ || { tail -n 3 $(CB)/logs/6_picture_$*.log; echo "capture: no picture $@"; exit 1; }
 
 # PADDED PINS IN FUNCTIONAL MODE
 # The functional setup path through every padded pin at each corner, against its bound or clock edge.
