@@ -125,10 +125,15 @@ $(CB)/6_final.gds: $(CB)/6_final.def $(TOP_SECTION_GDS) $(TOP_FLOW)/common/gds_m
 	@mv $@.tmp $@
 
 # Each leg, and the hold cells of each region where they stand: by the APB registers and crossings in the
-# middle of the spine, by the PLL control and stream ports at its east end, and by the test pins on the north edge.
-CAPTURE_PICTURES := pclk refclk middle east north
+# middle of the spine, by the PLL control and the vector ports at its east end, by the section outputs at
+# its west end, and by the test pins on the north edge.
+CAPTURE_PICTURES := pclk refclk middle east west north
 capture_picture_cells = $(if $(filter pclk refclk,$(1)),capture_leg_$(1)_*,capture_hold_*)
-capture_picture_within = $(if $(filter middle,$(1)),500 200 650 350,$(if $(filter east,$(1)),850 200 1017 300,$(if $(filter north,$(1)),500 450 650 509)))
+capture_picture_box_middle := 500 200 650 350
+capture_picture_box_east := 850 200 1017 300
+capture_picture_box_west := 100 200 200 300
+capture_picture_box_north := 500 450 650 509
+capture_picture_within = $(capture_picture_box_$(1))
 
 $(CB)/capture_%.png: $(CB)/6_final.def $(ECO_FLOW)/picture.tcl
 	@$(CAPTURE_ENV) PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_CELLS="$(call capture_picture_cells,$*)" \
