@@ -310,3 +310,33 @@ without taps. Each run has its own record in this folder.
      - not run
      - 0 markers; 414 of 414 windows checked at least once in 61 draws
      - 16,695 / 2,732
+   * - capture-1
+     - release 1.1's layout (9b39d07) with the capture constraints, sign-off's parasitics, flat timing
+     - top, flat
+     - timing only
+     - capture setup +1208.5 at SS
+     - not kept
+     - capture -1139.9 at SS, -658.4 at FF (258 endpoints at SS)
+     - not run
+     - not run
+     - 19,626 / 2,430
+   * - eco-2
+     - release 1.1's routed top, ``make capture-final`` (legs, then 765 delay cells in three rounds)
+     - top (ECO)
+     - routed, 0 router violations
+     - func +24.8 (flow), +23.2 flat
+     - 0
+     - func +14.7 at FF; capture -101.0 at SS on 129 source port paths, every crossing met
+     - none
+     - not run
+     - 20,398 / not kept
+   * - section-record-2
+     - release layout of the partition with the capture mode, whole run with ``--record``
+     - partition
+     - SIGNOFF OPEN (28 passed, the listed scan_en port open)
+     - +29.1
+     - 0
+     - +5.5 at FF
+     - none
+     - 0 markers in its draw
+     - 16,695 / 2,732

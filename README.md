@@ -19,17 +19,35 @@ routed layout. A clean checkout of 9b39d07 gave **SIGNOFF PASS with `--release` 
 `mcfi_top_eco` (release 1.1's layout) and `mcfi_top` (release 1.0's top)**, and every own check and
 the hand-off passed on the ECO layout (`runs/release-1.1.rst`). A whole run of `mcfi_top_eco` with
 `--record` in the working checkout of a523acc (SIGNOFF PASS, 31 passed) wrote the ECO's rows of
-`runs/signoff.csv`. `make handoff` builds release 1.1's views from the
-ECO layout. `signoff/pending` is empty. What stays open is listed below.
+`runs/signoff.csv`. Release 1.1 is the current release; its hand-off is built as below.
 
 A first ECO layout of the same change (commit fee94a1) routed the decode's result over a scan
 input's wire and raised the shift mode's hold at FF from +7.2 to +14.3 ps. The ECO now keeps its new
 wires off that net, and every pix_clk and test figure is within 0.01 ps of release 1.0's.
 
+**Release 1.2 is in progress and not yet signed off.** It adds timing of the scan capture cycle
+(`test_mode` 1, `scan_en` 0, one `test_clk` pulse through all three clock muxes), which releases 1.0
+and 1.1 do not have: on release 1.1's layout the pclk tree clocks 1.1 ns and the refclk tree 0.34 ns
+ahead of the pix tree at SS in that cycle, and 258 crossing and port paths miss hold by up to 1.14 ns
+(`runs/capture-1.rst`). Release 1.2 is a second ECO, with no RTL change, on release 1.1's routed top
+(`runs/eco-2.rst`, `make capture-final`): each of the pclk and refclk muxes takes its test clock from
+a gated tap of the pix trunk through a leg of the trunk's own stages (7 cells), which brings the trees
+within 31 ps of each other at SS, TT and FF, and 765 delay cells close capture hold on the crossings
+and ports where functional setup has room. Its figures below come from the layout that the scripts of
+73404e3 and later build (routed DEF MD5 e6136008...), timed flat and by the runs named in each row. Every functional figure stays within 0.2 ps of release
+1.1. Capture hold still fails on the 128 `src_data` port registers, `src_valid` and 4 `sec_ready`
+registers (-101 ps at SS), which no padding can close without moving the functional setup figure. It
+is listed in `signoff/pending`, and so a release run of 1.2 cannot pass until it is fixed. The capture
+constraints of both levels, the partition's capture sign-off and the hand-off's capture SDC are in
+place; the top's whole sign-off and the DRC draws of the new cells' windows are not yet run.
+
 Release 1.0 is commit 3d81d80 (`runs/release-1.0.rst`). To rebuild either release from a checkout of
 9b39d07 or later: `make section-views`, then `make top-final` for release 1.0's top (routed DEF MD5
 d47dcd4e...), then `make eco-final` for release 1.1's (routed DEF MD5 d3931b4a...).
-`make handoff HANDOFF_TOP_BUILD=$PWD/build/top HANDOFF_RELEASE=1.0 HANDOFF_BUILD=$PWD/build/handoff-1.0` gives release 1.0's views.
+`make capture-final` then builds release 1.2's layout from release 1.1's (routed DEF MD5 e6136008...).
+`make handoff` builds release 1.2's views, `make handoff HANDOFF_TOP_BUILD=$PWD/build/eco HANDOFF_RELEASE=1.1
+HANDOFF_BUILD=$PWD/build/handoff-1.1` release 1.1's, and
+`make handoff HANDOFF_TOP_BUILD=$PWD/build/top HANDOFF_RELEASE=1.0 HANDOFF_BUILD=$PWD/build/handoff-1.0` release 1.0's.
 
 ## Targets and results
 
@@ -73,6 +91,14 @@ SRAMs' typical-only views and are estimates.
 | PLL keep-out, notch | no cells, no foreign wires on M1-M7 | none (15 PLL nets cross the ring) | release-1.1 (own check) |
 | SLVT share | at most 32% of cells | partition 5.5%, top 17.8%, overall 7.1% | release-1.1 (own check) |
 | cells | 26,000 per partition, 14,000 top (estimates) | 16,695 per partition, 19,626 top, 153,186 in all | release-1.1 |
+| capture mode, test trees (release 1.2, not yet released) | one clock on all three trees, no exception between them | pclk - pix +29.0 / +5.8 / -8.0 ps and refclk - pix -20.9 / -26.6 / -30.2 ps at SS / TT / FF (release 1.1: -1097 and -341 ps at SS) | eco-2 |
+| capture setup and hold, flat, between trees (release 1.2) | slack >= 0 at SS, TT, FF | setup +1205.0 ps at SS; hold +10.4 ps at FF at worst (release 1.1: -1139.9 ps at SS) | eco-2 (flat timing) |
+| capture hold from the input ports (release 1.2) | slack >= 0 | -101.0 ps at SS on 129 source port paths and 4 sec_ready paths, open (`signoff/pending`) | eco-2 (flat timing) |
+| release 1.2 ECO cells | at most 825 added, 0 moved, 0 removed (fill aside) | 772 added (7 leg cells, 765 BUFx2), 0 moved, 0 removed | eco-2 |
+| release 1.2 functional timing | within 1 ps of release 1.1 | flat +23.2 ps setup at SS, +14.4 ps hold at FF, as release 1.1; top +24.8 / +14.7 ps (flow) | eco-2 |
+| release 1.2 shift timing | slack >= 0 | hold +14.4 ps at FF flat (release 1.1: +7.3) | eco-2 (flat timing) |
+| capture check (release 1.2) | next state equal to the RTL's in every flop | 6 patterns without delays, 32 with the layout's delays at SS and 32 at FF, 33,586 flops each; release 1.1 fails 28 of 32 timed | eco-2 |
+| partition sign-off with the capture mode | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass (capture slack 54 of 54), the scan_en port's missing buffer open | section-record-2 |
 | hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | 24 files from the ECO layout, abstract check PASS, models within 1.0 ps of the routed timing | release-1.1 |
 
 ## What is closed and what is open
@@ -110,7 +136,24 @@ Closed:
   top's LEF keeps the notch free, and `make handoff-check` places a cell in the notch and in the L
   to show it. `make handoff-compare` sets the models' arcs against the routed timing.
 
+- Release 1.2's capture work (`runs/capture-1.rst`, `runs/eco-2.rst`): the capture mode in the
+  specification, the constraints of both levels and the partition's budgets; the measurement of release
+  1.1 in capture; the legs and delay cells as a scripted ECO on release 1.1's routed top, with no RTL
+  change, no cell moved and every functional figure kept; flat timing with capture at SS, TT and FF and
+  each tree's arrival range; the capture check on the final netlists with and without delays, which
+  fails on release 1.1 and on an inverted clock mux select; the list of flops that take SRAM read data
+  in capture (`make capture-sram-readers`); the partition's sign-off with the capture mode; the review's
+  findings C-1 to C-4 (`doc/design_review.rst`); the hand-off with the capture SDC of both levels.
+
 Open and known weaknesses:
+- Release 1.2 is not released. Capture hold fails on the 128 `src_data` port registers, `src_valid`
+  and 4 `sec_ready` registers, by up to 101 ps at SS: the ports' 0 ns minimum delay counts from a
+  register whose 1.5 ns test clock path takes the early derate, and a delay chain that closes it would
+  take their functional setup slack below what keeps the functional figure. It is listed in
+  `signoff/pending` with the flat check's capture cases, so a release run cannot pass. The top's whole
+  sign-off run, its record run and DRC draws over the 19 windows that hold the new cells are not yet
+  made; the partition's `scan_en` port meets one SE pin without a buffer, which only the capture mode
+  shows, and is listed as open too.
 - Release 1.0 holds no spare cells, so the ECO changes every layer. A metal-only ECO would need
   spare gates placed before routing (`runs/eco-1.rst`).
 - Two control mutants of the partition (102 and 103) survive its bench. After release-1.0 they were
@@ -137,9 +180,10 @@ Open and known weaknesses:
 The test command is `bash .ci/run`, which CI runs on a clean checkout. It checks that the tools are
 installed, builds the partition to its routed views, and runs `make ci`: the model tests, a rebuild of
 the test cases, sign-off's lock, design and bench checks of the partition, the top and the ECO (on
-the patched copy), both flows through placement, the mutants of all three configurations, the
-equivalence check of the placed partition, the scan cell proof, early sign-off of both levels, and
-the own checks. A clean checkout of 853e96a passed it with an empty HOME in 24 minutes.
+the patched copy), the lock and design checks of release 1.2's configuration, both flows through
+placement, the mutants of the partition and of the patched top, the
+equivalence check of the placed partition, the scan cell proof, early sign-off of both levels (the top with release 1.2's configuration, all three modes), and
+the own checks. A clean checkout of 51de979 passed it with an empty HOME in 19 minutes.
 
 Other targets:
 - `make section-views`: the partition from RTL to routed database, GDS and timing views.
@@ -148,9 +192,16 @@ Other targets:
 - `make eco-sources`, `make eco-final`: the patched copy of the RTL and testbench, and release 1.1's
   ECO on release 1.0's routed top, with extraction, GDS and pictures; `make eco-slack` compares
   the two layouts' slack by clock, `make eco-checks` runs the own checks on the ECO layout.
-- `make signoff`: both levels to GDS and the ECO, the three whole sign-off runs and every own check;
-  `SIGNOFF_FLAGS=--release` passes `--release` to the runs. The layout comes out the same at four,
-  seven, eight, ten, eleven and twelve threads (the routed DEFs of both levels compared).
+- `make capture-final`: release 1.2's ECO on release 1.1's routed top (legs, functional room, delay
+  cells), with extraction, GDS and pictures; `make capture-padded` reports the functional path through
+  every padded pin at each corner; `make capture-checks` runs the own checks on its layout, among them
+  `make check-capture`.
+- `make signoff`: both levels to GDS and both ECOs, then the partition's and release 1.2's whole
+  sign-off runs and every own check on release 1.2's layout; `make signoff-previous` signs off
+  releases 1.0 and 1.1 on the same layouts with their own checks. `SIGNOFF_FLAGS=--release` passes
+  `--release` to the runs, and the top runs one at a time with `SIGNOFF_THREADS` (6). The layout comes
+  out the same at four, seven, eight, ten, eleven and twelve threads (the routed DEFs of both levels
+  compared).
 - `make handoff`, `make handoff-check`, `make handoff-compare`: the hand-off views, the abstract's
   check, and the models against the routed timing.
 - `signoff run signoff/mcfi_section.toml`: the partition's whole sign-off run (about 25 minutes);
