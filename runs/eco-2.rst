@@ -167,8 +167,8 @@ Frozen figures
 Against release 1.1's routed DEF: 772 cells added (7 legs, 765 hold cells), 0 moved, 0 removed but
 fill (2,059 fill cells gave way to the hold cells and 79 to the legs). The ceiling of *Capture-1* is
 825. Ports, pins, pin order, outline and the placement of every start cell are unchanged. The clock
-tree differs by the leg cells and the two tapped trunk nets' new sinks, which the frozen table lists
-as exceptions.
+tree differs by the leg cells and by the two muxes' test clock inputs, which the frozen table lists as
+exceptions.
 
 Timing, release 1.1 against release 1.2
 ---------------------------------------
@@ -213,6 +213,31 @@ clock at SS is pix_clk +24.9 ps, pclk +1832.0 ps and refclk +18375.2 ps on relea
 inputs fell from 164.1 to 54.0 ps at SS because four of them were padded; it stays above the clock's
 worst slack, which is what the stage keeps. The shift hold figure rose because the pclk tree no longer
 clocks a microsecond ahead of the chains' lockup latches.
+
+Sign-off
+--------
+
+``signoff run signoff/mcfi_top_capture.toml --only`` with every group but drc, bench, coverage,
+mutants, gatesim and record (top-capture-2, in the working checkout with the constraints and
+configuration that 1cf589f committed, -j 6): lock, design,
+size, structure, equiv and rtl (the ECO's netlist against release 1.1's resynthesized patched RTL and
+against that RTL), placement, crossings (11 of 11, with the capture mode's entries for the bypassed
+resets and the PLL divider), power, parasitics, electrical, corners, lvs and grid passed. Slack passed
+60 of 63 items:
+
+.. code-block:: text
+
+   fail hold/capture/SS: -0.10157 ns (at least 0), src_data[126] to u_stripe_dist.u_port.port_data[126]$_DFF_P_/D; 129 of 10454 endpoints miss
+   fail hold/capture/TT: -0.078987 ns (at least 0), ... 129 of 10454 endpoints miss
+   fail hold/capture/FF: -0.064418 ns (at least 0), ... 131 of 10454 endpoints miss
+
+Its reports give the worst slack of release 1.2 as +25.1 ps setup at SS and +14.7 ps hold at FF in
+func, as release 1.1's sign-off did, +16.0 ps hold at FF in shift (release 1.1: +7.254 ps), and in
+capture +1578 ps setup at TT with the hold misses above. Frozen failed in that run on the two muxes,
+whose test clock input changed, and passed (7 of 7) once they were listed with the legs
+(``--only frozen``, top-frozen-4): cells_added 772, cells_removed 0, cells_resized 0, cells_moved 0,
+nets_rerouted 981. The other groups of top-capture-2 (routing, sdc, constrained, exceptions, clocks,
+ir, macros, levels, goals, faults) had not ended when this record was written.
 
 Capture check
 -------------

@@ -340,3 +340,13 @@ without taps. Each run has its own record in this folder.
      - none
      - 0 markers in its draw
      - 16,695 / 2,732
+   * - top-capture-2
+     - eco-2's layout, ``mcfi_top_capture`` with every group but drc, bench, coverage, mutants, gatesim and record
+     - top (ECO)
+     - partial: slack fails on capture hold only, the rest run passed (frozen after its mux entries)
+     - func +25.1
+     - 0
+     - func +14.7, shift +16.0 at FF; capture -101.6 at SS on 129 endpoints
+     - none
+     - not run
+     - 20,398 / not kept

@@ -38,6 +38,8 @@ reason = "the PLL's enable is held at 0 in test mode, so its divider input is ne
 [frozen]
 start = "build/eco/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+except = ["capture_leg_*", "u_pclk_mux.u_mux", "u_refclk_mux.u_mux"]
+reason = "the capture legs are new clock cells, and the pclk and refclk muxes take their test clock from the legs instead of the test_clk buffers"
 
 # FAULTS OF THE OWN CHECKS ON RELEASE 1.2'S LAYOUT
 [[fault]]

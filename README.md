@@ -98,6 +98,7 @@ SRAMs' typical-only views and are estimates.
 | release 1.2 functional timing | within 1 ps of release 1.1 | flat +23.2 ps setup at SS, +14.4 ps hold at FF, as release 1.1; top +24.8 / +14.7 ps (flow) | eco-2 |
 | release 1.2 shift timing | slack >= 0 | hold +14.4 ps at FF flat (release 1.1: +7.3) | eco-2 (flat timing) |
 | capture check (release 1.2) | next state equal to the RTL's in every flop | 6 patterns without delays, 32 with the layout's delays at SS and 32 at FF, 33,586 flops each; release 1.1 fails 28 of 32 timed | eco-2 |
+| top sign-off of release 1.2, every group but DRC and the bench's | SIGNOFF PASS | func setup +25.1 ps at SS and hold +14.7 ps at FF, as release 1.1; shift hold +16.0 ps at FF; capture hold -101.6 ps at SS on 129 source port paths (open); equiv, rtl, crossings, electrical, lvs, power pass | top-capture-2 |
 | partition sign-off with the capture mode | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass (capture slack 54 of 54), the scan_en port's missing buffer open | section-record-2 |
 | hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | 24 files from the ECO layout, abstract check PASS, models within 1.0 ps of the routed timing | release-1.1 |
 
