@@ -236,8 +236,12 @@ func, as release 1.1's sign-off did, +16.0 ps hold at FF in shift (release 1.1: 
 capture +1578 ps setup at TT with the hold misses above. Frozen failed in that run on the two muxes,
 whose test clock input changed, and passed (7 of 7) once they were listed with the legs
 (``--only frozen``, top-frozen-4): cells_added 772, cells_removed 0, cells_resized 0, cells_moved 0,
-nets_rerouted 981. The other groups of top-capture-2 (routing, sdc, constrained, exceptions, clocks,
-ir, macros, levels, goals, faults) had not ended when this record was written.
+nets_rerouted 981. Later groups of top-capture-2 passed too: ir (1.25% at worst, as release 1.1),
+clocks, constrained, exceptions, sdc (31 of 31, with the forwarded pins as generated clocks of
+test_clk in capture), macros and routing. levels is open because the partition's run is OPEN on its
+listed ``scan_en`` item, and goals could not judge bench_pixels_per_cycle, since the bench was left
+out of this run. The own PLL pin check on its drop tables passed (0.887% VDD, 0.118% VSS). The faults
+group had not ended when this record was written.
 
 Capture check
 -------------

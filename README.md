@@ -98,7 +98,7 @@ SRAMs' typical-only views and are estimates.
 | release 1.2 functional timing | within 1 ps of release 1.1 | flat +23.2 ps setup at SS, +14.4 ps hold at FF, as release 1.1; top +24.8 / +14.7 ps (flow) | eco-2 |
 | release 1.2 shift timing | slack >= 0 | hold +14.4 ps at FF flat (release 1.1: +7.3) | eco-2 (flat timing) |
 | capture check (release 1.2) | next state equal to the RTL's in every flop | 6 patterns without delays, 32 with the layout's delays at SS and 32 at FF, 33,586 flops each; release 1.1 fails 28 of 32 timed | eco-2 |
-| top sign-off of release 1.2, every group but DRC and the bench's | SIGNOFF PASS | func setup +25.1 ps at SS and hold +14.7 ps at FF, as release 1.1; shift hold +16.0 ps at FF; capture hold -101.6 ps at SS on 129 source port paths (open); equiv, rtl, crossings, electrical, lvs, power pass | top-capture-2 |
+| top sign-off of release 1.2, every group but DRC and the bench's | SIGNOFF PASS | func setup +25.1 ps at SS and hold +14.7 ps at FF, as release 1.1; shift hold +16.0 ps at FF; capture hold -101.6 ps at SS on 129 source port paths (open); equiv, rtl, frozen, crossings, electrical, clocks, sdc, routing, lvs, power, ir pass | top-capture-2 |
 | partition sign-off with the capture mode | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass (capture slack 54 of 54), the scan_en port's missing buffer open | section-record-2 |
 | hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | 24 files from the ECO layout, abstract check PASS, models within 1.0 ps of the routed timing | release-1.1 |
 
@@ -144,7 +144,9 @@ Closed:
   each tree's arrival range; the capture check on the final netlists with and without delays, which
   fails on release 1.1 and on an inverted clock mux select; the list of flops that take SRAM read data
   in capture (`make capture-sram-readers`); the partition's sign-off with the capture mode; the review's
-  findings C-1 to C-4 (`doc/design_review.rst`); the hand-off with the capture SDC of both levels.
+  findings C-1 to C-4 (`doc/design_review.rst`); the hand-off of release 1.2's layout with the
+  capture SDC of both levels (26 files; `make handoff-check` passed and `make handoff-compare` found
+  every sampled arc within 1.0 ps of the routed timing, in the working checkout of 93fb7a1).
 
 Open and known weaknesses:
 - Release 1.2 is not released. Capture hold fails on the 128 `src_data` port registers, `src_valid`
@@ -184,7 +186,7 @@ the test cases, sign-off's lock, design and bench checks of the partition, the t
 the patched copy), the lock and design checks of release 1.2's configuration, both flows through
 placement, the mutants of the partition and of the patched top, the
 equivalence check of the placed partition, the scan cell proof, early sign-off of both levels (the top with release 1.2's configuration, all three modes), and
-the own checks. A clean checkout of 51de979 passed it with an empty HOME in 19 minutes.
+the own checks. A clean checkout of 93fb7a1 passed it with an empty HOME in 16 minutes; later commits change only the README and run records.
 
 Other targets:
 - `make section-views`: the partition from RTL to routed database, GDS and timing views.
