@@ -127,6 +127,19 @@ module mcfi_section_hypothesis #(
     center_slot <= quad_slot;
   end
 
+  // SCALING GATE
+  // The products are taken only on cycle 4k-5, when vector k and its quad's factor are both
+  // valid. quad_factor changes to the next quad's on cycle 8, while V3 is still in the vector
+  // register, so a product made later would scale V3 with the next quad's phase.
+  logic scale_clk;
+
+  mcfi_icg u_scale_gate (
+    .clk         (clk),
+    .enable      (slot_cycle[1:0] == 2'd3),
+    .test_enable (scan_en),
+    .gated_clk   (scale_clk)
+  );
+
   // PER LANE
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
 
@@ -141,7 +154,7 @@ module mcfi_section_hypothesis #(
     assign factor_low = {1'b0, quad_factor[lane][3:0]};
     assign factor_high = quad_factor[lane][7:4];
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge scale_clk) begin
       x_low <= motion_x * factor_low;
       x_high <= motion_x * factor_high;
       y_low <= motion_y * factor_low;
