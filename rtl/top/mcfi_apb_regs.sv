@@ -64,6 +64,7 @@ module mcfi_apb_regs
   logic phase_legal;
   logic divider_changes;
   logic divider_locked;
+  logic divider_unknown;
   logic pll_busy;
   logic config_busy;
 
@@ -76,8 +77,19 @@ module mcfi_apb_regs
   assign geom_legal = new_secq >= 8'd8 && new_secq <= 8'd240 && new_secq[1:0] == 2'd0
                    && new_qrows >= 11'd12 && new_qrows <= 11'd1080 && new_qrows % 11'd12 == 11'd0;
   assign phase_legal = new_phase <= 7'd64;
-  assign divider_changes = new_div != pll_div;
+  assign divider_changes = new_div != pll_div || (divider_unknown && new_enable);
   assign divider_locked = pll_enable || pll_busy || pll_ref_enabled;
+
+  // The refclk side keeps its enable and divider through presetn alone, so after a reset the
+  // register's divider is not known to be the PLL's until the PLL is seen stopped with nothing
+  // pending. Until then every write with enable 1 counts as a divider change.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      divider_unknown <= 1'b1;
+    end else if (!divider_locked) begin
+      divider_unknown <= 1'b0;
+    end
+  end
 
   // A transfer counts as pending from the cycle after its write, before the crossing reports it.
   assign pll_busy = pll_pending || pll_start;
