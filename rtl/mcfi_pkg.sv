@@ -101,6 +101,7 @@ package mcfi_pkg;
   localparam int QUAD_READY_STAGES = 2;  // the same wire from the west edge, granting register included
   localparam int RST_STAGES = 2;         // ~500 um from mid spine to the farthest unit, then a cycle for its fanout
   localparam int RST_STRETCH = 32;       // covers RST_STAGES and both credit returns with room to spare
+  localparam int HANDSHAKE_SETTLE = 32;  // sender cycles after its reset; 160 ns of pclk cover an old request's acknowledge from 27 MHz
 
   // Cycles from one row start to the next at the earliest. The start reaches the pins CTL_STAGES
   // cycles after it is decided, stat_ready falls one cycle later and comes back after STAT_STAGES,
