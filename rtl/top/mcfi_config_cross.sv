@@ -64,14 +64,26 @@ module mcfi_config_cross
     .data_out(pix_config)
   );
 
-  // The pix side asks for a full copy after every release of its reset.
+  // FULL COPY AFTER RESET
+  // The pix side asks for a full copy after every release of its reset. A transfer that was
+  // under way during the reset, or held while pix_clk was stopped, may carry words older than
+  // the last write, so it is taken but does not count. The first request seen after the line
+  // was idle out of reset started after the release, and holds every write made before it.
+  logic line_idle_seen;
+
   always_ff @(posedge pix_clk) begin
     if (!pix_rst_n) begin
       want <= 1'b1;
       config_valid <= 1'b0;
-    end else if (capture) begin
-      want <= 1'b0;
-      config_valid <= 1'b1;
+      line_idle_seen <= 1'b0;
+    end else begin
+      if (!capture && !ack) begin
+        line_idle_seen <= 1'b1;
+      end
+      if (capture && line_idle_seen) begin
+        want <= 1'b0;
+        config_valid <= 1'b1;
+      end
     end
   end
 
