@@ -108,7 +108,31 @@ check-vt-top:
 	$(PYTHON) $(CHECKS_ROOT)/checks/vt_share.py --max-percent $(CHECK_SLVT_MAX_PCT) --top $(TOP_DESIGN) $(CHECK_TOP_NETLIST) \
 		--block $(CHECK_SECTION_NETLIST)
 
-.PHONY: check-scan-section check-scan-top check-unknown-section check-unknown-top check-vt-section check-vt-top
+# RESET ASSERTION
+# A register that a reset pin clears without a clock may feed one register alone, which decides the
+# reset for its whole domain.
+CHECK_RESET_DIR ?= $(CHECKS_BUILD)/top/reset
+check-reset-top:
+	@$(call check_present,$(CHECK_TOP_NETLIST))
+	@$(call check_models,top,$(TOP_SS_LIBS))
+	@mkdir -p $(CHECK_RESET_DIR)
+	$(PYTHON) $(CHECKS_ROOT)/checks/reset_reach.py --netlist $(CHECK_TOP_NETLIST) --top $(TOP_DESIGN) \
+		--models-json $(CHECKS_BUILD)/top/models.json --out $(CHECK_RESET_DIR)/reach.txt
+
+# The same check on a copy whose pclk decision flop samples the pix pin's first stage must fail.
+fault-reset-top:
+	@$(call check_present,$(CHECK_TOP_NETLIST))
+	@mkdir -p $(CHECK_RESET_DIR)/fault
+	$(PYTHON) $(CHECKS_ROOT)/tests/faults/reset_spread.py $(CHECK_TOP_NETLIST) $(CHECK_RESET_DIR)/fault/netlist.v
+	@status=0; $(MAKE) --no-print-directory check-reset-top CHECK_TOP_NETLIST=$(CHECK_RESET_DIR)/fault/netlist.v \
+		CHECK_RESET_DIR=$(CHECK_RESET_DIR)/fault > $(CHECK_RESET_DIR)/fault/check.log 2>&1 || status=$$?; \
+	grep -q 'u_reset_gen.u_pin_sync.first_stage.* reaches 2:' $(CHECK_RESET_DIR)/fault/check.log \
+		&& grep -q '^FAIL reset reach' $(CHECK_RESET_DIR)/fault/check.log && [ $$status -ne 0 ] \
+		|| { cat $(CHECK_RESET_DIR)/fault/check.log; echo "reset reach: the check did not fail on the fault"; exit 1; }; \
+	echo "reset reach: fails on the fault, as expected"
+
+.PHONY: check-scan-section check-scan-top check-unknown-section check-unknown-top check-vt-section check-vt-top \
+	check-reset-top fault-reset-top
 
 # FLAT TIMING
 # Both levels' netlists and parasitics as the sign-off runs wrote them, one mode and corner a session.

@@ -86,4 +86,6 @@ reason = "PLL control words held by pclk from the request until the acknowledge,
 [[crossing]]
 scheme = "reset"
 from = ["pix_rst_n", "ref_rst_n", "presetn", "u_pll.lock"]
-reason = "the three reset pins and the PLL's lock, which resets the pix side, each enter through a reset synchronizer of their own clock"
+to = ["u_reset_gen.u_pin_sync.first_stage", "u_reset_gen.u_lock_sync.first_stage", "u_pclk_reset_sync.first_stage",
+    "u_refclk_reset_sync.first_stage"]
+reason = "the three reset pins and the PLL's lock, which resets the pix side, each clear the first stage of a reset synchronizer of their own clock, whose single decision flop then resets the domain"

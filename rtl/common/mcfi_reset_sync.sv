@@ -1,4 +1,4 @@
-// Reset synchronizer that asserts at once and releases on the second clock edge.
+// Reset synchronizer that asserts on the first clock edge after its input falls and releases on the second after it rises.
 module mcfi_reset_sync (
   input  logic clk,
   input  logic rst_n_in,
@@ -7,17 +7,23 @@ module mcfi_reset_sync (
 );
 
   logic first_stage;
-  logic second_stage;
+  logic decision;
 
-  // ASSERTION AT ONCE, RELEASE ON THE CLOCK
+  // ASYNCHRONOUS CLEAR OF THE FIRST STAGE
   always_ff @(posedge clk or negedge rst_n_in) begin
     if (!rst_n_in) begin
       first_stage <= 1'b0;
-      second_stage <= 1'b0;
     end else begin
       first_stage <= 1'b1;
-      second_stage <= first_stage;
     end
+  end
+
+  // ONE DECISION FOR THE DOMAIN
+  // The first stage falls at any time, so it feeds only this flop. Every register of the domain
+  // then enters reset on the same edge, the first after the fall, and leaves it on the second
+  // edge after the input rises.
+  always_ff @(posedge clk) begin
+    decision <= first_stage;
   end
 
   // TEST BYPASS
@@ -31,7 +37,7 @@ module mcfi_reset_sync (
   );
 
   AO22x2_ASAP7_75t_R u_bypass (
-    .A1(second_stage),
+    .A1(decision),
     .A2(func_select),
     .B1(rst_n_in),
     .B2(test_mode),

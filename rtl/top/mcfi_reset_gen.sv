@@ -15,9 +15,10 @@ module mcfi_reset_gen
   localparam int COUNT_W = $clog2(RST_STRETCH + 1);
 
   // REQUEST
-  // Lock enters like a reset pin: it asserts without a clock, because the PLL stops pix_clk
-  // while it is unlocked, and releases on the second edge after the clock returns. In test
-  // mode the lock term is masked and the pin alone resets.
+  // Lock enters like a reset pin, because the PLL stops pix_clk while it is unlocked: the
+  // synchronizer's first stage clears without a clock, and the request follows at the first
+  // edge. Both synchronizer outputs are registers, so every port and unit below sees the request
+  // on the same edge. In test mode the lock term is masked and the pin alone resets.
   logic pin_released;
   logic lock_released;
   logic request;
