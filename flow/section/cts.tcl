@@ -23,6 +23,41 @@ foreach inst [$block getInsts] {
 }
 detailed_placement
 
+# SCAN ENABLE PORT
+# Repair leaves a scan flop or two on the port's own net beside the first buffers. The capture
+# mode times scan_en from the port, so those pins move to the output of the nearest buffer and
+# the port drives buffers alone.
+set port_net [[$block findBTerm scan_en] getNet]
+set port_buffers {}
+set direct_loads {}
+foreach iterm [$port_net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    if {[regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+        lappend port_buffers [$iterm getInst]
+    } else {
+        lappend direct_loads $iterm
+    }
+}
+if {![llength $port_buffers]} {
+    error "scan_en drives no buffer"
+}
+foreach iterm $direct_loads {
+    lassign [[$iterm getInst] getLocation] x y
+    set nearest ""
+    set best 0
+    foreach buffer $port_buffers {
+        lassign [$buffer getLocation] bx by
+        set distance [expr {abs($bx - $x) + abs($by - $y)}]
+        if {$nearest eq "" || $distance < $best} {
+            set nearest $buffer
+            set best $distance
+        }
+    }
+    $iterm disconnect
+    $iterm connect [[$nearest findITerm Y] getNet]
+    puts "scan_en: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] moved behind [$nearest getName]"
+}
+
 # SCAN ENABLE TREE
 # Placement left scan_en a buffer tree; the stage stops if any of its nets drives too many pins.
 set most_fanout 64

@@ -105,8 +105,23 @@ puts "eco: [dict size $touched] nets touched, $wired of them had wires"
 set report $::env(REPORTS_DIR)/5_1_congestion.rpt
 file delete $report
 global_route -end_incremental -congestion_report_file $report
-if {[file exists $report] && [file size $report]} {
-    error "global route after the ECO overflows, see $report"
+
+# The report also lists edges over the adjusted capacity that still have free tracks. Only an edge whose
+# usage is above its capacity stops the stage.
+if {[file exists $report]} {
+    set channel [open $report]
+    set entries [regexp -all -inline {capacity:(\d+) usage:(\d+)} [read $channel]]
+    close $channel
+    set overflowing 0
+    foreach {match capacity usage} $entries {
+        if {$usage > $capacity} {
+            incr overflowing
+        }
+    }
+    puts "eco: [expr {[llength $entries] / 3}] congested edges after the ECO, $overflowing over capacity"
+    if {$overflowing} {
+        error "global route after the ECO overflows, see $report"
+    }
 }
 
 # ROUTE AGAIN
