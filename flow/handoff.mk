@@ -15,11 +15,10 @@ HW := $(HB)/work
 HANDOFF_FLOW := $(HANDOFF_ROOT)/flow/handoff
 
 # LAYOUTS
-# Made by capture-final, eco-final, top-final and section-views, and only read here. Release 1.2 hands off the
-# capture ECO's layout of the top; HANDOFF_TOP_BUILD=build/eco HANDOFF_RELEASE=1.1 gives release 1.1's, and
-# HANDOFF_TOP_BUILD=build/top HANDOFF_RELEASE=1.0 release 1.0's. The capture SDC applies from release 1.2.
-HANDOFF_RELEASE ?= 1.2
-HANDOFF_TOP_BUILD ?= $(HANDOFF_ROOT)/build/capture
+# Made by top-final and section-views, and only read here. The capture SDC goes with a capture ECO's layout
+# alone (a build folder named capture).
+HANDOFF_RELEASE ?= 2.0
+HANDOFF_TOP_BUILD ?= $(HANDOFF_ROOT)/build/top
 HTB := $(HANDOFF_TOP_BUILD)
 HANDOFF_TOP_STAGE := $(notdir $(HTB))
 HANDOFF_LAYOUTS := $(HTB)/6_final.odb $(HTB)/6_final.def $(HTB)/6_final.v $(HTB)/6_final.spef $(HTB)/6_final.gds \
