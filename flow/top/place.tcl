@@ -22,6 +22,17 @@ foreach bterm [$block getBTerms] {
         -net_name ${name}_port
 }
 
+# Setup repair removes a port buffer where it sees no gain (apb_paddr[4] lost its buffer so), and every
+# input must meet a buffer before its logic. The data inputs' buffers are kept from here on.
+foreach port [all_inputs -no_clocks] {
+    foreach iterm [[[$block findBTerm [get_full_name $port]] getNet] getITerms] {
+        set inst [$iterm getInst]
+        if {[regexp {^BUF} [[$inst getMaster] getName]]} {
+            $inst setDoNotTouch 1
+        }
+    }
+}
+
 # TIMING-DRIVEN PLACEMENT
 global_placement -timing_driven -routability_driven -virtual_cts -density $place(density)
 

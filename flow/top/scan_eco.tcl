@@ -1,6 +1,12 @@
 set timing_corners {ff}
 source [file dirname [info script]]/corners.tcl
 read_db $::env(RESULTS_DIR)/5_1_eco.odb
+
+# The extracted wires come before the SDC: at_mean_arrival picks its register by the arrivals that it sees
+# when the SDC is read, as sign-off does after reading its parasitics.
+foreach corner $timing_corners {
+    read_spef -corner $corner $::env(RESULTS_DIR)/5_1_eco.spef
+}
 set ::clock_tree_built 1
 set ::env(SDC_FILE) $::env(SHIFT_SDC_FILE)
 source [file dirname [info script]]/constraints.tcl
@@ -9,9 +15,6 @@ set_propagated_clock [all_clocks]
 set_routing_layers -signal $place(signal_layers) -clock $place(clock_layers)
 lassign [split $place(signal_layers) -] bottom_layer top_layer
 set block [ord::get_db_block]
-foreach corner $timing_corners {
-    read_spef -corner $corner $::env(RESULTS_DIR)/5_1_eco.spef
-}
 
 # SCAN INPUTS
 # The scan ports count from the register that at_mean_arrival picks, and with three corners loaded it
