@@ -15,6 +15,7 @@ PYTHON ?= python3
 -include tools/scan_cells.mk
 -include tools/simulate.mk
 -include checks/checks.mk
+-include checks/capture_check.mk
 -include flow/handoff.mk
 
 .PHONY: ci signoff layouts model-test cases-check bench mutants early check-floorplan

@@ -11,6 +11,24 @@ synth = "$top_build/synth/mcfi_top.v"
 def = "$top_build/6_final.def"
 gds = "$top_build/6_final.gds"
 
+# CAPTURE MODE
+[[mode]]
+name = "capture"
+sdc = ["constraints/mcfi_top.capture.sdc"]
+
+[[crossing]]
+scheme = "other"
+from = ["pix_rst_n", "ref_rst_n", "presetn"]
+modes = ["capture"]
+reason = "the reset synchronizers are bypassed in test mode, so in capture the three reset ports are synchronous test inputs, timed with 4 ns of the test_clk cycle like every functional port"
+
+[[crossing]]
+scheme = "other"
+from = ["u_pll_ctrl.pll_div"]
+to = ["u_pll.div"]
+modes = ["capture"]
+reason = "the PLL's enable is held at 0 in test mode, so its divider input is never taken by a running PLL; the SDC bounds the path by one test_clk period, as in shift"
+
 # FAULTS OF THE OWN CHECKS
 [[fault]]
 name = "partition_scan_cut"
@@ -59,3 +77,10 @@ build = "sed -i 's/^SCAN_CELL_SE ?= 1/SCAN_CELL_SE ?= 0/' tools/scan_cells.mk"
 command = "make -s check-scan-cells"
 says = "NOT-EQUIVALENT"
 needs = ["build/top/6_final.v", "build/section/6_final.v"]
+
+[[fault]]
+name = "reset_first_stage_spread"
+build = "python3 tests/faults/reset_spread.py build/top/6_final.v build/top/6_final.v"
+command = "make -s check-reset-top CHECK_TOP_NETLIST=build/top/6_final.v"
+says = "reach more than one register"
+needs = ["build/top/6_final.v"]
