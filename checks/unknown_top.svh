@@ -78,6 +78,18 @@
     stop_check($sformatf("register %03h never showed %08h (last %08h)", address, mask, result));
   endtask
 
+  // Polls a register until the masked bits are clear.
+  task automatic apb_wait_clear(input logic [11:0] address, input logic [31:0] mask, input int tries);
+    logic [31:0] result;
+    logic error;
+    for (int attempt = 0; attempt < tries; attempt++) begin
+      apb_access(1'b0, address, 32'h0, result, error);
+      if ((result & mask) === 32'h0) return;
+      repeat (8) @(negedge pclk);
+    end
+    stop_check($sformatf("register %03h never cleared %08h (last %08h)", address, mask, result));
+  endtask
+
   // SOURCE FRAMES
   // Beats carry random samples, with the line, frame and frame number markers in place.
   task automatic send_source();
@@ -131,8 +143,8 @@
     scan_en = 1'b0;
     scan_in = '0;
 
-    // The resets fall after time 0, so that no process misses their edge. presetn acts at once, so the
-    // APB outputs are watched from the first clock edge after it.
+    // The resets fall after time 0, so that no process misses their edge. presetn is taken at the first
+    // pclk edge after it falls, so the APB outputs are watched from the falling edge after that.
     #1000;
     presetn = 1'b0;
     ref_rst_n = 1'b0;
@@ -145,6 +157,8 @@
     ref_rst_n = 1'b1;
     repeat (2) @(posedge refclk);
 
+    // The handshakes settle for 32 pclk cycles after presetn, and PLL_CTRL takes enable 1 only after.
+    apb_wait_clear(PLL_STATUS, 32'h4, 20);
     apb_write(PLL_CTRL, PLL_ON);
     apb_wait(PLL_STATUS, 32'h1, 200);
     locked_at = $time;
