@@ -98,7 +98,8 @@ both 1. The top drives all readies and valids from flops. It places no rule on
 how the fetch engine and the estimator drive valid, and an item that is
 withdrawn before a transfer is not seen. Once the top asserts ``sec_valid[k]``,
 it holds it with its quad until the transfer, except that a pix reset drops it.
-No port accepts or offers a transfer while the logic behind it is in reset.
+No port accepts or offers a transfer while the logic behind it is in reset (see
+`pix_rst_n alone`_).
 
 Quad word
 ---------
@@ -170,7 +171,12 @@ wait for the slowest, and no quad is lost or reordered. A ready held at 0 on any
 section stops all eight and, through the pipeline, the start of new rows.
 
 With all ``sec_ready`` bits at 1 and both inputs keeping up, each section presents
-one quad every 16 cycles, which is 2 pixels per cycle over the eight.
+one quad every 16 cycles, which is 2 pixels per cycle over the eight. When the
+readies return after a stall, the quads buffered during it go at once. One gap
+of about 37 cycles follows while launches refill the pipeline, which is the time
+from a launch to the partition port (9 cycles to the first bank read plus the
+quad latency, which the design keeps within 30). Each section then presents one
+quad every 16 cycles again.
 
 Frame alignment
 ---------------
@@ -180,12 +186,15 @@ geometry. A line-start or frame-start bit that differs from the position given
 by the count, or a frame number that differs from the frame's, is a marker
 error, counted in ``ERRORS`` (source in [7:0], vectors in [15:8]), and the item
 is used where the count puts it. The partitions therefore see only whole
-frames.
+frames. An item counts one marker error, however many of its markers are wrong.
+The error is counted when the item is taken, also where the frame-number
+comparison below then discards the item's frame.
 
 At the point where the count expects a frame start, an item without one is
 discarded with the items after it up to the next frame start, and one marker
-error is counted. After a pix reset, and when run is set, each stream is
-discarded until it presents a frame start, without counting.
+error is counted. After a pix reset, and when run is set while no frame is in
+progress, each stream is discarded until it presents a frame start, without
+counting.
 
 When both streams have reached a frame start, their frame numbers are compared.
 With ``d = (vector number - source number) mod 4``:
@@ -203,9 +212,11 @@ start first waits there with its ready at 0, so the order in which the two
 arrive is free. In steady state each stream reaches the next frame start several
 output rows before its first row is needed, so the wait costs nothing.
 
-Pixels therefore never pair with vectors of another frame, also after a reset.
-After a pix reset the output restarts at row 0 of a new frame, and a frame cut
-by the reset is not completed.
+The comparison assumes that the vectors are at most one frame behind the source
+and the source at most two frames behind the vectors. Within that range pixels
+never pair with vectors of another frame, also after a reset. After a pix reset
+the output restarts at row 0 of a new frame, and a frame cut by the reset is not
+completed.
 
 Flow control at the ports
 -------------------------
@@ -216,7 +227,7 @@ section Flow control. As seen at the ports:
 
 * A source that never stalls runs ahead until it is six quad rows ahead of the
   output, and ``src_ready`` then falls until the next output row starts. No beat
-  is lost, and the output does not wait.
+  is lost, and with a fixed geometry the output does not wait.
 * An estimator that never stalls runs ahead by up to two block rows.
 * A late estimator delays the output. Output row ``q`` starts only when all
   partitions hold vector block rows up to ``min(q div 4 + 1, last block row)``.
@@ -250,14 +261,20 @@ addr   name        access  reset       fields
                                        the refclk side, [2] PLL_CTRL transfer pending
 0x028  STATUS      RO      0x00000000  [0] pix side running (out of reset and a
                                        configuration received since), [1] configuration
-                                       transfer pending
+                                       transfer pending, 1 while a transfer is queued, in
+                                       flight or not yet acknowledged, while the handshake
+                                       settles after ``presetn`` (see `presetn alone`_),
+                                       and while the PLL is locked and the pix side waits
+                                       for its full copy (from the first pix_clk edge of a
+                                       pix reset until the copy has arrived), 0 otherwise
 0x030  ERRORS      RO      0x00000000  [7:0] source marker errors, [15:8] vector marker
                                        errors, [23:16] frame resynchronizations
 =====  ==========  ======  ==========  =====================================================
 
-The reset values of PLL_STATUS and STATUS are those after all three resets. The
-frame width is ``8*SECQ`` quads (``16*SECQ`` pixels) and the height ``2*QROWS``
-lines. phi is in 1/64 steps, where 0 gives the previous frame and 64 the next.
+The reset values of PLL_STATUS and STATUS are those read once all three resets
+have been low at one time and the handshakes have settled. The frame width is
+``8*SECQ`` quads (``16*SECQ`` pixels) and the height ``2*QROWS`` lines. phi is
+in 1/64 steps, where 0 gives the previous frame and 64 the next.
 The ERRORS counters saturate at 255, are cleared by a pix reset, and are copied
 to pclk continuously. A read returns the last copy.
 
@@ -291,9 +308,10 @@ the pending one completes, so the pix side always ends with the last written
 values. ``STATUS[1]`` is 1 until then.
 
 The pix side applies a received configuration when its next frame begins.
-Setting run takes effect at once, because no frame is in progress while it is 0,
-and starts the frame alignment. Clearing it lets the frame in progress complete,
-after which both streams are taken and dropped.
+Setting run while no frame is in progress takes effect at once and starts the
+frame alignment. Clearing it lets the frame in progress complete, after which
+both streams are taken and dropped. If run is set again before that frame has
+completed, the frame completes and the next frames follow as usual.
 
 PLL control
 -----------
@@ -302,24 +320,31 @@ Let a PLL_CTRL write carry enable ``E`` and divider ``D``, and let the register
 hold ``R.E`` and ``R.D``. The divider is held when ``R.E`` is 1,
 ``PLL_STATUS[2]`` is 1 or ``PLL_STATUS[1]`` is 1.
 
-=======================================  ==========================  =======
-write                                    outcome                     pslverr
-=======================================  ==========================  =======
-``D = R.D``                              accepted, ``R.E`` takes     0
-                                         ``E``
-``D != R.D``, divider free               accepted, ``R.E`` takes     0
-                                         ``E`` and ``R.D`` takes
-                                         ``D``
-``D != R.D``, divider held, ``E = 0``    ``R.E`` takes 0 and the     1
-                                         divider is dropped
-``D != R.D``, divider held, ``E = 1``    refused, nothing changes    1
-=======================================  ==========================  =======
+The refclk side keeps its enable and divider through ``presetn`` alone, so after
+``presetn`` the pclk side does not know which divider the PLL holds. The divider
+counts as unknown from then until the pclk side sees ``PLL_STATUS[1]`` and
+``PLL_STATUS[2]`` both 0 in one cycle. A write changes the divider when
+``D != R.D``, or when ``E = 1`` while the divider is unknown.
+
+==========================================  ==========================  =======
+write                                       outcome                     pslverr
+==========================================  ==========================  =======
+divider not changed                         accepted, ``R.E`` takes     0
+                                            ``E``
+divider changed, divider free               accepted, ``R.E`` takes     0
+                                            ``E`` and ``R.D`` takes
+                                            ``D``
+divider changed, divider held, ``E = 0``    ``R.E`` takes 0 and the     1
+                                            divider is dropped
+divider changed, divider held, ``E = 1``    refused, nothing changes    1
+==========================================  ==========================  =======
 
 A write with enable 0 is thus always accepted for its enable bit. Each write
 except a refused one starts a transfer of ``{R.E, R.D}`` to the refclk side,
 queued like a configuration transfer if one is pending.
 ``PLL_STATUS[2]`` is 1 from the write until the last transfer has completed its
-handshake.
+handshake, and while the handshake settles after ``presetn`` (see
+`presetn alone`_).
 
 On a transfer, the refclk side looks at its enable flop:
 
@@ -341,30 +366,33 @@ Resets
 =========  ================  ==========================  ===================================
 reset      minimum length    entry and release           in reset
 =========  ================  ==========================  ===================================
-pix_rst_n  4 pix_clk cycles  asserted asynchronously     stream ports closed, pix logic and
-                             like PLL lock, released by  all partitions reset
-                             a two-flop synchronizer,
-                             then stretched by 32
-                             cycles
-presetn    2 pclk cycles     asserted asynchronously,    ``apb_pready`` 0, APB registers at
-                             released by a two-flop      reset values
-                             synchronizer
-ref_rst_n  2 refclk cycles   asserted asynchronously,    PLL enable 0, divider 44
-                             released by a two-flop
-                             synchronizer
+pix_rst_n  4 pix_clk cycles  like PLL lock, taken at     stream ports closed, pix logic and
+                             the first pix_clk edge      all partitions reset
+                             after the fall, released
+                             on the second edge after
+                             the rise, then stretched
+                             by 32 cycles
+presetn    2 pclk cycles     taken at the first pclk     ``apb_pready`` 0, APB registers at
+                             edge after the fall,        reset values
+                             released on the second
+                             edge after the rise
+ref_rst_n  2 refclk cycles   taken at the first refclk   PLL enable 0, divider 44
+                             edge after the fall,
+                             released on the second
+                             edge after the rise
 =========  ================  ==========================  ===================================
 
 pix_rst_n alone
 ---------------
 
-The pin and the PLL lock each enter pix_clk through a synchronizer that asserts
-asynchronously and releases on the second pix_clk edge after its input rises.
-Either one low is a reset request. ``src_ready``, ``mv_ready`` and all
-``sec_valid`` bits are 0 from the first pix_clk edge after the request, or the
-second if the request comes too close before the first. The internal reset
-reaches the top's pix logic and all eight partitions two cycles later, in the
-same cycle for all, so no port can complete a transfer while the logic behind
-it is in reset. It is held until 32 cycles after the request ends.
+The pin and the PLL lock each enter pix_clk through a synchronizer, and either
+one low is a reset request. The stream ports' flops (``src_ready``,
+``mv_ready``, all ``sec_valid`` bits and the port logic) close on the second
+pix_clk edge after the pin or lock falls, or on the third if the fall comes too
+close before the first. The internal reset reaches the top's
+pix logic and all eight partitions two cycles later, in the same cycle for all,
+so no port can complete a transfer while the logic behind it is in reset. It is
+held until 32 cycles after the request ends.
 
 * A beat or vector taken before the ports closed, and a quad presented but not
   taken, are dropped.
@@ -375,19 +403,26 @@ it is in reset. It is held until 32 cycles after the request ends.
 * After the internal reset ends, the pix side asks for a full configuration
   copy. The stream ports reopen when it has arrived (``STATUS[0]`` then
   rises), and the streams are aligned as in `Frame alignment`_.
+* The full copy is the first one whose request the pix side sees rise after it
+  has seen the request line low out of reset. The pclk side starts it after the
+  pix side's reset has ended, so the first frame uses every value written before
+  the release. A copy started earlier (one under way during the reset, or
+  queued while pix_clk was stopped) is taken when the pix side leaves reset, but
+  it does not reopen the ports.
 
 Any low at the pin is a request, also while pix_clk is stopped, because the
-synchronizer asserts without a clock. The minimum of 4 cycles gives its flops a
-clean reset pulse, and the internal reset does not depend on the pin's length
-beyond that. It lasts the request plus 32 cycles, which covers the reset
-pipeline and the credit return path, so all pix logic is in reset at once and
-credits in flight are dropped. The configuration handshake needs no length,
-because its data is held and the pix side asks for a new copy after release.
+synchronizer's first stage clears without a clock. The minimum of 4 cycles
+gives its flops a clean reset pulse, and the internal reset does not depend on
+the pin's length beyond that. It lasts the request plus 32 cycles, which covers
+the reset pipeline and the credit return path, so all pix logic is in reset at
+once and credits in flight are dropped. The configuration handshake needs no
+length, because its data is held and the pix side asks for a new copy after
+release.
 
 A lock loss acts like the pin. The PLL stops pix_clk while it is unlocked, so
-lock must assert the request without a clock. Any low on lock, even a short
-glitch, gives the full stretched reset. The request ends on the second pix_clk
-edge after lock returns. In test mode the lock term is masked.
+lock must clear the synchronizer's first stage without a clock. Any low on lock,
+even a short glitch, gives the full stretched reset. The request ends on the
+second pix_clk edge after lock returns. In test mode the lock term is masked.
 
 presetn alone
 -------------
@@ -399,20 +434,28 @@ side and the refclk side keep running on their copies.
   GEOM, PHASE or THRESH. That write sends the whole configuration, including the
   reset values of registers not written since, so all four must be written
   again, CTRL last.
-* PLL_CTRL reads enable 0 and divider 44 while the refclk side may still run the
-  PLL with another divider. ``PLL_STATUS[1]`` shows this, and divider writes are
-  refused until a write with enable 0 has stopped the PLL.
+* PLL_CTRL reads its reset value (enable 0, divider 44) while the refclk side
+  may still run the PLL with another divider, which ``PLL_STATUS[1]`` shows.
+  Until the pclk side has seen the PLL stopped with nothing pending, a write
+  with enable 1 counts as a divider change (see `PLL control`_), so it is
+  refused while the PLL is enabled or a transfer is pending. A write with
+  enable 0 is accepted and stops the PLL.
 * A transfer in flight leaves the receiver with its old copy or the complete new
-  one. The pclk side counts its handshake as pending until the acknowledge is
-  low again, and starts no new transfer before that.
-* The ERRORS copy reads 0 until it is refreshed from the pix side. A read decided
-  at the third pclk edge after the release, or later, returns the counts.
+  one. The pclk side counts each of its two handshakes (configuration and
+  PLL_CTRL) as pending for 32 pclk cycles after the release and then until the
+  old acknowledge is low again, and starts no new transfer before that.
+  ``PLL_STATUS[2]`` and ``STATUS[1]`` therefore read 1 for at least those
+  32 cycles. Writes made meanwhile queue as usual.
+* ``STATUS[0]`` and the ERRORS copy read 0 until they are refreshed from the pix
+  side. With pix_clk at 1.188 GHz, a read decided at the fifth pclk edge after
+  the pin rises, or later, returns them. If pix_clk is stopped, ERRORS reads 0
+  until the pix side runs again.
 
-The synchronizer asserts at once and holds the pclk logic in reset for at least
-two pclk edges after the pin rises, which clears all registers. The minimum of
-2 cycles gives the synchronizer flops a clean reset pulse. The handshakes need
-no length, because their data is held and a new transfer waits for the old
-acknowledge to fall.
+The pclk logic enters reset at the first pclk edge after the pin falls and
+leaves it on the second edge after the pin rises, which clears all registers.
+The minimum of 2 cycles gives the synchronizer flops a clean reset pulse. The
+handshakes need no length, because their data is held and a new transfer waits
+for the 32 cycles and for the old acknowledge to fall.
 
 ref_rst_n alone
 ---------------
@@ -427,12 +470,19 @@ presetn.
 Resets together
 ---------------
 
-Any overlap of the three resets, released in any order, ends in the state after
-power-up. PLL_CTRL holds enable 0 and divider 44, the PLL is off, and the pix
-side stays in reset until lock. Lock needs a PLL_CTRL write after ``presetn`` is
-released. A write made while the refclk side is still in reset stays pending and
-completes after ``ref_rst_n`` is released. A pix side that leaves reset while
-``presetn`` is low receives its copy after ``presetn`` is released.
+Any overlap of the three resets, meaning all three low at one time, released in
+any order, ends in the state after power-up, in which STATUS reads 0. PLL_CTRL
+holds enable 0 and divider 44, the PLL is off, and the pix side stays in reset
+until lock. Lock needs a PLL_CTRL write with enable 1 once ``PLL_STATUS[2]`` has
+fallen after the release of ``presetn`` (see `PLL bring-up and relock`_). A
+write made while the refclk side is still in reset stays pending and completes
+after ``ref_rst_n`` is released. A pix side that leaves reset while ``presetn``
+is low receives its copy after ``presetn`` is released.
+
+Resets that follow one another without all three being low at one time can
+leave a configuration transfer pending. One started while pix_clk runs and not
+acknowledged before the PLL stops stays pending until pix_clk returns, so STATUS
+can then read 2 (bit 1 set, not running).
 
 First access after a reset
 --------------------------
@@ -457,12 +507,14 @@ PLL bring-up and relock
 
 Bring-up after reset:
 
-1. Write PLL_CTRL with enable 1 and the divider (44 for 1.188 GHz from 27 MHz).
+1. Read PLL_STATUS until bit 2 is 0. Until then a PLL_CTRL write with enable 1
+   is refused, also at power-up (see `presetn alone`_).
+2. Write PLL_CTRL with enable 1 and the divider (44 for 1.188 GHz from 27 MHz).
    The refclk side loads the divider and raises enable one refclk cycle later.
-2. Read PLL_STATUS until lock (bit 0) is 1.
-3. The pix side leaves reset at least 32 cycles after it sees lock, receives
+3. Read PLL_STATUS until lock (bit 0) is 1.
+4. The pix side leaves reset at least 32 cycles after it sees lock, receives
    its copy of the configuration, and ``STATUS[0]`` rises.
-4. GEOM, PHASE and THRESH may be written at any time, even before the PLL runs.
+5. GEOM, PHASE and THRESH may be written at any time, even before the PLL runs.
    Write CTRL with run 1 last.
 
 Relock with another divider:
@@ -475,11 +527,10 @@ Relock with another divider:
    the configuration, so nothing has to be written again, and the output resumes
    at the next frame start common to both streams.
 
-A divider write while the PLL is enabled, or in any cycle while an enable write
-is still pending, gets ``apb_pslverr`` and changes nothing, so a divider never
-silently fails to reach the PLL. Between the PLL stopping and the ports closing,
-a transfer on the last pix_clk edges can be lost. The frame alignment after the
-reset recovers from it.
+A write that changes the divider while the divider is held gets
+``apb_pslverr`` (see `PLL control`_), so a divider never silently fails to reach
+the PLL. Between the PLL stopping and the ports closing, a transfer on the last
+pix_clk edges can be lost. The frame alignment after the reset recovers from it.
 
 
 Requests that meet

@@ -366,10 +366,13 @@ With a source at one beat per cycle, rows never wait. An output row takes
 ``16*SECQ`` cycles, and a source row of ``8*SECQ`` beats arrives in about
 ``10.7*SECQ`` cycles even at the writer's pace of 12 beats in 16 cycles. Row
 ``q+6`` may begin when row ``q`` starts and is complete before row ``q+1``
-needs it, also across a frame edge. The 8 credits limit the source to 8 beats
-per credit loop, so that loop must stay well below 16 cycles. The estimator
-sends ``2*SECQ`` vectors per block row against ``64*SECQ`` cycles, so the
-vector credits set no limit.
+needs it, also across a frame edge where SECQ does not grow. After a change to
+a larger SECQ, the first row of the new frame waits for its source rows once,
+and the rate then returns (a frame with SECQ 20 after one with SECQ 8 starts
+about 450 cycles late). The 8 credits limit the source to 8 beats per credit
+loop, so that loop must stay well below 16 cycles. The estimator sends
+``2*SECQ`` vectors per block row against ``64*SECQ`` cycles, so the vector
+credits set no limit.
 
 Row start queue
 ---------------
@@ -441,6 +444,15 @@ and acknowledge with held data. The ERRORS counters return the same way, and
 the running flag, the refclk side's enable and lock enter pclk through two-flop
 synchronizers. Lock enters pix_clk as a reset (see Resets_).
 
+After its reset, the sending side of each of the three handshakes
+(configuration, PLL control and status) starts no transfer for its first
+32 clock cycles (``HANDSHAKE_SETTLE``) and counts as pending meanwhile. The
+receiver may still hold the old request in its synchronizer, and capture and
+acknowledge it up to about two of its own cycles plus the acknowledge's
+synchronizer later, where a new request would take that acknowledge for its
+own. 32 pclk cycles (160 ns) cover this at the slowest receiver clock, refclk
+at 27 MHz.
+
 =======  =========  ===========  ===================================================
 mode     test_mode  scan_en      clocking
 =======  =========  ===========  ===================================================
@@ -466,12 +478,13 @@ functional ports have 4 ns of the cycle in and out, counted from the mean
 register arrival, because on the chip the neighbours' scan flops drive and
 capture the functional ports in this cycle.
 
-From release 1.2 the pclk and refclk muxes take ``test_clk`` from a tap of the
-pix tree's trunk through a leg of trunk stages, so that the three trees meet
-within a few tens of ps at every corner (see *Integration notes*, section
-Test). Releases 1.0 and 1.1 are not timed in capture mode: their pclk tree
-clocks about 1.1 ns and their refclk tree about 0.34 ns ahead of the pix tree
-at SS there. At-speed capture is out of scope, because it needs the PLL and an
+The layout does not yet balance the three trees in this mode. In release 2.0
+the pclk tree clocks about 1.07 ns and the refclk tree about 0.57 ns ahead of
+the pix tree at SS, so capture hold fails on the crossings between them and on
+the APB outputs, and the capture cycle is not signed off. Release 1.2, an ECO of
+release 1.1 that was not released, brought the trees within 31 ps of each other
+by taking the pclk and refclk muxes' test clock from a tap of the pix trunk.
+At-speed capture is out of scope, because it needs the PLL and an
 on-chip clock controller, which this block does not have.
 
 
@@ -483,20 +496,28 @@ specified at the ports in *Chamois-MCFI ports and registers*, section Resets.
 Flops behind the reset synchronizers use a synchronous reset, because ASAP7 scan
 flops have no asynchronous reset.
 
-In the pix domain the pin and the PLL lock each enter through a synchronizer
-that asserts asynchronously and releases on the second pix_clk edge, and either
-one low is a reset request. Lock needs the asynchronous assertion because the
-PLL stops pix_clk while it is unlocked, and a sampling synchronizer could miss
-the loss. Any low on lock, even a short glitch, gives the full stretched reset.
+Every reset synchronizer (``presetn`` on pclk, ``ref_rst_n`` on refclk,
+``pix_rst_n`` and the PLL's lock on pix_clk) clears its first stage at once when
+its input falls. The first stage changes at any time, so it feeds a single flop,
+the decision flop, which takes the reset at the first clock edge after the fall
+(or the second, if the fall comes too close before the first). That flop alone drives the domain's reset and the closing of its ports, so every
+flop of the domain sees the reset on the same edge. The domain leaves reset on
+the second clock edge after the input rises.
 
-On a request the port flops close at the next pix_clk edge, and the internal
-reset is set at the same edge. It is held for ``RST_STRETCH = 32`` cycles after
-the request ends and reaches the top's pix logic and the eight partitions'
-``rst_n`` through pipelines of equal depth (``RST_STAGES = 2``). All of them
-enter reset two cycles after the ports closed and leave it in the same cycle,
-and the ports reopen only after that. The stretch exceeds the reset pipeline
-plus the credit return path, so a credit or row-done pulse in flight reaches the
-top while the top is still in reset.
+In the pix domain either the pin or lock low is a reset request. Lock needs the
+asynchronous clear because the PLL stops pix_clk while it is unlocked, and a
+sampling synchronizer could miss the loss. Any low on lock, even a short glitch,
+gives the full stretched reset.
+
+The stream ports' flops (``sec_valid``, ``src_ready``, ``mv_ready`` and the port
+logic) close on the second pix_clk edge after ``pix_rst_n`` or lock falls, and
+the internal reset is set at the same edge. It is held for ``RST_STRETCH = 32``
+cycles after the request ends and reaches the top's pix logic and the eight
+partitions' ``rst_n`` through pipelines of equal depth (``RST_STAGES = 2``).
+All of them enter reset two cycles after the ports closed and leave it in the
+same cycle, and the ports reopen only after that. The stretch exceeds the reset
+pipeline plus the credit return path, so a credit or row-done pulse in flight
+reaches the top while the top is still in reset.
 
 In test mode the synchronizers are bypassed and follow their pins, and the lock
 term is masked, so that the disabled PLL does not hold the pix logic in reset.
@@ -603,9 +624,10 @@ the port registers of its interface, and is held to the same 42 ps around their
 mean at SS and at FF. The stream ports are timed from the edge at that pin, so
 the offset between the pin and the registers is part of every port path.
 
-In the release layout (release-1.0) the port registers of each interface lie
-within 21.2 ps of their mean at SS, 22.3 ps at TT and 23.9 ps at FF, and each
-forwarded pin within 25.0 ps, 9.9 ps and 6.8 ps of its interface's registers.
+In release 2.0's layout every port register lies within 32.0 ps of the mean of
+all port registers at SS, 30.3 ps at TT and 29.0 ps at FF, and each forwarded
+pin within 19.1 ps, 7.4 ps and 7.6 ps of its interface's registers (port skew
+check, *Release-2.0*).
 The tree aims the source port registers 18 ps ahead of the others, and sign-off
 holds every port register within 42 ps of the mean of all of them.
 
