@@ -195,12 +195,59 @@ chroma footprint hits the four banks once, also across the wrap from slot 11 to
 alignment, the pin counts on all edges, the spine and channel track counts,
 the I/O register slack, the bank read at SS and the SLVT limit.
 
+Release 2.0
+===========
+
+D-1 to D-5 are faults of release 1.1's RTL, each shown by a run at the top's
+ports or read from its structure. The RTL of release 2.0 repairs them, and its
+layout is new at both levels (*Release-2.0*).
+
+====  ============================  ========  ===============================  ====================================
+id    failing case                  severity  fix                              covered by
+====  ============================  ========  ===============================  ====================================
+D-1   PHASE written while a frame   high      The scaling registers load only  partition ``+case=phase_change
+      streams and the next frame              on cycle 4k-5 of the slot, when  +part=1`` (PHASE 16, 48, 4 and 60 in
+      right behind it: the last               vector k and its quad's factor   back-to-back frames)
+      quad of the frame took V3's             are both valid.
+      fraction from a product made
+      with the next quad's factor
+      (section 1, quad x=15 y=11
+      wrong).
+D-2   After ``presetn`` alone with  high      The divider counts as unknown    top ``+test=pll_presetn +case=basic
+      the PLL at divider 40, a                after a reset until the PLL is   +seed=10``
+      write of enable 1 and                   seen stopped with nothing
+      divider 44 was accepted, the            pending, and a write with
+      register read 44 and the PLL            enable 1 counts as a divider
+      kept 40.                                change meanwhile.
+D-3   A PHASE written during a pix  high      The ports reopen only on a copy  top ``+test=config_reset
+      reset, or while pix_clk was             whose request rose after the     +case=phase_change +seed=11``
+      stopped, missed the first               pix side saw the line idle out
+      frame after the reopen,                 of reset.
+      which used an older copy.
+D-4   A PLL_CTRL write just after   high      Each handshake sender starts no  top ``+test=handshake_presetn
+      ``presetn`` alone was taken             transfer for 32 of its cycles    +case=basic +seed=12``
+      as served by the old                    after its reset and counts as
+      transfer's acknowledge, so              pending meanwhile.
+      the PLL never locked, or
+      never stopped.
+D-5   ``pix_rst_n`` or lock         medium    Each reset synchronizer clears   ``make check-reset-top`` and its
+      falling close to an edge:               only its first stage without a   fault (release 1.1's netlist: four
+      the asynchronously asserted             clock, and one decision flop     registers reach 14 to 107 registers,
+      request reached 20 port and             behind it resets the domain and  release 2.0: each reaches one), and
+      reset registers, which could            closes the ports. The reset      sign-off's crossings with the named
+      close on different edges.               crossing entry names the first   first stages, which fails on release
+                                              stages alone.                    1.1's netlist
+====  ============================  ========  ===============================  ====================================
+
 Release 1.2
 ===========
 
-The plan of release 1.2, which adds the capture mode, was reviewed before the
-ECO was laid out and found C-1 to C-4. Their fixes are part of *Chamois-MCFI
-design specification*, section Clocks and modes, and of the ECO (*ECO-2*).
+The plan of release 1.2, which adds the capture mode as an ECO of release 1.1,
+was reviewed before the ECO was laid out and found C-1 to C-4. Their fixes are
+part of *Chamois-MCFI design specification*, section Clocks and modes, and of
+the ECO (*ECO-2*), whose scripts run at commit 3419249. Release 1.2 was not
+released, and release 2.0's layout has no capture clocking, so C-1 and C-3 are
+open there and the capture runs named below apply to the ECO's layout alone.
 
 ====  ============================  ========  ===============================  ====================================
 id    failing case                  severity  fix                              covered by
@@ -217,9 +264,9 @@ C-2   In capture the bank           medium    Both simulations of the capture  `
       registers and the flops                 check hold the same SRAM         run; the integration notes list
       behind the vector SRAM take             contents and read data, loaded   these flops for pattern generation
       read data that the last                 by backdoor.                     (``make capture-sram-readers``)
-      shift pulse addressed, so the
-      netlist and the RTL differ
-      in those flops (508 a
+      shift pulse addressed, so
+      the netlist and the RTL
+      differ in those flops (508 a
       partition, 4,064 in all).
 C-3   With ``scan_en`` a case       low       ``scan_en`` is a timed input in  capture slack in the partition's
       value in capture, nothing               capture at both levels, with a   and the top's sign-off, and flat
