@@ -30,6 +30,12 @@ class Case:
     vectors: str = "true"  # true, threshold, extreme or random
     noise: int = 2  # largest vector noise, quarter pixels
     steady_vertical: bool = False  # no noise on mv_y
+    frame_settings: tuple = None  # (PHASE, THR_MIS, THR_COST) of each frame, None for one setting throughout
+
+    def settings(self, index):
+        if self.frame_settings is None:
+            return model.Settings(self.phase, self.thr_mis, self.thr_cost)
+        return model.Settings(*self.frame_settings[index])
 
 
 CASES = [
@@ -67,6 +73,11 @@ CASES = [
          "object over three frames at phase 28",
          secq=32, qrows=24, phase=28, frames=3, first_frame_number=3, seed=108,
          background_motion=(3, 8), object_motion=(-6, -3)),
+    Case("phase_change", "random vectors with a PHASE of 16, 48, 4 and 60 in its four frames, THR_MIS 1023 in the "
+         "first three and THR_MIS 12 with THR_COST 150 in the last",
+         secq=8, qrows=12, phase=16, frames=4, first_frame_number=1, seed=111, thr_mis=1023,
+         background_motion=(2, -1), object_motion=(-3, 2), vectors="random",
+         frame_settings=((16, 1023, 255), (48, 1023, 255), (4, 1023, 255), (60, 12, 150))),
 ]
 
 # Too large to commit (about 4 MB), so it is written only when named with --case.
@@ -229,7 +240,6 @@ def write_hex(path, values, digits):
 
 def build_case(case, folder):
     geometry = model.Geometry(case.secq, case.qrows)
-    settings = model.Settings(case.phase, case.thr_mis, case.thr_cost)
     scene = Scene(case, geometry)
     rng = np.random.RandomState(case.seed + 1000)
     sources = [scene.source_frame(index) for index in range(case.frames + 1)]
@@ -252,7 +262,7 @@ def build_case(case, folder):
         high.append(beats[1])
         vectors.append(model.vector_words(field, frame_number))
 
-        output = model.interpolate(settings, sources[index], sources[index + 1], field)
+        output = model.interpolate(case.settings(index), sources[index], sources[index + 1], field)
         for section in range(8):
             outputs[section].append(model.section_words(output, section))
 
@@ -270,6 +280,8 @@ def build_case(case, folder):
     write_hex(folder / "cfg.hex", config, 8)
     write_hex(folder / "src.hex", [(upper << 64) | lower for lower, upper in zip(low, high)], 32)
     write_hex(folder / "mv.hex", vectors, 8)
+    if case.frame_settings is not None:
+        write_hex(folder / "settings.hex", [value for entry in case.frame_settings for value in entry], 8)
 
     for section in range(8):
         write_hex(folder / f"out_{section}.hex", np.concatenate(outputs[section]).tolist(), 16)
