@@ -53,7 +53,8 @@
       "+case=phase64 +part=6",
       "+case=vmotion10 +part=4 +test=rate",
       "+case=vmotion16 +part=3 +test=rate",
-      "+case=workload +part=5"
+      "+case=workload +part=5",
+      "+case=phase_change +part=1"
     ]
   },
   "spec": "doc/spec.rst",

@@ -9,6 +9,7 @@ module mcfi_section_tb;
   localparam int VEC_MAX = 16384;
   localparam int OUT_MAX = 65536;
   localparam int CONFIG_WORDS = 26;
+  localparam int FRAMES_MAX = 64;
   localparam int WIN_DEPTH = 8;          // window write buffer
   localparam int VEC_DEPTH = 4;          // vector write buffer
   localparam int RESET_CYCLES = 32;      // shortest rst_n a driver may give
@@ -44,6 +45,11 @@ module mcfi_section_tb;
   logic [143:0] win_beats [WIN_MAX];
   logic [39:0] vec_words [VEC_MAX];
   logic [63:0] out_quads [OUT_MAX];
+  logic [31:0] settings_words [3 * FRAMES_MAX];  // PHASE, THR_MIS and THR_COST of each frame
+  logic [6:0] frame_phase [FRAMES_MAX];
+  logic [9:0] frame_thr_mis [FRAMES_MAX];
+  logic [7:0] frame_thr_cost [FRAMES_MAX];
+  bit settings_change = 1'b0;
 
   int secq = 8;
   int qrows = 12;
@@ -274,9 +280,9 @@ module mcfi_section_tb;
         if (row == 0) begin
           ctl_secq <= config_words[0][7:0];
           ctl_qrows <= config_words[1][10:0];
-          ctl_phase <= config_words[2][6:0];
-          ctl_thr_mis <= config_words[3][9:0];
-          ctl_thr_cost <= config_words[4][7:0];
+          ctl_phase <= frame_phase[frame];
+          ctl_thr_mis <= frame_thr_mis[frame];
+          ctl_thr_cost <= frame_thr_cost[frame];
         end
       end else begin
         ctl_row_start <= 1'b0;
@@ -499,12 +505,17 @@ module mcfi_section_tb;
   end
 
   // CASE LOADING
-  task automatic need_file(input string path);
+  function automatic bit file_present(input string path);
     int handle;
     handle = $fopen(path, "r");
-    if (handle == 0)
+    if (handle != 0)
+      $fclose(handle);
+    return handle != 0;
+  endfunction
+
+  task automatic need_file(input string path);
+    if (!file_present(path))
       stop($sformatf("case file %s not found", path));
-    $fclose(handle);
   endtask
 
   task automatic load_case();
@@ -556,6 +567,34 @@ module mcfi_section_tb;
       stop($sformatf("case too large for the bench: %0d beats, %0d vectors, %0d quads", win_count, vec_count, out_count));
     if (out_count != secq * qrows * frames)
       stop($sformatf("cfg.hex gives %0d quads per section, geometry gives %0d", out_count, secq * qrows * frames));
+    if (frames > FRAMES_MAX)
+      stop($sformatf("case has %0d frames, the bench takes %0d", frames, FRAMES_MAX));
+
+    // Settings of each frame, from settings.hex where the case changes them between frames
+    settings_change = file_present({folder, "settings.hex"});
+    for (int i = 0; i < 3 * FRAMES_MAX; i++)
+      settings_words[i] = '1;
+    if (settings_change)
+      $readmemh({folder, "settings.hex"}, settings_words);
+    for (int f = 0; f < frames; f++) begin
+      if (!settings_change) begin
+        frame_phase[f] = config_words[2][6:0];
+        frame_thr_mis[f] = config_words[3][9:0];
+        frame_thr_cost[f] = config_words[4][7:0];
+      end else if ($isunknown(settings_words[3 * f + 2]) || settings_words[3 * f] > 64
+                   || settings_words[3 * f + 1] > 1023 || settings_words[3 * f + 2] > 255) begin
+        stop($sformatf("settings.hex has no legal settings for frame %0d", f));
+      end else begin
+        frame_phase[f] = settings_words[3 * f][6:0];
+        frame_thr_mis[f] = settings_words[3 * f + 1][9:0];
+        frame_thr_cost[f] = settings_words[3 * f + 2][7:0];
+      end
+    end
+    if (settings_change && settings_words[3 * frames] != '1)
+      stop($sformatf("settings.hex holds more than %0d frames", frames));
+    if (frame_phase[0] != config_words[2][6:0] || frame_thr_mis[0] != config_words[3][9:0]
+        || frame_thr_cost[0] != config_words[4][7:0])
+      stop("settings.hex and cfg.hex give frame 0 different settings");
 
     // Window beats: slot follows the row, columns rise inside the window
     beat_row = 0;
@@ -628,6 +667,9 @@ module mcfi_section_tb;
     cycle_limit = 100 * out_count + 20000;
     $display("case %s partition %0d test %s: SECQ %0d QROWS %0d PHASE %0d, %0d frames, %0d beats, %0d vectors, %0d quads",
              case_name, partition, test_name, secq, qrows, config_words[2], frames, win_count, vec_count, out_count);
+    if (settings_change)
+      for (int f = 0; f < frames; f++)
+        $display("frame %0d: PHASE %0d THR_MIS %0d THR_COST %0d", f, frame_phase[f], frame_thr_mis[f], frame_thr_cost[f]);
 
     // First reset
     repeat (RESET_CYCLES) @(posedge clk);
