@@ -783,7 +783,14 @@ module mcfi_top_tb;
     expect_pll_period(divider);
   endtask
 
+  // After presetn the divider is judged unknown, and an enable write refused, until PLL_STATUS has shown
+  // the PLL stopped with no transfer pending.
+  task automatic wait_pll_idle(input string what);
+    wait_register(ADDR_PLL_STATUS, 32'h6, 32'h0, 20000.0, what);
+  endtask
+
   task automatic pll_enable(input int divider);
+    wait_pll_idle("PLL stopped with no transfer pending before bring-up");
     write_register(ADDR_PLL_CTRL, pll_word(1, divider), 0);
     wait_locked(divider);
   endtask
@@ -980,6 +987,7 @@ module mcfi_top_tb;
     frame_limit = case_frames;
     power_on(1);
     program_case();
+    wait_pll_idle("PLL stopped with no transfer pending before bring-up");
     write_register(ADDR_PLL_CTRL, pll_word(1, DIVIDER), 0);
     wait_register(ADDR_PLL_STATUS, 32'h1, 32'h1, lock_limit, "PLL lock");
     repeat (4) @(posedge pix_clk_out[0]);
@@ -1068,6 +1076,7 @@ module mcfi_top_tb;
     program_case();
 
     // Combined enable and divider
+    wait_pll_idle("PLL stopped with no transfer pending before bring-up");
     write_register(ADDR_PLL_CTRL, pll_word(1, OTHER_DIVIDER), 0);
     wait_locked(OTHER_DIVIDER);
     write_register(ADDR_PLL_CTRL, pll_word(1, DIVIDER), 1);
@@ -1087,7 +1096,8 @@ module mcfi_top_tb;
     start_streams();
     wait_frames(1, "first frame");
 
-    // presetn alone, divider write
+    // presetn alone, divider write. The running PLL's divider is unknown after presetn, so an enable
+    // write is refused also with the divider that the PLL holds.
     wait_mid_frame(20, 80);
     pulse_preset();
     write_register(ADDR_PLL_CTRL, pll_word(1, OTHER_DIVIDER), 1);
@@ -1095,7 +1105,8 @@ module mcfi_top_tb;
     expect_register(ADDR_PLL_STATUS, 32'h0000_0003, 32'h3);
     write_register(ADDR_PLL_CTRL, pll_word(1, OTHER_DIVIDER), 1);
     expect_register(ADDR_PLL_CTRL, 32'h07FF_0001, pll_word(0, DIVIDER));
-    write_register(ADDR_PLL_CTRL, pll_word(1, DIVIDER), 0);
+    write_register(ADDR_PLL_CTRL, pll_word(1, DIVIDER), 1);
+    expect_register(ADDR_PLL_CTRL, 32'h07FF_0001, pll_word(0, DIVIDER));
     wait_frames(1, "frame after presetn alone");
     expect_pll_period(DIVIDER);
     pause_streams();
@@ -1177,11 +1188,12 @@ module mcfi_top_tb;
         wait_register(ADDR_STATUS, 32'h3, 32'h1, 20000.0, "pix side running after pix_rst_n");
       end
       RESET_PRESET: begin
-        // Rounds 2 and 3 of every four open with an unused address
+        // Rounds 2 and 3 of every four open with an unused address. The PLL runs on through presetn, so
+        // its divider counts as unknown and every enable write is refused.
         if (round % 4 >= 2) first_access_unused(round % 2 == 0);
         if (round % 2 == 0) begin
-          write_register(ADDR_PLL_CTRL, pll_word(1, DIVIDER), 0);
-          expect_register(ADDR_PLL_CTRL, 32'h07FF_0001, pll_word(1, DIVIDER));
+          write_register(ADDR_PLL_CTRL, pll_word(1, DIVIDER), 1);
+          expect_register(ADDR_PLL_CTRL, 32'h07FF_0001, pll_word(0, DIVIDER));
         end else begin
           expect_register(ADDR_GEOM, 32'h07FF_00FF, (32'd1080 << 16) | 32'd240);
         end
@@ -1190,10 +1202,12 @@ module mcfi_top_tb;
         wait_frames(1, "frame after presetn alone");
         pause_streams();
         program_case();
-        write_register(ADDR_PLL_CTRL, pll_word(1, DIVIDER), 0);
+        write_register(ADDR_PLL_CTRL, pll_word(1, DIVIDER), 1);
         resume_streams();
       end
       RESET_REF: begin
+        // After presetn the divider counts as unknown until PLL_STATUS has shown the PLL stopped
+        wait_register(ADDR_PLL_STATUS, 32'h2, 32'h0, 1000.0, "refclk side stopped by ref_rst_n");
         write_register(ADDR_PLL_CTRL, pll_word(1, DIVIDER), 0);
         wait_unlocked("lock after ref_rst_n");
         wait_locked(DIVIDER);
@@ -1403,6 +1417,7 @@ module mcfi_top_tb;
     pix_rst_n = 1;
     repeat (2) @(posedge test_clk);
     expect_register(ADDR_ID, 32'hFFFF_FFFF, ID_VALUE);
+    wait_pll_idle("PLL stopped with no transfer pending in test mode");
     write_register(ADDR_PLL_CTRL, pll_word(1, DIVIDER), 0);
     expect_register(ADDR_PLL_CTRL, 32'h07FF_0001, pll_word(1, DIVIDER));
 
