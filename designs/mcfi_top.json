@@ -99,7 +99,10 @@
       "+test=resets +case=basic +seed=6",
       "+test=transfers +case=basic +seed=7",
       "+test=late +case=costs +seed=8",
-      "+test=test_mode +case=basic +seed=9"
+      "+test=test_mode +case=basic +seed=9",
+      "+test=pll_presetn +case=basic +seed=10",
+      "+test=config_reset +case=phase_change +seed=11",
+      "+test=handshake_presetn +case=basic +seed=12"
     ]
   },
   "spec": "doc/spec.rst",

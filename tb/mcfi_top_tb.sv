@@ -89,6 +89,14 @@ module mcfi_top_tb;
   int thr_mis;
   int thr_cost;
   int case_frames;
+  logic [31:0] settings_words [48];       // PHASE, THR_MIS and THR_COST of each frame, where the case changes them
+  bit settings_change;
+
+  function automatic bit file_present(input string path);
+    int handle = $fopen(path, "r");
+    if (handle != 0) $fclose(handle);
+    return handle != 0;
+  endfunction
 
   initial begin
     string text;
@@ -104,6 +112,8 @@ module mcfi_top_tb;
     thr_mis = config_words[3];
     thr_cost = config_words[4];
     case_frames = config_words[5];
+    settings_change = file_present({"tests/cases/", case_name, "/settings.hex"});
+    if (settings_change) $readmemh({"tests/cases/", case_name, "/settings.hex"}, settings_words);
   end
 
   // CLOCKS
@@ -274,7 +284,8 @@ module mcfi_top_tb;
   );
 
   // PIX CLOCK PERIOD
-  // Gaps where the PLL stopped are left out.
+  // Gaps where the PLL stopped are left out. They last at least the PLL's lock time, several times the
+  // period of divider 1.
   realtime pix_last_edge;
   realtime pix_period;
   longint pix_edges;
@@ -286,7 +297,7 @@ module mcfi_top_tb;
   end
 
   always @(posedge pix_clk_out[2]) begin
-    if (pix_edges > 0 && $realtime - pix_last_edge < 5.0) pix_period = $realtime - pix_last_edge;
+    if (pix_edges > 0 && $realtime - pix_last_edge < 100.0) pix_period = $realtime - pix_last_edge;
     pix_last_edge = $realtime;
     pix_edges++;
   end
@@ -408,6 +419,7 @@ module mcfi_top_tb;
   bit bus_known_armed;
   bit bus_release;
   realtime bus_rise;
+  realtime bus_decided;                   // edge that decided the last access
   int bus_waits;                          // wait states of the last access
 
   initial begin
@@ -494,6 +506,7 @@ module mcfi_top_tb;
     apb_paddr = address;
     apb_pwdata = value;
     @(posedge bus_clock);
+    bus_decided = $realtime;
     #(BUS_DRIVE);
     apb_penable = 1;
     bus_sample_point();
@@ -811,17 +824,18 @@ module mcfi_top_tb;
   // copies, the first of them with run 0, and the output restarts at whatever frame start follows
   // the last copy. The streams are withdrawn until STATUS shows the last copy taken, and the
   // restart is counted from there.
-  task automatic reprogram_in_reset();
+  task automatic reprogram_in_reset(input int divider = DIVIDER);
     stream_enable = 0;
     program_case();
-    pll_enable(DIVIDER);
+    pll_enable(divider);
     epochs++;
     stream_enable = 1;
   endtask
 
   // STREAM CONTROL
   function automatic realtime frame_limit_ns(input int count);
-    return (count + 2) * secq * qrows * 16 * 3.0 + 20000.0;
+    realtime cycle = (pix_period > 1.0) ? 3.0 * pix_period : 3.0;
+    return (count + 2) * secq * qrows * 16 * cycle + 20000.0;
   endfunction
 
   task automatic start_streams();
@@ -875,13 +889,16 @@ module mcfi_top_tb;
     pix_rst_n = 1;
   endtask
 
-  task automatic pulse_preset();
+  realtime preset_rise;
+
+  task automatic pulse_preset(input int edges = 2);
     @(posedge pclk);
     #(early_high(pclk_period));
     presetn = 0;
-    repeat (2) @(posedge pclk);
+    repeat (edges) @(posedge pclk);
     #(early_high(pclk_period));
     presetn = 1;
+    preset_rise = $realtime;
   endtask
 
   task automatic pulse_ref();
@@ -1444,6 +1461,316 @@ module mcfi_top_tb;
     wait_frames(1, "frame after test mode");
   endtask
 
+  // TEST: PLL CONTROL AFTER PRESETN ALONE
+  // presetn leaves PLL_CTRL at enable 0 and divider 44 while the refclk side may run the PLL on another
+  // divider. Every enable write is refused until PLL_STATUS has shown the PLL stopped with no transfer
+  // pending, also right after power-up.
+  task automatic test_pll_presetn();
+    logic [31:0] control;
+    frame_limit = 0;
+    power_on(0);
+    write_register(ADDR_PLL_CTRL, pll_word(1, OTHER_DIVIDER), 1);
+    read_register(ADDR_PLL_CTRL, control);
+    if ((control & 32'h07FF_0001) !== pll_word(0, DIVIDER)) begin
+      fail($sformatf("PLL_CTRL reads %08h after an enable write in the hold after power-up", control));
+      if (control[0]) write_register(ADDR_PLL_CTRL, pll_word(0, OTHER_DIVIDER), 0);
+    end
+    program_case();
+    pll_enable(OTHER_DIVIDER);
+    start_streams();
+    wait_frames(1, "first frame on divider 40");
+
+    // Enable writes four cycles after the release and after the hold
+    wait_mid_frame(20, 80);
+    pulse_preset(random_range(2, 4));
+    repeat (4) @(posedge pclk);
+    write_register(ADDR_PLL_CTRL, pll_word(1, DIVIDER), 1);
+    expect_register(ADDR_PLL_CTRL, 32'h07FF_0001, pll_word(0, DIVIDER));
+    expect_register(ADDR_PLL_STATUS, 32'h0000_0003, 32'h3);
+    expect_pll_period(OTHER_DIVIDER);
+    wait_register(ADDR_PLL_STATUS, 32'h4, 32'h0, 2000.0, "PLL_CTRL handshake idle after presetn");
+    write_register(ADDR_PLL_CTRL, pll_word(1, DIVIDER), 1);
+    write_register(ADDR_PLL_CTRL, pll_word(1, OTHER_DIVIDER), 1);
+    expect_register(ADDR_PLL_CTRL, 32'h07FF_0001, pll_word(0, DIVIDER));
+    expect_register(ADDR_PLL_STATUS, 32'h0000_0007, 32'h3);
+    expect_pll_period(OTHER_DIVIDER);
+    wait_frames(1, "frame after the refused enable writes");
+
+    // A disable frees the divider
+    hold_sequence = 1;
+    write_register(ADDR_PLL_CTRL, pll_word(0, DIVIDER), 0);
+    wait_unlocked("lock after the disable");
+    wait_pll_idle("bits 1 and 2 after the disable");
+    reprogram_in_reset(DIVIDER);
+    wait_frames(1, "frame on divider 44");
+    expect_register(ADDR_PLL_CTRL, 32'h07FF_0001, pll_word(1, DIVIDER));
+
+    // presetn alone with the PLL stopped
+    pll_disable(DIVIDER);
+    pulse_preset(random_range(2, 4));
+    reprogram_in_reset(OTHER_DIVIDER);
+    wait_frames(1, "frame on divider 40 after presetn with the PLL stopped");
+    expect_register(ADDR_PLL_CTRL, 32'h07FF_0001, pll_word(1, OTHER_DIVIDER));
+  endtask
+
+  // TEST: CONFIGURATION AFTER A PIX RESET
+  // The case changes PHASE at every frame, and each write lands while the pix side is in reset, so the
+  // first frame after the reopen shows which copy the pix side started it with.
+  function automatic logic [31:0] frame_phase(input int frame);
+    return settings_change ? settings_words[3 * (frame % case_frames)] : 32'(phase);
+  endfunction
+
+  task automatic drain_output(input int frame, input string what);
+    realtime start = $realtime;
+    frame_limit = frame;
+    while (expected_frame != frame && $realtime - start < frame_limit_ns(2)) #100;
+    if (expected_frame != frame) fail($sformatf("%s: output at frame %0d, not drained to frame %0d", what,
+                                                expected_frame, frame));
+    hold_sequence = 0;
+  endtask
+
+  // A read decided 20 ns or more into the pix reset must show it. STATUS[1] stays 1 until the copy that
+  // reopens the ports has arrived, which STATUS[0] then shows.
+  task automatic read_restart_status(input realtime fall, output logic [31:0] status);
+    read_register(ADDR_STATUS, status);
+    if (bus_decided - fall < 20.0) return;
+    if (pix_rst_n === 1'b0 && status[0] !== 1'b0) fail($sformatf("STATUS %08h while pix_rst_n is low", status));
+    if (status[0] === 1'b0 && status[1] !== 1'b1) begin
+      fail($sformatf("STATUS %08h %0.1f ns into a pix reset: no transfer pending, pix side not running",
+                     status, bus_decided - fall));
+    end
+  endtask
+
+  task automatic test_config_reset();
+    realtime low_time = random_range(40, 200);
+    realtime write_time = random_range(25, int'(low_time) - 10);
+    realtime fall;
+    logic [31:0] status;
+    if (!settings_change || frame_phase(1) == frame_phase(0) || frame_phase(2) == frame_phase(1)) begin
+      fail($sformatf("case %s does not change PHASE between its first three frames", case_name));
+    end
+    frame_limit = 1;
+    start_case();
+    drain_output(1, "frame 0");
+
+    // Pin reset with a PHASE write inside it
+    $display("%t step: pix_rst_n low for %0.0f ns, PHASE %0d written %0.0f ns in", $realtime, low_time,
+             frame_phase(1), write_time);
+    @(posedge pix_clk_out[0]);
+    #(early_high(pix_period));
+    pix_rst_n = 0;
+    fall = $realtime;
+    fork
+      begin
+        #(low_time);
+        pix_rst_n = 1;
+      end
+    join_none
+    do read_restart_status(fall, status); while ($realtime - fall < write_time);
+    write_register(ADDR_PHASE, frame_phase(1), 0);
+    frame_limit = 2;
+    do read_restart_status(fall, status); while (status[0] !== 1'b1 && $realtime - fall < 20000.0);
+    if (status[0] !== 1'b1) fail("pix side not running 20 us after pix_rst_n");
+    drain_output(2, "frame after the pin reset");
+
+    // Lock lost, with GEOM and PHASE each written twice while pix_clk is stopped. Only the second
+    // values may reach the first frame after the relock. The streams offer the frame once the ports
+    // have closed, since a transfer on the first edges after the clock returns may be dropped.
+    pll_disable(DIVIDER);
+    write_register(ADDR_GEOM, (32'(2 * qrows) << 16) | 32'(secq + 4), 0);
+    write_register(ADDR_PHASE, 64 - frame_phase(2), 0);
+    write_register(ADDR_GEOM, geometry_word(), 0);
+    write_register(ADDR_PHASE, frame_phase(2), 0);
+    fork
+      begin
+        repeat (CLOSE_EDGES) @(posedge pix_clk_out[0]);
+        frame_limit = 3;
+      end
+    join_none
+    pll_enable(DIVIDER);
+    drain_output(3, "frame after the relock");
+    expect_register(ADDR_ERRORS, 32'h00FF_FFFF, 0);
+  endtask
+
+  // TEST: HANDSHAKES AFTER PRESETN ALONE
+  // A transfer is started, presetn cuts it 0 to 17 pclk cycles later, and the next write follows 0 to 13
+  // cycles after the pclk logic has left reset, at a random phase against refclk. The receiver may still
+  // take the old request, so the sender must not start the next transfer before the old acknowledge has
+  // come and gone. Every fourth point reads the pending bits instead of writing.
+  localparam int PLL_TRIALS = 120;
+  localparam int CONFIG_TRIALS = 40;
+  localparam int HOLD_EDGES = 28;         // reads decided up to this pclk edge after presetn rises see the hold
+  localparam int DROP_EDGES = 200;        // pix_clk edges of vectors taken and dropped with run 0
+  localparam int SLOW_DIVIDER = 1;        // 27 MHz, where an old request waits longest in the pix synchronizer
+  int accepted_in_hold;
+  int hold_misses;
+  int pending_returns;
+  int lost_writes;
+  int lost_configurations;
+
+  function automatic int edges_after_preset(input realtime moment);
+    return int'($ceil((moment - preset_rise) / pclk_period - 0.001));
+  endfunction
+
+  task automatic random_phase();
+    #(random_range(0, 37036) / 1000.0);
+  endtask
+
+  task automatic cut_transfer(input int into);
+    repeat (into) @(posedge pclk);
+    pulse_preset(2);
+    repeat (2) @(posedge pclk);
+  endtask
+
+  // The pending bits must read 1 through the hold, and PLL_STATUS[2] must not rise again once it
+  // has fallen, since nothing is written meanwhile.
+  task automatic watch_hold();
+    logic [31:0] value;
+    bit fallen = 0;
+    for (int read = 0; read < 36; read++) begin
+      bit pll_read = read % 2 == 0;
+      read_register(pll_read ? ADDR_PLL_STATUS : ADDR_STATUS, value);
+      if (edges_after_preset(bus_decided) <= HOLD_EDGES && value[pll_read ? 2 : 1] !== 1'b1) begin
+        hold_misses++;
+        if (hold_misses == 1) begin
+          fail($sformatf("%s %08h at pclk edge %0d after presetn rose, inside the hold",
+                         pll_read ? "PLL_STATUS" : "STATUS", value, edges_after_preset(bus_decided)));
+        end
+      end
+      if (pll_read && fallen && value[2] === 1'b1) begin
+        pending_returns++;
+        if (pending_returns == 1) begin
+          fail($sformatf("PLL_STATUS[2] fell after presetn and reads 1 again at pclk edge %0d, with no write",
+                         edges_after_preset(bus_decided)));
+        end
+      end
+      if (pll_read && value[2] === 1'b0) fallen = 1;
+    end
+  endtask
+
+  // The refclk side's enable once no transfer is pending, after lock where it is 1
+  task automatic settle_pll(output bit enabled);
+    logic [31:0] status;
+    wait_register(ADDR_PLL_STATUS, 32'h4, 32'h0, 3000.0, "PLL_CTRL handshake idle");
+    read_register(ADDR_PLL_STATUS, status);
+    enabled = status[1];
+    if (enabled) wait_register(ADDR_PLL_STATUS, 32'h1, 32'h1, lock_limit, "lock of the enabled PLL");
+  endtask
+
+  task automatic pll_trial(input int trial);
+    int into = random_range(0, 17);
+    int after = random_range(0, 13);
+    bit was_enabled;
+    bit now_enabled;
+    logic [31:0] status;
+    logic [31:0] unused;
+    logic error;
+    longint edges;
+    realtime start;
+    string clock_note;
+
+    settle_pll(was_enabled);
+    random_phase();
+    write_register(ADDR_PLL_CTRL, pll_word(!was_enabled, DIVIDER), 0);
+    cut_transfer(into);
+    if (trial % 4 == 3) begin
+      watch_hold();
+      settle_pll(now_enabled);
+      return;
+    end
+
+    repeat (after) @(posedge pclk);
+    apb_access(1, ADDR_PLL_CTRL, pll_word(was_enabled, DIVIDER), unused, error);
+    if (was_enabled && error !== 1'b1) begin
+      accepted_in_hold++;
+      if (accepted_in_hold == 1) begin
+        fail($sformatf("enable write at pclk edge %0d after presetn rose gave apb_pslverr %b, expected 1",
+                       edges_after_preset(bus_decided), error));
+      end
+    end
+    if (!was_enabled && error !== 1'b0) fail($sformatf("disable write after presetn gave apb_pslverr %b", error));
+    if (error !== 1'b0) begin
+      expect_register(ADDR_PLL_CTRL, 32'h07FF_0001, pll_word(0, DIVIDER));
+      return;
+    end
+
+    // The accepted write must reach the refclk side, and an enable must lock
+    wait_register(ADDR_PLL_STATUS, 32'h4, 32'h0, 3000.0, "PLL_CTRL handshake idle");
+    start = $realtime;
+    do read_register(ADDR_PLL_STATUS, status);
+    while (status[1:0] !== {2{was_enabled}} && $realtime - start < 1500.0);
+    edges = pix_edges;
+    #100;
+    clock_note = (!was_enabled && pix_edges != edges) ? " with pix_clk running" : "";
+    if (status[1:0] !== {2{was_enabled}} || clock_note != "") begin
+      lost_writes++;
+      fail({$sformatf("trial %0d: PLL_CTRL enable %0d written %0d pclk cycles after the pclk logic left a reset ",
+                      trial, was_enabled, after),
+            $sformatf("that cut a transfer %0d cycles old got apb_pslverr 0, and PLL_STATUS reads %08h 1.5 us later%s",
+                      into, status, clock_note)});
+      if (!was_enabled) begin
+        write_register(ADDR_PLL_CTRL, pll_word(0, DIVIDER), 0);
+        wait_pll_idle("PLL stopped after a lost disable");
+      end
+    end
+  endtask
+
+  // CTRL is written 0 after presetn alone while no frame is in progress. Once it has arrived, the
+  // streams are taken and dropped at one item a cycle, which no frame allows the vectors.
+  task automatic config_trial(input int trial);
+    int into = random_range(0, 17);
+    int after = random_range(0, 13);
+    longint vectors_before;
+
+    random_phase();
+    write_register(ADDR_PHASE, 32'(phase), 0);
+    cut_transfer(into);
+    repeat (after) @(posedge pclk);
+    write_register(ADDR_CTRL, 0, 0);
+    wait_register(ADDR_STATUS, 32'h2, 32'h0, 5000.0, "configuration transfer after presetn");
+    vectors_before = vector_items;
+    stream_enable = 1;
+    repeat (DROP_EDGES) @(posedge pix_clk_out[1]);
+    stream_enable = 0;
+    if (vector_items - vectors_before < DROP_EDGES / 2) begin
+      lost_configurations++;
+      fail({$sformatf("trial %0d: CTRL run 0 written %0d pclk cycles after the pclk logic left a reset that cut a ",
+                      trial, after),
+            $sformatf("transfer %0d cycles old never reached the pix side: %0d vectors taken in %0d cycles", into,
+                      vector_items - vectors_before, DROP_EDGES)});
+    end
+    program_case();
+    wait_register(ADDR_STATUS, 32'h3, 32'h1, 20000.0, "pix side running with the case again");
+  endtask
+
+  task automatic test_handshake_presetn();
+    bit enabled;
+    frame_limit = 0;
+    accepted_in_hold = 0;
+    hold_misses = 0;
+    pending_returns = 0;
+    lost_writes = 0;
+    lost_configurations = 0;
+    hold_sequence = 1;
+    power_on(0);
+    pll_enable(DIVIDER);
+    for (int trial = 0; trial < PLL_TRIALS; trial++) pll_trial(trial);
+    $display("%t step: PLL_CTRL sweep done, %0d writes lost", $realtime, lost_writes);
+
+    // Configuration writes with a slow pix_clk and no frame in progress
+    settle_pll(enabled);
+    if (enabled) pll_disable(DIVIDER);
+    program_case();
+    pll_enable(SLOW_DIVIDER);
+    for (int trial = 0; trial < CONFIG_TRIALS && lost_configurations == 0; trial++) config_trial(trial);
+    $display("%t step: configuration sweep on divider %0d done, %0d writes lost", $realtime, SLOW_DIVIDER,
+             lost_configurations);
+
+    if (accepted_in_hold > 1) fail($sformatf("%0d enable writes in the hold after presetn were accepted", accepted_in_hold));
+    if (hold_misses > 1) fail($sformatf("%0d reads in the hold after presetn showed no transfer pending", hold_misses));
+    if (pending_returns > 1) fail($sformatf("PLL_STATUS[2] rose again without a write %0d times", pending_returns));
+  endtask
+
   // RUN END
   task automatic finish_run();
     $display("RESULT test %s case %s: %0d frames, %0d quads a section, %0d pix cycles, %0.1f ns",
@@ -1500,6 +1827,9 @@ module mcfi_top_tb;
       "transfers": test_transfers();
       "late": test_late();
       "test_mode": test_test_mode();
+      "pll_presetn": test_pll_presetn();
+      "config_reset": test_config_reset();
+      "handshake_presetn": test_handshake_presetn();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
@@ -1518,6 +1848,9 @@ module mcfi_top_tb;
       "pll_control": limit_us = 80;
       "resets": limit_us = 150;
       "transfers": limit_us = 300;
+      "pll_presetn": limit_us = 60;
+      "config_reset": limit_us = 40;
+      "handshake_presetn": limit_us = 1000;
       default: limit_us = 50;
     endcase
     void'($value$plusargs("watchdog_us=%d", limit_us));
