@@ -42,7 +42,7 @@
     ],
     "seconds": 10,
     "plusargs": [
-      "+case=basic +part=0",
+      "+case=phase_change +part=0",
       "+case=basic +part=3 +test=latency",
       "+case=basic +part=7 +test=reset",
       "+case=edges +part=0",
@@ -53,8 +53,7 @@
       "+case=phase64 +part=6",
       "+case=vmotion10 +part=4 +test=rate",
       "+case=vmotion16 +part=3 +test=rate",
-      "+case=workload +part=5",
-      "+case=phase_change +part=1"
+      "+case=workload +part=5"
     ]
   },
   "spec": "doc/spec.rst",

@@ -96,13 +96,10 @@
       "+test=stalls +case=occlusion_late +seed=3",
       "+test=pll +case=phase0 +seed=4",
       "+test=pll_control +case=phase64 +seed=5",
-      "+test=resets +case=basic +seed=6",
-      "+test=transfers +case=basic +seed=7",
+      "+test=resets,pll_presetn +case=basic +seed=6",
+      "+test=transfers,handshake_presetn,test_mode +case=basic +seed=7",
       "+test=late +case=costs +seed=8",
-      "+test=test_mode +case=basic +seed=9",
-      "+test=pll_presetn +case=basic +seed=10",
-      "+test=config_reset +case=phase_change +seed=11",
-      "+test=handshake_presetn +case=basic +seed=12"
+      "+test=config_reset +case=phase_change +seed=11"
     ]
   },
   "spec": "doc/spec.rst",

@@ -1782,11 +1782,22 @@ module mcfi_top_tb;
     $finish;
   endtask
 
-  // MAIN
-  initial begin
-    presetn = 0;
-    ref_rst_n = 0;
-    pix_rst_n = 0;
+  // TEST LIST
+  // A run may name several tests, separated by commas. Each starts from its own power-up, after the
+  // test inputs and stream settings of the one before are cleared.
+  string test_list [$];
+
+  task automatic split_tests(input string text);
+    int first = 0;
+    for (int index = 0; index <= text.len(); index++) begin
+      if (index == text.len() || text[index] == ",") begin
+        test_list.push_back(text.substr(first, index - 1));
+        first = index + 1;
+      end
+    end
+  endtask
+
+  task automatic clear_test();
     test_mode = 0;
     scan_en = 0;
     scan_in = '0;
@@ -1812,12 +1823,10 @@ module mcfi_top_tb;
     random_ready = 0;
     long_holds = 0;
     skip_frame = -1;
-    errors = 0;
-    #0;
-    random_state = 32'h6A09_E667 ^ (seed * 32'h9E37_79B9);
-    if (random_state == 0) random_state = 1;
-    #1;
-    case (test_name)
+  endtask
+
+  task automatic run_test(input string name);
+    case (name)
       "workload": test_rate(1);
       "motion": test_rate(0);
       "stalls": test_stalls();
@@ -1830,33 +1839,61 @@ module mcfi_top_tb;
       "pll_presetn": test_pll_presetn();
       "config_reset": test_config_reset();
       "handshake_presetn": test_handshake_presetn();
-      default: fail($sformatf("unknown test %s", test_name));
+      default: fail($sformatf("unknown test %s", name));
     endcase
+  endtask
+
+  // MAIN
+  initial begin
+    presetn = 0;
+    ref_rst_n = 0;
+    pix_rst_n = 0;
+    clear_test();
+    errors = 0;
+    #0;
+    random_state = 32'h6A09_E667 ^ (seed * 32'h9E37_79B9);
+    if (random_state == 0) random_state = 1;
+    #1;
+    split_tests(test_name);
+    foreach (test_list[index]) begin
+      if (index > 0) begin
+        $display("%t step: test %s ends, test %s follows", $realtime, test_list[index - 1], test_list[index]);
+        clear_test();
+        repeat (16) @(posedge pclk);
+      end
+      run_test(test_list[index]);
+    end
     finish_run();
   end
 
   // WATCHDOG
-  // About three times each test's simulated time
+  // About three times each test's simulated time, summed over the run's tests
   initial begin
     string name;
     int limit_us;
     if (!$value$plusargs("test=%s", name)) name = "workload";
-    case (name)
-      "workload": limit_us = 100;
-      "motion", "stalls": limit_us = 30;
-      "pll", "late", "test_mode": limit_us = 50;
-      "pll_control": limit_us = 80;
-      "resets": limit_us = 150;
-      "transfers": limit_us = 300;
-      "pll_presetn": limit_us = 60;
-      "config_reset": limit_us = 40;
-      "handshake_presetn": limit_us = 1000;
-      default: limit_us = 50;
-    endcase
+    #2;
+    limit_us = 0;
+    foreach (test_list[index]) limit_us += test_limit_us(test_list[index]);
     void'($value$plusargs("watchdog_us=%d", limit_us));
     #(limit_us * 1000.0);
     fail($sformatf("watchdog: test %s still running after %0d us", name, limit_us));
     finish_run();
   end
+
+  function automatic int test_limit_us(input string name);
+    case (name)
+      "workload": return 100;
+      "motion", "stalls": return 30;
+      "pll", "late", "test_mode": return 50;
+      "pll_control": return 80;
+      "resets": return 150;
+      "transfers": return 300;
+      "pll_presetn": return 60;
+      "config_reset": return 40;
+      "handshake_presetn": return 1000;
+      default: return 50;
+    endcase
+  endfunction
 
 endmodule
