@@ -420,9 +420,13 @@ length, because its data is held and the pix side asks for a new copy after
 release.
 
 A lock loss acts like the pin. The PLL stops pix_clk while it is unlocked, so
-lock must clear the synchronizer's first stage without a clock. Any low on lock,
-even a short glitch, gives the full stretched reset. The request ends on the
-second pix_clk edge after lock returns. In test mode the lock term is masked.
+lock must clear the synchronizer's first stage without a clock. When the PLL
+stops the clock at once, the request is taken on the first pix_clk edge after
+the clock returns and the ports close on the second, so a transfer on either of
+those edges, or on the last edges before the stop, is taken and then lost with
+the reset. Any low on lock, even a short glitch, gives the full stretched reset.
+The request ends on the second pix_clk edge after lock returns. In test mode the
+lock term is masked.
 
 presetn alone
 -------------
@@ -530,7 +534,8 @@ Relock with another divider:
 A write that changes the divider while the divider is held gets
 ``apb_pslverr`` (see `PLL control`_), so a divider never silently fails to reach
 the PLL. Between the PLL stopping and the ports closing, a transfer on the last
-pix_clk edges can be lost. The frame alignment after the reset recovers from it.
+pix_clk edges before the stop or the first two after the relock can be lost
+(see `pix_rst_n alone`_). The frame alignment after the reset recovers from it.
 
 
 Requests that meet
