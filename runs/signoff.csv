@@ -2,35 +2,35 @@ name,figure,value
 mcfi_section,bench_cycles,37276
 mcfi_section,bench_latency_cycles,46
 mcfi_section,bench_quads_per_cycle,0.0625
-mcfi_section,cell_area_um2,2732.28
+mcfi_section,cell_area_um2,2728.31
 mcfi_section,core_area_um2,38050.9
 mcfi_section,die_area_um2,39742
 mcfi_section,excepted_endpoints,0
 mcfi_section,exceptions,5
-mcfi_section,hold_slack_ns,0.005471
+mcfi_section,hold_slack_ns,0.011314
 mcfi_section,period_ns,0.842
-mcfi_section,power_mw,127.895
-mcfi_section,setup_slack_ns,0.029128
-mcfi_section,synth_cells,12172
-mcfi_section,timed_endpoints,32319
-mcfi_section,wire_length_um,212928
-mcfi_top,bench_cycles,39107
+mcfi_section,power_mw,127.693
+mcfi_section,setup_slack_ns,0.038559
+mcfi_section,synth_cells,12050
+mcfi_section,timed_endpoints,32323
+mcfi_section,wire_length_um,210463
+mcfi_top,bench_cycles,39102
 mcfi_top,bench_pixels_per_cycle,2
-mcfi_top,bench_steady_end_ns,33677.2
-mcfi_top,bench_steady_start_ns,3404
-mcfi_top,cell_area_um2,2429.25
+mcfi_top,bench_steady_end_ns,33747.1
+mcfi_top,bench_steady_start_ns,3473.8
+mcfi_top,cell_area_um2,2389.36
 mcfi_top,core_area_um2,515864
 mcfi_top,die_area_um2,516961
-mcfi_top,excepted_endpoints,3944
-mcfi_top,exceptions,31
-mcfi_top,hold_slack_ns,-0.002281
+mcfi_top,excepted_endpoints,3993
+mcfi_top,exceptions,36
+mcfi_top,hold_slack_ns,-1.10093
 mcfi_top,max_delays_ns,52.879
 mcfi_top,period_ns,5
-mcfi_top,power_mw,1039.45
-mcfi_top,setup_slack_ns,0.025133
-mcfi_top,synth_cells,7610
-mcfi_top,timed_endpoints,12893
-mcfi_top,wire_length_um,612995
+mcfi_top,power_mw,1038.13
+mcfi_top,setup_slack_ns,0.028638
+mcfi_top,synth_cells,7714
+mcfi_top,timed_endpoints,24049
+mcfi_top,wire_length_um,619266
 mcfi_top_eco,bench_cycles,39107
 mcfi_top_eco,bench_pixels_per_cycle,2
 mcfi_top_eco,bench_steady_end_ns,33677.2
