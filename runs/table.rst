@@ -350,3 +350,34 @@ without taps. Each run has its own record in this folder.
      - none
      - not run
      - 20,398 / not kept
+   * - section-2.0
+     - release 2.0's RTL (e6e4df4 and later), ``make section-views``
+     - partition
+     - routed, 0 router violations
+     - +36.5 (flow)
+     - 0
+     - +14.6 at FF (flow)
+     - none
+     - 0
+     - 16,704 / 2,728
+   * - top-signoff-7
+     - release 2.0's first top layout (325eb53), every group but drc and those of the bench
+     - top
+     - partial: electrical (``apb_paddr[4]`` port buffer) and shift hold at FF (-7.0 ps) failed, then capture added
+     - +22.8
+     - 0
+     - -7.0 shift at FF
+     - none
+     - not run
+     - 19,252 / 2,423
+   * - top-signoff-8
+     - release 2.0's top with the port buffer and scan input fixes (eb22b08, 975f079), ``make top-final``, every
+       sign-off group but those of the bench
+     - top
+     - routed, 0 router violations; partial sign-off: func and shift pass, capture hold open
+     - +28.6
+     - 0
+     - +14.8 func at FF, +18.0 shift at FF; capture -1101 at SS
+     - none
+     - 0 markers in its draw
+     - 18,750 / 2,389
