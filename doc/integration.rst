@@ -16,23 +16,31 @@ Figures below name the run that measured them. The runs are recorded in
 Releases
 ========
 
-Release 1.0 is the first signed-off layout. Release 1.1 changes one rule of
-the APB interface: an access to a word address that no register uses now
-completes with ``apb_pslverr`` 1, where release 1.0 completes it with 0. The
-read still returns 0 and the write still changes nothing. Software that probes
-the register window must expect the error from release 1.1 on.
+Release 2.0 is a new layout of both levels from a repaired RTL. Its changes
+at the ports and registers, each specified in *Chamois-MCFI ports and
+registers*, are these:
 
-Release 1.1 is an ECO of release 1.0's routed top. Six gates were added in
-free sites, four next to the APB input buffers at the north edge and two next
-to the register file, and only the nets on those gates were routed again
-(*ECO-1*). The new wires are kept off the scan input net that a first layout
-of the change ran over, so every pix_clk and test timing figure is that of
-release 1.0 to within 0.01 ps. Ports, pins, pin order, outline, the clock tree
-and the placement of every other cell are those of release 1.0, so the LEF and
-the chip's floorplan
-need no change. The partition, the PLL and their views are unchanged. Every
-view of the top is delivered again, since the netlist, GDS, SPEF and Liberty
-carry the change.
+* After ``presetn`` the block does not know which divider the PLL holds, so a
+  PLL_CTRL write with enable 1 is refused with ``apb_pslverr`` until the PLL has
+  been seen stopped with nothing pending. A write with enable 0 is accepted.
+* After its reset, each handshake between the clock domains waits 32 of its
+  sender's cycles before its first transfer. ``PLL_STATUS[2]`` and ``STATUS[1]``
+  read 1 for the first 32 pclk cycles after ``presetn``, so bring-up starts by
+  reading PLL_STATUS until bit 2 is 0 (below).
+* A reset is taken at the first edge of its clock after the pin falls, and the
+  stream ports close on the second pix_clk edge, all on one edge.
+* After a pix reset the ports reopen only with a configuration copy started
+  after the reset ended, so the first frame uses every value written before.
+* Every quad of a frame is computed with that frame's PHASE, also the last quad
+  of a frame that the next frame follows at once.
+
+Release 2.0 also keeps release 1.1's APB rule, under which an access to a word
+address that no register uses completes with ``apb_pslverr`` 1. Its pins, pin
+order and outline are those of release 1.1, so the chip's floorplan needs no
+change, but every view of both levels is new. Release 1.0 is the first
+signed-off layout and release 1.1 an ECO of it. Release 1.2, an ECO of release
+1.1 that times the scan capture cycle, was not released, and release 2.0 does
+not time that cycle (see Clocks and modes).
 
 Views
 =====
@@ -48,7 +56,7 @@ folder            content
 ``mcfi_top``      GDS with the eight partitions merged, LEF, Liberty at SS
                   (0.63 V, 100 C), TT (0.7 V, 25 C) and FF (0.77 V, 0 C), routed
                   netlist with the partitions as instances, SPEF, and the SDC of
-                  the func, shift and (from release 1.2) capture modes
+                  the func and shift modes
 ``mcfi_section``  the same set for the partition, and its port budgets
 ``disp_pll``      the PLL's LEF, Liberty at the three corners and simulation model
 ================  ================================================================
@@ -124,18 +132,6 @@ spine's height on the west edge. Signal pins are on M4 and M5, and the LEF
 gives their exact positions.
 
 
-Release 1.2 adds timing of the scan capture cycle, which releases 1.0 and 1.1
-do not have. In their capture cycle the pclk tree clocks about 1.1 ns and the
-refclk tree about 0.34 ns ahead of the pix tree at SS, so crossings from pclk
-take the new value and stuck-at patterns generated for them fail on the tester.
-Capture timing applies from release 1.2 on. Release 1.2 is an ECO of release
-1.1's routed top with no RTL change (*ECO-2*): each of the pclk and refclk clock
-muxes takes its test clock from a tap of the pix trunk through a leg of trunk
-stages, and delay cells on the remaining short paths close capture hold. Ports,
-pins, pin order, outline and the placement of every other cell are those of
-release 1.1, so the LEF and the chip's floorplan need no change, and the
-partition and its views are unchanged.
-
 Clocks and modes
 ================
 
@@ -157,19 +153,12 @@ PLL's enable is 0, and the 36 scan chains shift on test_clk while ``scan_en``
 is 1 (4 ns in and out of the 10 ns period). ``pix_clk_out`` then carries
 test_clk. The SDC of each mode states this as case analysis.
 
-Capture mode (from release 1.2) is the cycle between a load and an unload:
-``test_mode`` 1, ``scan_en`` 0 at the capture edge, one test_clk pulse at the
-10 ns period on all three trees, the PLL disabled with its lock masked, the
-reset synchronizers bypassed, and ``pclk`` and ``refclk`` held at 0. Its SDC is
-``mcfi_top.capture.sdc`` (``mcfi_section.capture.sdc`` for the partition).
-``test_mode`` is its only case value. Every other port but the clocks has 4 ns
-of the cycle in and out, counted from the mean register arrival (0 ns at
-least), ``scan_en`` included, because on the chip the neighbours' scan flops
-drive and capture these ports in the capture cycle. The chip's pattern
-generator must apply ``scan_en`` low at least 4 ns before the capture edge and
-may raise it again from the capture edge on. Only stuck-at patterns at this
-speed are supported: at-speed capture needs the PLL and an on-chip clock
-controller, which the block does not have.
+The capture cycle of a scan test (``test_mode`` 1, ``scan_en`` 0, one test_clk
+pulse) is not timed in release 2.0. In it the pclk and refclk trees clock well
+ahead of the pix tree, so crossings from pclk and refclk take the new value,
+and stuck-at patterns that capture across those crossings can fail on the
+tester. Pattern generation should mask the flops behind them until a release
+times the capture cycle.
 
 Each partition holds 508 flops that take SRAM read data at the capture edge,
 4,064 in the block: 480 bits of the window banks' tile registers (60 of each
@@ -193,23 +182,23 @@ after the edge at the pin.
 ============  ==============  ==================  ==================  ========================
 neighbour     clock           block inputs        block outputs       worst slack at the block
 ============  ==============  ==================  ==================  ========================
-fetch engine  pix_clk_out[0]  src_valid,          src_ready, 420 ps   setup +62.6 ps,
-                              src_data, 460 ps    before the edge     hold +14.7 ps
+fetch engine  pix_clk_out[0]  src_valid,          src_ready, 420 ps   setup +44.1 ps,
+                              src_data, 460 ps    before the edge     hold +15.1 ps
                               after the edge
-estimator     pix_clk_out[1]  mv_valid, mv_data,  mv_ready, 300 ps    setup +67.8 ps,
-                              300 ps                                  hold +15.0 ps
-panel         pix_clk_out[2]  sec_ready, 380 ps   sec_valid,          setup +59.1 ps,
-                                                  sec_data, 380 ps    hold +55.7 ps
+estimator     pix_clk_out[1]  mv_valid, mv_data,  mv_ready, 300 ps    setup +100.8 ps,
+                              300 ps                                  hold +14.8 ps
+panel         pix_clk_out[2]  sec_ready, 380 ps   sec_valid,          setup +73.3 ps,
+                                                  sec_data, 380 ps    hold +31.2 ps
 ============  ==============  ==================  ==================  ========================
 
 The slack is the worst of the interface's inputs and outputs in flat timing of
-both levels in release-1.0, setup at SS and hold at FF.
+both levels in release-2.0, setup at SS and hold at FF.
 
 The neighbour's insertion delay behind the pin is part of its share, and it
 covers that delay in its hold timing as well. The edge at each pin also lies
 within 42 ps of the mean clock arrival at the port registers of its interface
-at SS, TT and FF (25.0 ps at worst, ``pix_clk_out[0]`` at SS, in the port skew
-check of release-1.0), which is the window that the neighbours plan their own
+at SS, TT and FF (19.1 ps at worst, ``pix_clk_out[0]`` at SS, in the port skew
+check of release-2.0), which is the window that the neighbours plan their own
 trees against.
 
 pix_clk_out stops while the PLL is disabled and may run outside its constraint
@@ -229,11 +218,12 @@ ref_rst_n  2 refclk cycles   PLL enable 0, divider 44
 
 1. At power-up, assert ``presetn``, ``ref_rst_n`` and ``pix_rst_n`` with pclk
    and refclk running, for at least the lengths above. Their release order is
-   free. Each reset is asserted asynchronously inside the block and released
-   by its own synchronizer, so the chip may drive them from any clock, also
-   while pix_clk is stopped.
-2. Write PLL_CTRL with enable 1 and the divider (44 for 1.188 GHz from 27 MHz),
-   and read PLL_STATUS until lock is 1. The pix side leaves reset at least 32
+   free. Each reset clears the first stage of its own synchronizer without a
+   clock and is taken at the next edge of its clock, so the chip may drive
+   them from any clock, also while pix_clk is stopped.
+2. Read PLL_STATUS until bit 2 is 0, which takes 32 pclk cycles after
+   ``presetn``. Then write PLL_CTRL with enable 1 and the divider (44 for
+   1.188 GHz from 27 MHz), and read PLL_STATUS until lock is 1. The pix side leaves reset at least 32
    cycles after lock and takes a full copy of the configuration.
 3. GEOM, PHASE and THRESH may be written at any time. Write CTRL with run 1
    last.
@@ -266,13 +256,13 @@ The static drop limit of 2% per rail is split between the levels:
 ==============  =======  ===============================  ======================
 level           share    measured VDD / VSS               run
 ==============  =======  ===============================  ======================
-partition       0.5%     0.272% / 0.315%                  release-1.1
-top             1.5%     0.960% (6.72 mV) / 1.245%        release-1.1
-                         (8.72 mV)
+partition       0.5%     0.285% / 0.257%                  release-2.0
+top             1.5%     1.057% (7.40 mV) / 1.095%        release-2.0
+                         (7.66 mV)
 ==============  =======  ===============================  ======================
 
-The block draws 1,039.5 mW in the workload, the eight partitions included
-(top-record-1).
+The block draws 1,038 mW in the workload, the eight partitions included
+(release-2.0).
 
 
 PLL
@@ -283,12 +273,14 @@ The ring holds no cells, and on M1 to M7 no wire except the PLL's own nets,
 which leave through its west side. Chip-level wiring must not enter the ring on
 M1 to M7 either. The PLL's core supply is on its own M8 pins, which the block's
 M9 straps reach. It draws 12 mA, and its static drop at those pins must stay
-within 1% (0.887% on VDD and 0.118% on VSS in release-1.0 and release-1.1).
+within 1% (0.888% on VDD and 0.118% on VSS in release-2.0).
 
 The enable and the 11 divider bits are sampled on refclk with 150 ps of setup
 and 60 ps of hold, and the divider may only change while the PLL is disabled.
 The block enforces this: a divider write while the PLL is enabled, or while an
-enable write is pending, gets ``apb_pslverr`` and changes nothing. Lock is
+enable write is pending, gets ``apb_pslverr`` and changes nothing, and after
+``presetn`` every write with enable 1 counts as a divider write until the PLL
+has been seen stopped. Lock is
 asynchronous and enters through a synchronizer on each clock that reads it.
 
 
@@ -302,13 +294,14 @@ They count from the mean clock arrival at the partition's registers, and
 817 ps that the cycle leaves after the setup uncertainty, the top's wire along
 the spine gets 330 ps, and the partition keeps 65 ps of margin beyond its own
 worst input path. The partition's sign-off and the flat timing of both levels
-hold these budgets (flat timing in release-1.0: setup +23.2 ps at SS and hold
-+14.4 ps at FF in func mode).
+hold these budgets (flat timing in release-2.0: setup +26.2 ps at SS and hold
++12.3 ps at FF in func mode).
 
 
 Known weaknesses
 ================
 
+* The capture cycle of a scan test is not timed (Clocks and modes).
 * The SRAMs have typical-only timing and power views, derated by 10% at SS and
   FF, so the bank read slack, the SRAM power and the drop they cause are
   estimates.
@@ -317,10 +310,10 @@ Known weaknesses
 * The stream arcs of the top's Liberty were compared with the routed timing at
   their first table point only, and at SS and FF, not at TT (*Views-1*).
 * Sign-off's DRC deck checks a sample of windows that favours windows with
-  logic cells: 1,041 of the top's 5,202 in each draw, without a marker in
-  release-1.0, drc-seeds-1 and release-1.1, where the windows of the ECO's new
-  cells were among them (*ECO-DRC-2*). The partition's 414 windows have each
-  been checked at least once, in 61 draws, without a marker (*Drc-seeds-4*);
-  the SRAMs are black boxes there.
+  logic cells: 1,041 of the top's 5,202 and 83 of the partition's 414 in each
+  draw, without a marker in release-2.0. Earlier releases' layouts had further
+  draws (every partition window at least once, *Drc-seeds-4*), but release
+  2.0's layouts are new and have had one draw each. The SRAMs are black boxes
+  there.
 * The drop from the chip's supply to the feed points is not part of the block's
   analysis.
