@@ -38,8 +38,8 @@ release 1.0's routed top, is commit 9b39d07 (`runs/release-1.1.rst`). Release 1.
 1.1 that times the capture cycle, was laid out but not released (`runs/eco-2.rst`). The ECOs' patches,
 scripts and configurations stay in the tree and are no longer built: `eco/`, `flow/eco/`,
 `flow/eco.mk`, `flow/capture.mk`, `signoff/mcfi_top_eco.toml`, `signoff/mcfi_top_capture.toml` and
-`designs/mcfi_top_eco.json` run at commit 3419249, where `make eco-final` and `make capture-final`
-build them from release 1.0's layout.
+`designs/mcfi_top_eco.json` run at commit 3419249, where `make eco-final` builds release 1.1 on release
+1.0's routed top and `make capture-final` builds release 1.2 on release 1.1's.
 
 ## Targets and results
 
