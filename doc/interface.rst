@@ -173,10 +173,12 @@ section stops all eight and, through the pipeline, the start of new rows.
 With all ``sec_ready`` bits at 1 and both inputs keeping up, each section presents
 one quad every 16 cycles, which is 2 pixels per cycle over the eight. When the
 readies return after a stall, the quads buffered during it go at once. One gap
-of about 37 cycles follows while launches refill the pipeline, which is the time
-from a launch to the partition port (9 cycles to the first bank read plus the
-quad latency, which the design keeps within 30). Each section then presents one
-quad every 16 cycles again.
+follows while launches refill the pipeline. It lasts at most 44 cycles from the
+last buffered quad to the next: the wait for the next launch slot, 1 to 16 cycles
+after the first buffered quad leaves the partition, plus the 41 cycles from a
+launch to the port (9 to the first bank read, the quad latency of 28, and 4
+through the top), less the 13 cycles that the buffered quads take from the
+partition to the port. Each section then presents one quad every 16 cycles again.
 
 Frame alignment
 ---------------
