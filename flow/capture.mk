@@ -1,5 +1,8 @@
 # Release 1.2: test legs for the pclk and refclk muxes on release 1.1's routed top, for the capture mode.
 # Standalone: make -f flow/capture.mk capture-final
+# This file runs at commit 3419249. Its room and hold scripts have since moved into the top flow
+# (flow/top/capture_room.tcl and capture_hold.tcl), which builds the test clock into the tree and takes
+# their settings from flow/top/settings.tcl, so the two rules below no longer find them here.
 
 CAPTURE_MK := $(lastword $(MAKEFILE_LIST))
 CAPTURE_ROOT := $(abspath $(dir $(CAPTURE_MK))/..)
@@ -135,10 +138,10 @@ capture_picture_box_west := 100 200 200 300
 capture_picture_box_north := 500 450 650 509
 capture_picture_within = $(capture_picture_box_$(1))
 
-$(CB)/capture_%.png: $(CB)/6_final.def $(ECO_FLOW)/picture.tcl
+$(CB)/capture_%.png: $(CB)/6_final.def $(TOP_FLOW)/common/cells_picture.tcl
 	@$(CAPTURE_ENV) PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_CELLS="$(call capture_picture_cells,$*)" \
 		PICTURE_WITHIN="$(call capture_picture_within,$*)" PICTURE_LIMIT=1000 PICTURE_MARGIN_UM=10 \
-		$(call view_run,$(ECO_FLOW)/picture.tcl,$(CB)/logs/6_picture_$*.log)
+		$(call view_run,$(TOP_FLOW)/common/cells_picture.tcl,$(CB)/logs/6_picture_$*.log)
 	@test -s $@ || { tail -n 3 $(CB)/logs/6_picture_$*.log; echo "capture: no picture $@"; exit 1; }
 
 # PADDED PINS IN FUNCTIONAL MODE

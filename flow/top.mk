@@ -61,6 +61,7 @@ TOP_RTL := $(TOP_ROOT)/rtl/mcfi_pkg.sv \
 	$(sort $(wildcard $(TOP_ROOT)/rtl/top/*.sv))
 TOP_FUNC_SDC := $(TOP_ROOT)/constraints/mcfi_top.func.sdc
 TOP_SHIFT_SDC := $(TOP_ROOT)/constraints/mcfi_top.shift.sdc
+TOP_CAPTURE_SDC := $(TOP_ROOT)/constraints/mcfi_top.capture.sdc
 TOP_LAYOUT_SDC := $(TOP_ROOT)/constraints/mcfi_top.layout.sdc
 TOP_MACRO_LEFS = $(TOP_PLL_LEF) $(TOP_SECTION_LEF)
 TOP_MACRO_LIBS = $(TOP_PLL_SS_LIB) $(TOP_SECTION_SS_LIB)
@@ -104,6 +105,7 @@ $(TB)/%: export PLACE_SITE := asap7sc7p5t
 $(TB)/%: export TAP_CELL_NAME := TAPCELL_ASAP7_75t_R
 $(TB)/%: export DONT_USE_CELLS := $(TOP_DONT_USE)
 $(TB)/%: export SHIFT_SDC_FILE := $(TOP_SHIFT_SDC)
+$(TB)/%: export CAPTURE_SDC_FILE := $(TOP_CAPTURE_SDC)
 
 # Clock tree and later
 # Hold is repaired at SS and FF together, TT is loaded for the clock reports only.
@@ -175,8 +177,8 @@ TOP_SHARED_TCL := $(TOP_FLOW)/top/settings.tcl $(TOP_FLOW)/top/checks.tcl $(TOP_
 
 # $(call top_stage,NUMBER_NAME,SCRIPTS,INPUTS): the first script runs the stage
 define top_stage
-$(TB)/$(1).stamp: $(3) $(addprefix $(TOP_FLOW)/top/,$(2)) $(TOP_SHARED_TCL) $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC) $(TOP_LAYOUT_SDC) \
-		$(TOP_MACRO_LEFS) $(TOP_MACRO_LIBS) $(TOP_MACRO_TT_LIBS) $(TOP_MACRO_FF_LIBS) $(TOP_MK) FORCE
+$(TB)/$(1).stamp: $(3) $(addprefix $(TOP_FLOW)/top/,$(2)) $(TOP_SHARED_TCL) $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC) $(TOP_CAPTURE_SDC) \
+		$(TOP_LAYOUT_SDC) $(TOP_MACRO_LEFS) $(TOP_MACRO_LIBS) $(TOP_MACRO_TT_LIBS) $(TOP_MACRO_FF_LIBS) $(TOP_MK) FORCE
 	$$(call top_stamp,$$@,$$(filter-out FORCE,$$^),$$(TOP_LAYOUT_WORDS))
 
 $(TB)/$(1).odb: $(TB)/$(1).stamp
@@ -188,13 +190,24 @@ endef
 $(eval $(call top_stage,1_floorplan,floorplan.tcl pins.tcl grid.tcl,$(TOP_NETLIST)))
 $(eval $(call top_stage,2_1_scan,scan.tcl,$(TB)/1_floorplan.odb))
 $(eval $(call top_stage,2_place,place.tcl,$(TB)/2_1_scan.odb))
-$(eval $(call top_stage,3_cts,cts.tcl clock_trunk.tcl reset_inputs.tcl,$(TB)/2_place.odb))
-$(eval $(call top_stage,4_global_route,global_route.tcl,$(TB)/3_cts.odb))
+$(eval $(call top_stage,3_cts,cts.tcl clock_trunk.tcl test_clock.tcl reset_inputs.tcl,$(TB)/2_place.odb))
+$(eval $(call top_stage,3_1_test_trim,test_trim.tcl,$(TB)/3_cts.odb))
+$(eval $(call top_stage,4_global_route,global_route.tcl,$(TB)/3_1_test_trim.odb))
 $(eval $(call top_stage,4_1_shift_repair,shift_repair.tcl,$(TB)/4_global_route.odb))
 $(eval $(call top_stage,5_route,route.tcl,$(TB)/4_1_shift_repair.odb))
 $(eval $(call top_stage,5_1_eco,eco.tcl reset_inputs.tcl,$(TB)/5_route.odb $(TB)/5_route.spef))
 $(eval $(call top_stage,5_2_scan_eco,scan_eco.tcl,$(TB)/5_1_eco.odb $(TB)/5_1_eco.spef))
-$(eval $(call top_stage,6_final,finish.tcl,$(TB)/5_2_scan_eco.odb))
+$(eval $(call top_stage,5_3_capture_hold,capture_hold.tcl,$(TB)/5_2_scan_eco.odb $(TB)/5_2_scan_eco.spef \
+	$(foreach corner,ss tt ff,$(TB)/5_3_room_$(corner).txt)))
+$(eval $(call top_stage,6_final,finish.tcl,$(TB)/5_3_capture_hold.odb))
+
+# FUNCTIONAL ROOM FOR THE CAPTURE HOLD STAGE
+# The functional setup slack through every input pin, one corner a session.
+$(TB)/5_3_room_%.txt: $(TB)/5_2_scan_eco.odb $(TB)/5_2_scan_eco.spef $(TOP_FLOW)/top/capture_room.tcl $(TOP_SHARED_TCL) \
+		$(TOP_FUNC_SDC) $(TOP_LAYOUT_SDC)
+	$(call top_timed,5_3_room_$*,ROOM_CORNER=$* ROOM_TABLE=$@.tmp \
+	$(call pnr_run,$(TOP_FLOW)/top/capture_room.tcl,$(TB)/logs/5_3_room_$*.log))
+	@mv $@.tmp $@
 
 $(TB)/6_final.v $(TOP_POWER_SOURCES): $(TB)/6_final.odb
 
@@ -212,6 +225,11 @@ $(TB)/5_route.spef: $(TB)/5_route.odb $(TOP_EXTRACT_SCRIPTS)
 $(TB)/5_1_eco.spef: $(TB)/5_1_eco.odb $(TOP_EXTRACT_SCRIPTS)
 	$(call top_timed,5_1_extract,EXTRACT_DEF=$(TB)/5_1_eco.def EXTRACT_SPEF=$@.tmp \
 	$(call extract_run,$(TOP_FLOW)/top/extract.tcl,$(TB)/logs/5_1_extract.log))
+	@mv $@.tmp $@
+
+$(TB)/5_2_scan_eco.spef: $(TB)/5_2_scan_eco.odb $(TOP_EXTRACT_SCRIPTS)
+	$(call top_timed,5_2_extract,EXTRACT_DEF=$(TB)/5_2_scan_eco.def EXTRACT_SPEF=$@.tmp \
+	$(call extract_run,$(TOP_FLOW)/top/extract.tcl,$(TB)/logs/5_2_extract.log))
 	@mv $@.tmp $@
 
 $(TB)/6_final.spef: $(TB)/6_final.odb $(TOP_EXTRACT_SCRIPTS) $(TOP_FLOW)/top/final_timing.tcl
@@ -244,6 +262,15 @@ $(TOP_PICTURE): $(TOP_PLACED_DEF) $(TOP_FLOW)/common/picture.tcl
 	$(call top_timed,3_picture,PICTURE_DEF=$< PICTURE_FILE=$@ \
 	$(call view_run,$(TOP_FLOW)/common/picture.tcl,$(TB)/logs/3_picture.log))
 
+# The test clock's trunk, legs and trims, and the capture hold cells, each selected on the routed layout.
+TOP_TEST_PICTURES := $(TB)/mcfi_top_test_clock.png $(TB)/mcfi_top_capture_hold.png
+top_picture_cells = $(if $(filter %test_clock.png,$(1)),test_*,capture_hold_*)
+
+$(TOP_TEST_PICTURES): $(TB)/mcfi_top_%.png: $(TOP_FINAL_DEF) $(TOP_FLOW)/common/cells_picture.tcl
+	$(call top_timed,6_picture_$*,PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_CELLS="$(call top_picture_cells,$@)" \
+	PICTURE_LIMIT=2000 PICTURE_MARGIN_UM=10 $(call view_run,$(TOP_FLOW)/common/cells_picture.tcl,$(TB)/logs/6_picture_$*.log))
+	@test -s $@ || { tail -n 3 $(TB)/logs/6_picture_$*.log; echo "top: no picture $@"; exit 1; }
+
 # FEED POINTS
 # The sign-off configuration keeps a copy of the feed points that the last stage writes.
 TOP_SOURCES_COPY := $(TOP_ROOT)/signoff/mcfi_top.sources.toml
@@ -270,7 +297,7 @@ top-cts: $(TB)/3_cts.odb
 	@cat $(TB)/reports/3_cts.summary $(TB)/reports/3_cts.spread
 top-route: $(TB)/5_route.odb
 	@cat $(TB)/reports/4_global_route.summary $(TB)/reports/5_route.summary
-top-final: $(TB)/6_final.odb $(TB)/6_final.spef $(TOP_GDS) $(TOP_FINAL_PICTURE)
+top-final: $(TB)/6_final.odb $(TB)/6_final.spef $(TOP_GDS) $(TOP_FINAL_PICTURE) $(TOP_TEST_PICTURES)
 	@cat $(TB)/reports/6_final.summary $(TB)/reports/6_final.spread
 top-times:
 	@cat $(TB)/logs/*.time

@@ -33,12 +33,18 @@ foreach inst [$block getInsts] {
 # PIX_CLK TRUNK
 # The trunk's nets take double spacing, against coupling.
 source [file dirname [info script]]/clock_trunk.tcl
+
+# TEST CLOCK
+# test_clk takes a trunk of its own to the pix mux, and the pclk and refclk muxes take it from legs on the pix
+# trunk (test_clock.tcl). Their nets take the trunk's rule, and their cells stay put like the trunk's.
+source [file dirname [info script]]/test_clock.tcl
+set test_nets [build_test_clock]
 create_ndr -name clock_trunk -spacing $clock(trunk_rule)
-foreach net [concat $trunk_nets $tap_nets] {
+foreach net [concat $trunk_nets $tap_nets $test_nets] {
     assign_ndr -ndr clock_trunk -net [$net getName]
 }
 detailed_placement
-foreach net $trunk_nets {
+foreach net [concat $trunk_nets $test_nets] {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
             [$iterm getInst] setPlacementStatus FIRM

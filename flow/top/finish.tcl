@@ -1,6 +1,6 @@
 set timing_corners {ss tt ff}
 source [file dirname [info script]]/corners.tcl
-read_db $::env(RESULTS_DIR)/5_2_scan_eco.odb
+read_db $::env(RESULTS_DIR)/5_3_capture_hold.odb
 set ::clock_tree_built 1
 source [file dirname [info script]]/constraints.tcl
 source [file dirname [info script]]/settings.tcl

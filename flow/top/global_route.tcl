@@ -1,6 +1,6 @@
 set timing_corners {ss tt ff}
 source [file dirname [info script]]/corners.tcl
-read_db $::env(RESULTS_DIR)/3_cts.odb
+read_db $::env(RESULTS_DIR)/3_1_test_trim.odb
 source [file dirname [info script]]/settings.tcl
 source [file dirname [info script]]/clock_reports.tcl
 set_routing_layers -signal $place(signal_layers) -clock $place(clock_layers)

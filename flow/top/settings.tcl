@@ -128,6 +128,40 @@ array set eco {
     hold_buffer BUFx2_ASAP7_75t_L
 }
 
+# TEST CLOCK
+# In test mode test_clk enters on the north edge and reaches the pix clock mux at the south-east corner through
+# a trunk of the pix trunk's own buffer along path (the corners in um between the port buffer and the mux),
+# in hops of about hop um. The pclk and refclk muxes take their test clock from a leg on a tap of the pix
+# trunk, so that all three trees carry the same edge in capture: each leg names its mux, the trunk stage
+# whose output net it taps, and the places in um of its cells, the first beside the tapped net. The first cell
+# is a gate that passes the tap only in test mode, the others are trunk buffers about one trunk hop apart.
+# A leg may also name a place for its mux: the pclk mux stands by its port on the north edge, 260 um above its
+# registers and the trunk, and moves beside the trunk, where its tree is short.
+# The legs are then trimmed in capture mode with delay buffers of trim_buffer until each tree's mean
+# arrival at TT lies within half a buffer of the pix tree's. Capture hold is closed on the routed layout by
+# chains of hold_cells in front of register inputs that keep at least hold_room ps of functional setup slack
+# and stay above their clock's worst slack; each cell's greatest and least delay at SS, TT and FF (ps) are
+# those that the stage plans with.
+array set test_clock {
+    buffer BUFx16f_ASAP7_75t_L
+    hop 140
+    path {606.0 247.0 968.0 247.0}
+    gate_cell AND2x6_ASAP7_75t_L
+    legs {
+        u_pclk_mux.u_mux {clock_trunk_3 {612.0 246.0} {600.0 250.0}}
+        u_refclk_mux.u_mux {clock_trunk_1 {958.0 176.0 1000.0 80.0 955.0 168.0 1000.0 84.0 955.0 160.0 1000.0 88.0}}
+    }
+    trim_buffer BUFx12f_ASAP7_75t_L
+    trim_rounds 10
+    hold_margin 10
+    hold_room 30
+    hold_rounds 10
+    hold_cells {
+        HB4xp67_ASAP7_75t_R {125 80 55} {69 47 34}
+        BUFx2_ASAP7_75t_L {33 23 18} {22 16 12}
+    }
+}
+
 # CLOCK TREE
 # Clock nets route on M6 and M7 alone, which also makes the estimate's error on the trunk about the same
 # on every branch, within some 15 ps. The trunk's rule doubles the spacing only. The router keeps M4 to M7

@@ -1,18 +1,17 @@
-set top_flow $::env(ECO_TOP_FLOW)
 set timing_corners {ss tt ff}
-source $top_flow/corners.tcl
-read_db $::env(ECO_START)
-set ::clock_tree_built 1
-source $top_flow/constraints.tcl
-source $top_flow/settings.tcl
-set_propagated_clock [all_clocks]
+source [file dirname [info script]]/corners.tcl
+read_db $::env(RESULTS_DIR)/5_2_scan_eco.odb
 foreach corner $timing_corners {
-    read_spef -corner $corner $::env(CAPTURE_SPEF)
+    read_spef -corner $corner $::env(RESULTS_DIR)/5_2_scan_eco.spef
 }
+set ::clock_tree_built 1
+set ::env(SDC_FILE) $::env(CAPTURE_SDC_FILE)
+source [file dirname [info script]]/constraints.tcl
+source [file dirname [info script]]/settings.tcl
+set_propagated_clock [all_clocks]
 set_routing_layers -signal $place(signal_layers) -clock $place(clock_layers)
 lassign [split $place(signal_layers) -] bottom_layer top_layer
 set block [ord::get_db_block]
-set tech_db [[ord::get_db] getTech]
 set reports $::env(REPORTS_DIR)
 
 proc cell_states {block} {
@@ -30,7 +29,7 @@ set room {}
 set wns {}
 set pin_clock {}
 foreach corner {ss tt ff} {
-    set channel [open [string map [list CORNER $corner] $::env(CAPTURE_ROOM)]]
+    set channel [open $::env(RESULTS_DIR)/5_3_room_$corner.txt]
     foreach line [split [read $channel] \n] {
         switch [lindex $line 0] {
             wns { dict set wns $corner [lindex $line 1] [lindex $line 2] }
@@ -46,28 +45,27 @@ foreach corner {ss tt ff} {
 puts "capture hold: functional room of [dict size [dict get $room ss]] pins read"
 
 # HOLD IN CAPTURE
-# With the legs in place the trees meet within a few tens of ps, and what remains is within the derates of
-# the uncommon clock paths, or is the derate of a port's reference register. Each path whose capture hold
-# slack at some corner lies within the margin gets, at once, the chain of delay cells that covers its deficit
-# at every corner with the cells' least delays: hold buffers and BUFx2, in the mix that costs functional
+# With the test clock legs in place the trees meet within a few tens of ps, and what remains is within the
+# derates of the uncommon clock paths, or is the derate of a port's reference register. Each path whose
+# capture hold slack at some corner lies within the margin gets, at once, the chain of delay cells that covers
+# its deficit at every corner with the cells' least delays, in the mix of hold_cells that costs functional
 # setup least. The chain goes in front of the path's last input pin whose functional setup slack, less all
-# padding there at the cells' greatest delays, stays at least CAPTURE_ROOM_PS at every corner and above the
-# worst slack of the endpoint's clock at SS, so that no functional setup figure moves. A path whose whole chain fits
-# nowhere gets none, since a part of it would spend functional slack and close nothing. It stays as it is
-# and is reported. Later rounds take what the estimates left.
-set margin $::env(CAPTURE_HOLD_MARGIN_PS)
-set room_floor $::env(CAPTURE_ROOM_PS)
-set hold_cell $::env(CAPTURE_HOLD_BUFFER)
-set fine_cell $::env(CAPTURE_FINE_BUFFER)
+# padding there at the cells' greatest delays, stays at least hold_room at every corner and above the worst
+# slack of the endpoint's clock at SS, so that no functional setup figure moves. A path whose whole chain fits
+# nowhere gets none, since a part of it would spend functional slack and close nothing. It stays as it is and
+# is reported. Later rounds take what the estimates left.
+set margin $test_clock(hold_margin)
+set room_floor $test_clock(hold_room)
 set corners {ss tt ff}
+lassign $test_clock(hold_cells) hold_cell hold_late hold_early fine_cell fine_late fine_early
 # Each cell's greatest delay (late derate, slower edge) and least delay (early derate, faster edge) at SS,
 # TT and FF, for the functional room and for the capture deficit.
 proc corner_table {values} {
     global corners
     return [dict create {*}[concat {*}[lmap corner $corners value $values { list $corner $value }]]]
 }
-set late_delay [dict create $hold_cell [corner_table $::env(CAPTURE_HOLD_BUFFER_PS)] $fine_cell [corner_table $::env(CAPTURE_FINE_BUFFER_PS)]]
-set early_delay [dict create $hold_cell [corner_table $::env(CAPTURE_HOLD_BUFFER_MIN_PS)] $fine_cell [corner_table $::env(CAPTURE_FINE_BUFFER_MIN_PS)]]
+set late_delay [dict create $hold_cell [corner_table $hold_late] $fine_cell [corner_table $fine_late]]
+set early_delay [dict create $hold_cell [corner_table $hold_early] $fine_cell [corner_table $fine_early]]
 # The kit's hold buffers are on the layout's dont-use list, which the platform sets for synthesis and repair.
 # Here they are chosen by name for their delay.
 unset_dont_use $hold_cell
@@ -116,14 +114,14 @@ proc chain_for {deficits} {
     return $best
 }
 
+global_route -start_incremental
 set hold_buffers 0
 set padded {}
 set refused {}
-for {set round 1} {$round <= $::env(CAPTURE_HOLD_ROUNDS)} {incr round} {
+for {set round 1} {$round <= $test_clock(hold_rounds)} {incr round} {
     set chosen {}
     foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max $margin] {
         set end [get_property $path endpoint]
-        if {[get_property $end is_port]} continue
         set end_name [get_full_name $end]
         set domain [expr {[dict exists $pin_clock $end_name] ? [dict get $pin_clock $end_name] : "-"}]
         set deficits {}
@@ -137,6 +135,8 @@ for {set round 1} {$round <= $::env(CAPTURE_HOLD_ROUNDS)} {incr round} {
         foreach point [lreverse [lrange [get_property $path points] 1 end]] {
             set name [get_full_name [get_property $point pin]]
             if {![dict exists $pin_clock $name]} continue
+            # The port buffers are kept as they are, so no chain goes in front of one.
+            if {[[$block findInst [get_full_name [get_property [get_property $point pin] instance]]] isDoNotTouch]} continue
             set cells [concat [expr {[dict exists $padded $name] ? [dict get $padded $name] : {}}] $chain]
             if {[has_room $name $domain $cells]} {
                 set spot $name
@@ -172,37 +172,9 @@ foreach {name reason} $refused {
 }
 
 # PLACEMENT
-# As for the legs, only the fill near each new cell gives way, every other cell is held fixed while the cells
-# are legalized, and the fill that they do not cover is put back as it was. Places are binned by the reach,
-# so that each fill cell is compared with the new cells near it only.
+# Every other cell is held fixed while the new cells are legalized. A cell that lands in a placement region
+# joins the region's group, since the legalizer keeps every other cell out of the region.
 set new_cells [lmap inst [$block getInsts] { expr {[string match capture_hold_* [$inst getName]] ? $inst : [continue]} }]
-set reach [ord::microns_to_dbu $::env(ECO_REACH_UM)]
-set near_bins {}
-foreach inst $new_cells {
-    lassign [$inst getLocation] x y
-    dict set near_bins [expr {$x / $reach}],[expr {$y / $reach}] 1
-}
-proc near_new {x y} {
-    global near_bins reach
-    set column [expr {$x / $reach}]
-    set row [expr {$y / $reach}]
-    foreach dx {-1 0 1} {
-        foreach dy {-1 0 1} {
-            if {[dict exists $near_bins [expr {$column + $dx}],[expr {$row + $dy}]]} { return 1 }
-        }
-    }
-    return 0
-}
-set fill_taken {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getType] ne "CORE_SPACER"} continue
-    lassign [$inst getLocation] x y
-    if {![near_new $x $y]} continue
-    lappend fill_taken [list [$inst getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
-    odb::dbInst_destroy $inst
-}
-puts "capture hold: [llength $fill_taken] fill cells lifted near [llength $new_cells] new cells"
-
 set held {}
 foreach inst [$block getInsts] {
     if {[lsearch -exact $new_cells $inst] >= 0} continue
@@ -211,8 +183,6 @@ foreach inst [$block getInsts] {
         lappend held $inst
     }
 }
-# A cell that lands in a placement region joins the region's group, since the legalizer keeps every other
-# cell out of the region.
 foreach inst $new_cells {
     lassign [$inst getLocation] x y
     foreach region [$block getRegions] {
@@ -227,56 +197,28 @@ detailed_placement
 foreach inst $held {
     $inst setPlacementStatus PLACED
 }
-
-# FILL BACK
-set cell_bins {}
-foreach inst $new_cells {
-    set box [$inst getBBox]
-    for {set column [expr {[$box xMin] / $reach}]} {$column <= [$box xMax] / $reach} {incr column} {
-        for {set row [expr {[$box yMin] / $reach}]} {$row <= [$box yMax] / $reach} {incr row} {
-            dict lappend cell_bins $column,$row $box
-        }
-    }
-}
-proc covered {box} {
-    global cell_bins reach
-    for {set column [expr {[$box xMin] / $reach}]} {$column <= [$box xMax] / $reach} {incr column} {
-        for {set row [expr {[$box yMin] / $reach}]} {$row <= [$box yMax] / $reach} {incr row} {
-            if {![dict exists $cell_bins $column,$row]} continue
-            foreach other [dict get $cell_bins $column,$row] {
-                if {[$box xMin] < [$other xMax] && [$other xMin] < [$box xMax] && [$box yMin] < [$other yMax] && [$other yMin] < [$box yMax]} {
-                    return 1
-                }
-            }
-        }
-    }
-    return 0
-}
-set tech [ord::get_db]
-set fill_removed 0
-set fill_back 0
-foreach fill $fill_taken {
-    lassign $fill name master location orient status
-    set inst [odb::dbInst_create $block [$tech findMaster $master] $name]
-    $inst setOrient $orient
-    $inst setLocation {*}$location
-    if {[covered [$inst getBBox]]} {
-        odb::dbInst_destroy $inst
-        incr fill_removed
-    } else {
-        $inst setPlacementStatus $status
-        incr fill_back
-    }
-}
-filler_placement -prefix CAPTURE_HOLD_FILL_ $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
-puts "capture hold: $fill_removed fill cells removed under the new cells, $fill_back put back"
+puts "capture hold: [llength $new_cells] cells placed"
 
 # TOUCHED NETS
+# Every net on a cell that is new, or that legalization moved, loses its wires, so that the router draws it
+# again.
+set after [cell_states $block]
+set cells_changed {}
+set moved_most 0
+dict for {name state} $after {
+    if {![dict exists $before $name]} continue
+    set old [dict get $before $name]
+    if {$old eq $state} continue
+    lappend cells_changed $name
+    lassign [lindex $old 1] x0 y0
+    lassign [lindex $state 1] x1 y1
+    set moved_most [expr {max($moved_most, abs($x1 - $x0) + abs($y1 - $y0))}]
+}
 set touched {}
-foreach inst $new_cells {
-    foreach iterm [$inst getITerms] {
+foreach name [concat [lmap inst $new_cells { $inst getName }] $cells_changed] {
+    foreach iterm [[$block findInst $name] getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
         dict set touched [$net getName] $net
@@ -288,7 +230,6 @@ dict for {name net} $touched {
         odb::dbWire_destroy $wire
     }
 }
-global_route -start_incremental
 set report $reports/capture_hold_congestion.rpt
 file delete $report
 global_route -end_incremental -congestion_report_file $report
@@ -314,14 +255,7 @@ set marked [lsort -unique [lmap name [regexp -all -inline {net:\S+} [read $chann
 close $channel
 set marked_touched [lmap name $marked { expr {[dict exists $touched $name] ? $name : [continue]} }]
 
-# CHANGES
-set after [cell_states $block]
-set cells_changed {}
-dict for {name state} $after {
-    if {[dict exists $before $name] && [dict get $before $name] ne $state && ![string match *FILL* $name]} {
-        lappend cells_changed $name
-    }
-}
+# SUMMARY
 set summary [open $reports/capture_hold.summary w]
 puts $summary "hold_buffers $hold_buffers"
 puts $summary "padded_pins [dict size $padded]"
@@ -334,7 +268,7 @@ foreach {name reason} $refused {
     incr left
 }
 puts $summary "not_padded_pins $left"
-puts $summary "cells_changed [llength $cells_changed] ([lsort $cells_changed])"
+puts $summary [format "cells_moved %d, at most %.3f um" [llength $cells_changed] [ord::dbu_to_microns $moved_most]]
 puts $summary "touched_nets [dict size $touched]"
 puts $summary "router_violations [detailed_route_num_drvs]"
 puts $summary "router_violations_touched [llength $marked_touched]"
@@ -343,10 +277,6 @@ close $summary
 if {[llength $marked_touched]} {
     error "capture hold: router violations on touched nets $marked_touched, see $reports/capture_hold_route.drc"
 }
-if {[llength $cells_changed]} {
-    error "capture hold: [llength $cells_changed] start cells moved or changed: [lrange $cells_changed 0 9]"
-}
 
-write_db $::env(ECO_RESULT).odb
-write_def $::env(ECO_RESULT).def
-write_verilog $::env(ECO_RESULT).v
+write_db $::env(RESULTS_DIR)/5_3_capture_hold.odb
+write_def $::env(RESULTS_DIR)/5_3_capture_hold.def

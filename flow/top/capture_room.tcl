@@ -1,18 +1,18 @@
-set top_flow $::env(ECO_TOP_FLOW)
-set timing_corners $::env(CAPTURE_ROOM_CORNER)
-source $top_flow/corners.tcl
-read_db $::env(ECO_START)
+# One corner a session: with several loaded, the forwarded clocks' latency mixes the corners.
+set timing_corners $::env(ROOM_CORNER)
+source [file dirname [info script]]/corners.tcl
+read_db $::env(RESULTS_DIR)/5_2_scan_eco.odb
+read_spef -corner $timing_corners $::env(RESULTS_DIR)/5_2_scan_eco.spef
 set ::clock_tree_built 1
-source $top_flow/constraints.tcl
+source [file dirname [info script]]/constraints.tcl
 set_propagated_clock [all_clocks]
-read_spef -corner $timing_corners $::env(CAPTURE_SPEF)
 set block [ord::get_db_block]
 
 # FUNCTIONAL ROOM
 # The worst functional setup slack of each clock, and through every input pin of the top's cells, which the
 # hold stage reads before it pads a pin for the capture mode. A register's pins also name its clock. A pin
 # with no timed functional path is written as none.
-set table [open $::env(CAPTURE_ROOM) w]
+set table [open $::env(ROOM_TABLE) w]
 set register_clock {}
 foreach clock {pix_clk pclk refclk} {
     set paths [find_timing_paths -path_delay max -path_group $clock -group_path_count 1]
@@ -45,4 +45,4 @@ foreach inst [$block getInsts] {
     }
 }
 close $table
-puts "capture room: $count pins at $timing_corners written to $::env(CAPTURE_ROOM)"
+puts "capture room: $count pins at $timing_corners written to $::env(ROOM_TABLE)"
