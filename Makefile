@@ -65,9 +65,12 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_THREADS ?= 6
 
 # OWN CHECKS
+# The flat timing check runs every mode, capture at all three corners, and the capture check applies one
+# capture pulse to random scan states with the layout's delays.
 SIGNOFF_CHECKS := check-floorplan check-keepout check-scan-section check-scan-top check-unknown-section check-unknown-top \
-	check-vt-section check-vt-top check-reset-top check-port-skew check-flat-timing check-pll-ir check-scan-cells
-SIGNOFF_NETLISTS := CHECK_SECTION_NETLIST=$(SB)/6_final.v CHECK_TOP_NETLIST=$(TB)/6_final.v FLAT_CASES="func-SS func-FF shift-SS shift-FF"
+	check-vt-section check-vt-top check-reset-top check-port-skew check-flat-timing check-capture check-pll-ir \
+	check-scan-cells
+SIGNOFF_NETLISTS := CHECK_SECTION_NETLIST=$(SB)/6_final.v CHECK_TOP_NETLIST=$(TB)/6_final.v
 
 # $(call own_checks,CHECKS,SETTINGS)
 own_checks = for check in $(1); do \

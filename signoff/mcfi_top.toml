@@ -84,3 +84,10 @@ build = "python3 tests/faults/reset_spread.py build/top/6_final.v build/top/6_fi
 command = "make -s check-reset-top CHECK_TOP_NETLIST=build/top/6_final.v"
 says = "reach more than one register"
 needs = ["build/top/6_final.v"]
+
+[[fault]]
+name = "capture_mux_select_inverted"
+build = "python3 tests/faults/clock_mux_select_inverted.py build/top/6_final.v build/top/6_final.v"
+command = "make -s check-capture CHECKS_BUILD=build/checks-fault CHECK_TOP_NETLIST=build/top/6_final.v CHECK_SECTION_NETLIST=build/section/6_final.v CHECK_CAPTURE_METHODS=zero"
+says = "do not hold the state shifted in"
+needs = ["build/top/6_final.v", "build/section/6_final.v"]
