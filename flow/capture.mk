@@ -138,10 +138,10 @@ capture_picture_box_west := 100 200 200 300
 capture_picture_box_north := 500 450 650 509
 capture_picture_within = $(capture_picture_box_$(1))
 
-$(CB)/capture_%.png: $(CB)/6_final.def $(TOP_FLOW)/common/cells_picture.tcl
+$(CB)/capture_%.png: $(CB)/6_final.def $(TOP_FLOW)/top/cells_picture.tcl
 	@$(CAPTURE_ENV) PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_CELLS="$(call capture_picture_cells,$*)" \
 		PICTURE_WITHIN="$(call capture_picture_within,$*)" PICTURE_LIMIT=1000 PICTURE_MARGIN_UM=10 \
-		$(call view_run,$(TOP_FLOW)/common/cells_picture.tcl,$(CB)/logs/6_picture_$*.log)
+		$(call view_run,$(TOP_FLOW)/top/cells_picture.tcl,$(CB)/logs/6_picture_$*.log)
 	@test -s $@ || { tail -n 3 $(CB)/logs/6_picture_$*.log; echo "capture: no picture $@"; exit 1; }
 
 # PADDED PINS IN FUNCTIONAL MODE

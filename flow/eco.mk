@@ -97,9 +97,9 @@ $(EB)/6_final.gds: $(EB)/6_final.def $(TOP_SECTION_GDS) $(TOP_FLOW)/common/gds_m
 	@mv $@.tmp $@
 
 # The decode by the APB pins and the error gates by the register file, each in a picture of its own.
-$(EB)/eco_%.png: $(EB)/6_final.def $(TOP_FLOW)/common/cells_picture.tcl
+$(EB)/eco_%.png: $(EB)/6_final.def $(TOP_FLOW)/top/cells_picture.tcl
 	@$(ECO_ENV) PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_CELLS="apb_eco_$*_*" PICTURE_MARGIN_UM=3 \
-		$(call view_run,$(TOP_FLOW)/common/cells_picture.tcl,$(EB)/logs/6_picture_$*.log)
+		$(call view_run,$(TOP_FLOW)/top/cells_picture.tcl,$(EB)/logs/6_picture_$*.log)
 
 # SLACK BY CLOCK
 # The release's layout and the ECO's side by side, each with the flow's own extraction. Only pclk may move.

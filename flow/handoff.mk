@@ -15,12 +15,14 @@ HW := $(HB)/work
 HANDOFF_FLOW := $(HANDOFF_ROOT)/flow/handoff
 
 # LAYOUTS
-# Made by top-final and section-views, and only read here. The capture SDC goes with a capture ECO's layout
-# alone (a build folder named capture).
-HANDOFF_RELEASE ?= 2.0
+# Made by top-final and section-views, and only read here. The capture SDC goes with every layout that clocks
+# the capture cycle: the top flow's own from release 2.1 on, and release 1.2's ECO (a build folder named
+# capture), but not release 1.1's ECO (a build folder named eco).
+HANDOFF_RELEASE ?= 2.1
 HANDOFF_TOP_BUILD ?= $(HANDOFF_ROOT)/build/top
 HTB := $(HANDOFF_TOP_BUILD)
 HANDOFF_TOP_STAGE := $(notdir $(HTB))
+HANDOFF_CAPTURE := $(filter-out eco,$(HANDOFF_TOP_STAGE))
 HANDOFF_LAYOUTS := $(HTB)/6_final.odb $(HTB)/6_final.def $(HTB)/6_final.v $(HTB)/6_final.spef $(HTB)/6_final.gds \
 	$(SECTION_GDS) $(SB)/6_final.v $(SB)/6_final.spef $(SECTION_LEF) $(SECTION_VIEW_LIBS)
 
@@ -32,7 +34,7 @@ HANDOFF_COPIES := \
 	mcfi_top/mcfi_top.spef|$(HTB)/6_final.spef|$(HANDOFF_TOP_STAGE):6_final \
 	mcfi_top/mcfi_top.func.sdc|$(TOP_FUNC_SDC)|source \
 	mcfi_top/mcfi_top.shift.sdc|$(TOP_SHIFT_SDC)|source \
-	$(if $(filter capture,$(HANDOFF_TOP_STAGE)),mcfi_top/mcfi_top.capture.sdc|$(HANDOFF_ROOT)/constraints/mcfi_top.capture.sdc|source) \
+	$(if $(HANDOFF_CAPTURE),mcfi_top/mcfi_top.capture.sdc|$(HANDOFF_ROOT)/constraints/mcfi_top.capture.sdc|source) \
 	mcfi_section/mcfi_section.gds|$(SECTION_GDS)|section:6_gds \
 	mcfi_section/mcfi_section.lef|$(SECTION_LEF)|section:7_views \
 	$(foreach corner,ss tt ff,mcfi_section/mcfi_section_$(corner).lib|$(SB)/mcfi_section_$(corner).lib|section:7_views) \
@@ -40,7 +42,7 @@ HANDOFF_COPIES := \
 	mcfi_section/mcfi_section.spef|$(SB)/6_final.spef|section:6_final \
 	mcfi_section/mcfi_section.func.sdc|$(SECTION_FUNC_SDC)|source \
 	mcfi_section/mcfi_section.shift.sdc|$(SECTION_SHIFT_SDC)|source \
-	$(if $(filter capture,$(HANDOFF_TOP_STAGE)),mcfi_section/mcfi_section.capture.sdc|$(HANDOFF_ROOT)/constraints/mcfi_section.capture.sdc|source) \
+	$(if $(HANDOFF_CAPTURE),mcfi_section/mcfi_section.capture.sdc|$(HANDOFF_ROOT)/constraints/mcfi_section.capture.sdc|source) \
 	mcfi_section/mcfi_section.budgets.rst|$(HANDOFF_ROOT)/constraints/mcfi_section.budgets.rst|source \
 	disp_pll/disp_pll.lef|$(TOP_PLL_LEF)|source \
 	disp_pll/disp_pll_ss.lib|$(TOP_PLL_SS_LIB)|source \

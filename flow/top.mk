@@ -266,9 +266,9 @@ $(TOP_PICTURE): $(TOP_PLACED_DEF) $(TOP_FLOW)/common/picture.tcl
 TOP_TEST_PICTURES := $(TB)/mcfi_top_test_clock.png $(TB)/mcfi_top_capture_hold.png
 top_picture_cells = $(if $(filter %test_clock.png,$(1)),test_*,capture_hold_*)
 
-$(TOP_TEST_PICTURES): $(TB)/mcfi_top_%.png: $(TOP_FINAL_DEF) $(TOP_FLOW)/common/cells_picture.tcl
+$(TOP_TEST_PICTURES): $(TB)/mcfi_top_%.png: $(TOP_FINAL_DEF) $(TOP_FLOW)/top/cells_picture.tcl
 	$(call top_timed,6_picture_$*,PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_CELLS="$(call top_picture_cells,$@)" \
-	PICTURE_LIMIT=2000 PICTURE_MARGIN_UM=10 $(call view_run,$(TOP_FLOW)/common/cells_picture.tcl,$(TB)/logs/6_picture_$*.log))
+	PICTURE_LIMIT=2000 PICTURE_MARGIN_UM=10 $(call view_run,$(TOP_FLOW)/top/cells_picture.tcl,$(TB)/logs/6_picture_$*.log))
 	@test -s $@ || { tail -n 3 $(TB)/logs/6_picture_$*.log; echo "top: no picture $@"; exit 1; }
 
 # FEED POINTS

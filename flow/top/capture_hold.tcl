@@ -51,7 +51,8 @@ puts "capture hold: functional room of [dict size [dict get $room ss]] pins read
 # its deficit at every corner with the cells' least delays, in the mix of hold_cells that costs functional
 # setup least. The chain goes in front of the path's last input pin whose functional setup slack, less all
 # padding there at the cells' greatest delays, stays at least hold_room at every corner and above the worst
-# slack of the endpoint's clock at SS, so that no functional setup figure moves. A path whose whole chain fits
+# slack of the endpoint's clock at SS, so that no functional setup figure moves. Where the chain for the
+# margin fits nowhere, the shorter chain that only closes the miss is tried. A path whose whole chain fits
 # nowhere gets none, since a part of it would spend functional slack and close nothing. It stays as it is and
 # is reported. Later rounds take what the estimates left.
 set margin $test_clock(hold_margin)
@@ -124,25 +125,30 @@ for {set round 1} {$round <= $test_clock(hold_rounds)} {incr round} {
         set end [get_property $path endpoint]
         set end_name [get_full_name $end]
         set domain [expr {[dict exists $pin_clock $end_name] ? [dict get $pin_clock $end_name] : "-"}]
-        set deficits {}
+        set slacks {}
         foreach corner $corners {
             set worst [lindex [find_timing_paths -to $end -path_delay min -corner $corner -group_path_count 1] 0]
-            dict set deficits $corner [expr {$worst eq "" ? 0 : max(0, $margin - [get_property $worst slack])}]
+            dict set slacks $corner [expr {$worst eq "" ? 1e9 : [get_property $worst slack]}]
         }
-        set chain [chain_for $deficits]
-        if {![llength $chain]} continue
+        # The chain aims at the margin, or, where that chain fits nowhere, at no miss.
         set spot ""
-        foreach point [lreverse [lrange [get_property $path points] 1 end]] {
-            set name [get_full_name [get_property $point pin]]
-            if {![dict exists $pin_clock $name]} continue
-            # The port buffers are kept as they are, so no chain goes in front of one.
-            if {[[$block findInst [get_full_name [get_property [get_property $point pin] instance]]] isDoNotTouch]} continue
-            set cells [concat [expr {[dict exists $padded $name] ? [dict get $padded $name] : {}}] $chain]
-            if {[has_room $name $domain $cells]} {
-                set spot $name
-                break
+        foreach aim [list $margin 0] {
+            set chain [chain_for [dict map {corner slack} $slacks { expr {max(0, $aim - $slack)} }]]
+            if {![llength $chain]} break
+            foreach point [lreverse [lrange [get_property $path points] 1 end]] {
+                set name [get_full_name [get_property $point pin]]
+                if {![dict exists $pin_clock $name]} continue
+                # The port buffers are kept as they are, so no chain goes in front of one.
+                if {[[$block findInst [get_full_name [get_property [get_property $point pin] instance]]] isDoNotTouch]} continue
+                set cells [concat [expr {[dict exists $padded $name] ? [dict get $padded $name] : {}}] $chain]
+                if {[has_room $name $domain $cells]} {
+                    set spot $name
+                    break
+                }
             }
+            if {$spot ne ""} break
         }
+        if {![llength $chain]} continue
         if {$spot eq ""} {
             dict set refused $end_name [format "no pin with room for %d cells, functional setup slack %s ps at the endpoint, %.1f ps in capture, from %s" \
                 [llength $chain] [expr {[dict exists $room ss $end_name] ? [dict get $room ss $end_name] : "unknown"}] \

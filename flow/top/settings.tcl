@@ -153,12 +153,12 @@ array set test_clock {
     }
     trim_buffer BUFx12f_ASAP7_75t_L
     trim_rounds 10
-    hold_margin 10
+    hold_margin 15
     hold_room 30
     hold_rounds 10
     hold_cells {
         HB4xp67_ASAP7_75t_R {125 80 55} {69 47 34}
-        BUFx2_ASAP7_75t_L {33 23 18} {22 16 12}
+        BUFx2_ASAP7_75t_SL {21 15 12} {14 10 9}
     }
 }
 
