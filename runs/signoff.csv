@@ -18,19 +18,19 @@ mcfi_top,bench_cycles,39102
 mcfi_top,bench_pixels_per_cycle,2
 mcfi_top,bench_steady_end_ns,33747.1
 mcfi_top,bench_steady_start_ns,3473.8
-mcfi_top,cell_area_um2,2389.36
+mcfi_top,cell_area_um2,2528.8
 mcfi_top,core_area_um2,515864
 mcfi_top,die_area_um2,516961
 mcfi_top,excepted_endpoints,3993
 mcfi_top,exceptions,36
-mcfi_top,hold_slack_ns,-1.10093
+mcfi_top,hold_slack_ns,0.007188
 mcfi_top,max_delays_ns,52.879
 mcfi_top,period_ns,5
-mcfi_top,power_mw,1038.13
-mcfi_top,setup_slack_ns,0.028638
+mcfi_top,power_mw,1038.26
+mcfi_top,setup_slack_ns,0.026421
 mcfi_top,synth_cells,7714
 mcfi_top,timed_endpoints,24049
-mcfi_top,wire_length_um,619266
+mcfi_top,wire_length_um,619259
 mcfi_top_eco,bench_cycles,39107
 mcfi_top_eco,bench_pixels_per_cycle,2
 mcfi_top_eco,bench_steady_end_ns,33677.2

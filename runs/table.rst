@@ -381,3 +381,54 @@ without taps. Each run has its own record in this folder.
      - none
      - 0 markers in its draw
      - 18,750 / 2,389
+   * - top-t1
+     - release 2.1's first top layout (db8202f): test clock trunk and legs, BUFx2 (LVT) capture hold chains;
+       sign-off with the layout and timing groups alone
+     - top
+     - routed, 0 router violations; partial sign-off: capture hold fails on 31 port registers, the rest passes
+     - +26.4
+     - 0
+     - +12.9 func at FF; capture -72.9 at SS, -64.2 at FF
+     - none
+     - not run
+     - 19,820 / 2,492
+   * - exp-1
+     - top-t1 with SLVT BUFx2 chains at a 10 ps margin, a build folder of its own
+     - top
+     - routed, 0 router violations; the flow's timing only
+     - +26.2 (flow)
+     - 0
+     - capture +10.7 at SS, +2.8 at FF (flow)
+     - none
+     - not run
+     - 20,174 / not kept
+   * - exp-2
+     - exp-1 at a 20 ps margin
+     - top
+     - routed; the flow's timing only
+     - +25.9 (flow)
+     - 0
+     - capture -60.6 at SS on 15 unpadded port registers (flow)
+     - none
+     - not run
+     - 20,484 / not kept
+   * - top-signoff-9
+     - release 2.1 (747d3c4), ``make top-final``, whole sign-off with ``--record``
+     - top
+     - routed, 0 router violations; SIGNOFF PASS
+     - +26.4
+     - 0
+     - +14.9 func, +15.8 shift, +7.2 capture at FF
+     - none
+     - 0 markers in its draw
+     - 20,322 / 2,529
+   * - section-signoff-6
+     - release 2.0's partition layout at 747d3c4, whole sign-off with ``--record``
+     - partition
+     - routed; SIGNOFF PASS
+     - +38.6
+     - 0
+     - +11.3 at FF
+     - none
+     - 0 markers in its draw (release 2.0's run)
+     - 16,704 / 2,728
