@@ -246,8 +246,10 @@ The plan of release 1.2, which adds the capture mode as an ECO of release 1.1,
 was reviewed before the ECO was laid out and found C-1 to C-4. Their fixes are
 part of *Chamois-MCFI design specification*, section Clocks and modes, and of
 the ECO (*ECO-2*), whose scripts run at commit 3419249. Release 1.2 was not
-released, and release 2.0's layout has no capture clocking, so C-1 and C-3 are
-open there and the capture runs named below apply to the ECO's layout alone.
+released. From release 2.1 the top flow builds the fixes of C-1 itself: the legs
+with the clock tree, on a trunk of test_clk's own, and the hold cells on the
+routed top (*Release-2.1*), and the capture runs named below, which cover C-1
+and C-3, apply to its layout.
 
 ====  ============================  ========  ===============================  ====================================
 id    failing case                  severity  fix                              covered by

@@ -16,7 +16,12 @@ Figures below name the run that measured them. The runs are recorded in
 Releases
 ========
 
-Release 2.0 is a new layout of both levels from a repaired RTL. Its changes
+Release 2.1 is a new layout of the top that times the scan capture cycle (see
+Clocks and modes). Its RTL, pins, pin order and outline are release 2.0's, and
+so is the partition with every view of it; the top's views are new, and the
+hand-off now holds the capture SDC of both levels.
+
+Release 2.0 was a new layout of both levels from a repaired RTL. Its changes
 at the ports and registers, each specified in *Chamois-MCFI ports and
 registers*, are these:
 
@@ -37,10 +42,9 @@ registers*, are these:
 Release 2.0 also keeps release 1.1's APB rule, under which an access to a word
 address that no register uses completes with ``apb_pslverr`` 1. Its pins, pin
 order and outline are those of release 1.1, so the chip's floorplan needs no
-change, but every view of both levels is new. Release 1.0 is the first
-signed-off layout and release 1.1 an ECO of it. Release 1.2, an ECO of release
-1.1 that times the scan capture cycle, was not released, and release 2.0 does
-not time that cycle (see Clocks and modes).
+change. Release 1.0 is the first signed-off layout and release 1.1 an ECO of it.
+Release 1.2, an ECO of release 1.1 that timed the scan capture cycle, was not
+released, and release 2.0 did not time that cycle.
 
 Views
 =====
@@ -56,7 +60,7 @@ folder            content
 ``mcfi_top``      GDS with the eight partitions merged, LEF, Liberty at SS
                   (0.63 V, 100 C), TT (0.7 V, 25 C) and FF (0.77 V, 0 C), routed
                   netlist with the partitions as instances, SPEF, and the SDC of
-                  the func and shift modes
+                  the func, shift and capture modes
 ``mcfi_section``  the same set for the partition, and its port budgets
 ``disp_pll``      the PLL's LEF, Liberty at the three corners and simulation model
 ================  ================================================================
@@ -154,11 +158,15 @@ is 1 (4 ns in and out of the 10 ns period). ``pix_clk_out`` then carries
 test_clk. The SDC of each mode states this as case analysis.
 
 The capture cycle of a scan test (``test_mode`` 1, ``scan_en`` 0, one test_clk
-pulse) is not timed in release 2.0. In it the pclk and refclk trees clock well
-ahead of the pix tree, so crossings from pclk and refclk take the new value,
-and stuck-at patterns that capture across those crossings can fail on the
-tester. Pattern generation should mask the flops behind them until a release
-times the capture cycle.
+pulse) is timed from release 2.1. test_clk reaches the pix mux through a trunk
+of its own, and the pclk and refclk muxes take it from legs on taps of the pix
+trunk, so the three trees carry one edge, and delay cells in front of register
+inputs cover what the derates leave. In release-2.1's sign-off, capture hold
+is +13.9 ps at SS, +15.4 ps at TT and +7.2 ps at FF, and every crossing between
+the trees meets it; flat timing of both levels puts the mean test clock arrival
+of the pclk tree within 34 ps of the pix tree's at every corner, and that of the
+refclk tree about 58 ps ahead. Patterns need no mask for the crossings between
+the trees.
 
 Each partition holds 508 flops that take SRAM read data at the capture edge,
 4,064 in the block: 480 bits of the window banks' tile registers (60 of each
@@ -182,23 +190,25 @@ after the edge at the pin.
 ============  ==============  ==================  ==================  ========================
 neighbour     clock           block inputs        block outputs       worst slack at the block
 ============  ==============  ==================  ==================  ========================
-fetch engine  pix_clk_out[0]  src_valid,          src_ready, 420 ps   setup +44.1 ps,
-                              src_data, 460 ps    before the edge     hold +15.1 ps
+fetch engine  pix_clk_out[0]  src_valid,          src_ready, 420 ps   setup +48.1 ps,
+                              src_data, 460 ps    before the edge     hold +76.3 ps
                               after the edge
-estimator     pix_clk_out[1]  mv_valid, mv_data,  mv_ready, 300 ps    setup +100.8 ps,
-                              300 ps                                  hold +14.8 ps
-panel         pix_clk_out[2]  sec_ready, 380 ps   sec_valid,          setup +73.3 ps,
-                                                  sec_data, 380 ps    hold +31.2 ps
+estimator     pix_clk_out[1]  mv_valid, mv_data,  mv_ready, 300 ps    setup +33.7 ps,
+                              300 ps                                  hold +74.5 ps
+panel         pix_clk_out[2]  sec_ready, 380 ps   sec_valid,          setup +27.3 ps,
+                                                  sec_data, 380 ps    hold +54.8 ps
 ============  ==============  ==================  ==================  ========================
 
 The slack is the worst of the interface's inputs and outputs in flat timing of
-both levels in release-2.0, setup at SS and hold at FF.
+both levels in release-2.1, setup at SS and hold at FF. The source inputs'
+hold grew from release 2.0's +15.1 ps with the capture hold cells in front of
+their registers.
 
 The neighbour's insertion delay behind the pin is part of its share, and it
 covers that delay in its hold timing as well. The edge at each pin also lies
 within 42 ps of the mean clock arrival at the port registers of its interface
-at SS, TT and FF (19.1 ps at worst, ``pix_clk_out[0]`` at SS, in the port skew
-check of release-2.0), which is the window that the neighbours plan their own
+at SS, TT and FF (16.6 ps at worst, ``pix_clk_out[0]`` at SS, in the port skew
+check of release-2.1), which is the window that the neighbours plan their own
 trees against.
 
 pix_clk_out stops while the PLL is disabled and may run outside its constraint
@@ -256,13 +266,13 @@ The static drop limit of 2% per rail is split between the levels:
 ==============  =======  ===============================  ======================
 level           share    measured VDD / VSS               run
 ==============  =======  ===============================  ======================
-partition       0.5%     0.285% / 0.257%                  release-2.0
-top             1.5%     1.057% (7.40 mV) / 1.095%        release-2.0
-                         (7.66 mV)
+partition       0.5%     0.285% / 0.257%                  release-2.1
+top             1.5%     1.020% (7.14 mV) / 1.130%        release-2.1
+                         (7.91 mV)
 ==============  =======  ===============================  ======================
 
 The block draws 1,038 mW in the workload, the eight partitions included
-(release-2.0).
+(release-2.1).
 
 
 PLL
@@ -273,7 +283,7 @@ The ring holds no cells, and on M1 to M7 no wire except the PLL's own nets,
 which leave through its west side. Chip-level wiring must not enter the ring on
 M1 to M7 either. The PLL's core supply is on its own M8 pins, which the block's
 M9 straps reach. It draws 12 mA, and its static drop at those pins must stay
-within 1% (0.888% on VDD and 0.118% on VSS in release-2.0).
+within 1% (0.888% on VDD and 0.118% on VSS in release-2.1).
 
 The enable and the 11 divider bits are sampled on refclk with 150 ps of setup
 and 60 ps of hold, and the divider may only change while the PLL is disabled.
@@ -294,14 +304,13 @@ They count from the mean clock arrival at the partition's registers, and
 817 ps that the cycle leaves after the setup uncertainty, the top's wire along
 the spine gets 330 ps, and the partition keeps 65 ps of margin beyond its own
 worst input path. The partition's sign-off and the flat timing of both levels
-hold these budgets (flat timing in release-2.0: setup +26.2 ps at SS and hold
-+12.3 ps at FF in func mode).
+hold these budgets (flat timing in release-2.1: setup +22.2 ps at SS and hold
++12.4 ps at FF in func mode).
 
 
 Known weaknesses
 ================
 
-* The capture cycle of a scan test is not timed (Clocks and modes).
 * The SRAMs have typical-only timing and power views, derated by 10% at SS and
   FF, so the bank read slack, the SRAM power and the drop they cause are
   estimates.
@@ -311,9 +320,12 @@ Known weaknesses
   their first table point only, and at SS and FF, not at TT (*Views-1*).
 * Sign-off's DRC deck checks a sample of windows that favours windows with
   logic cells: 1,041 of the top's 5,202 and 83 of the partition's 414 in each
-  draw, without a marker in release-2.0. Earlier releases' layouts had further
-  draws (every partition window at least once, *Drc-seeds-4*), but release
-  2.0's layouts are new and have had one draw each. The SRAMs are black boxes
-  there.
+  draw, without a marker in release-2.1 (the top) and release-2.0 (the
+  partition, unchanged since). Earlier releases' layouts had further draws
+  (every partition window at least once, *Drc-seeds-4*), but these layouts
+  have had one draw each. The SRAMs are black boxes there.
+* In capture the refclk tree lies about 58 ps ahead of the pix tree at every
+  corner (flat timing, release-2.1), where the layout's trim aimed within
+  16 ps; its crossings meet hold with the hold cells.
 * The drop from the chip's supply to the feed points is not part of the block's
   analysis.

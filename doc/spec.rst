@@ -478,12 +478,13 @@ functional ports have 4 ns of the cycle in and out, counted from the mean
 register arrival, because on the chip the neighbours' scan flops drive and
 capture the functional ports in this cycle.
 
-The layout does not yet balance the three trees in this mode. In release 2.0
-the pclk tree clocks about 1.07 ns and the refclk tree about 0.57 ns ahead of
-the pix tree at SS, so capture hold fails on the crossings between them and on
-the APB outputs, and the capture cycle is not signed off. Release 1.2, an ECO of
-release 1.1 that was not released, brought the trees within 31 ps of each other
-by taking the pclk and refclk muxes' test clock from a tap of the pix trunk.
+The layout balances the three trees in this mode. test_clk reaches the pix mux
+through a trunk of its own, and the pclk and refclk muxes take their test clock
+from legs on taps of the pix trunk. Each leg starts with a gate that passes the
+tap only while ``test_mode`` is 1, so in functional mode the muxes' test inputs
+stay at 0. The legs are trimmed with delay buffers against the pix tree, and
+delay cells in front of register inputs cover what the derates of the uncommon
+clock paths leave, each only where the functional setup slack keeps its margin.
 At-speed capture is out of scope, because it needs the PLL and an
 on-chip clock controller, which this block does not have.
 
@@ -624,10 +625,10 @@ the port registers of its interface, and is held to the same 42 ps around their
 mean at SS and at FF. The stream ports are timed from the edge at that pin, so
 the offset between the pin and the registers is part of every port path.
 
-In release 2.0's layout every port register lies within 32.0 ps of the mean of
-all port registers at SS, 30.3 ps at TT and 29.0 ps at FF, and each forwarded
-pin within 19.1 ps, 7.4 ps and 7.6 ps of its interface's registers (port skew
-check, *Release-2.0*).
+In release 2.1's layout every port register lies within 37.9 ps of the mean of
+all port registers at SS, 30.6 ps at TT and 31.8 ps at FF, and each forwarded
+pin within 16.6 ps, 4.4 ps and 4.6 ps of its interface's registers (port skew
+check, *Release-2.1*).
 The tree aims the source port registers 18 ps ahead of the others, and sign-off
 holds every port register within 42 ps of the mean of all of them.
 
