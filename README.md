@@ -9,11 +9,18 @@ registers and the display PLL `disp_pll`, on an L-shaped die in ASAP7.
 
 ![Top level after routing: eight partitions, the spine between the rows, the PLL at the south-east corner, the notch kept empty](runs/pictures/mcfi_top_routed.png)
 
-**Release 2.0 is a new layout of both levels from a repaired RTL, and its capture cycle is not
-signed off.** It repairs five faults of release 1.1's RTL that runs at the top's ports showed (D-1 to
-D-5 in `doc/design_review.rst`, run record `runs/release-2.0.rst`), and it keeps release 1.1's APB rule,
-under which an unused word address answers with `apb_pslverr` 1. *Chamois-MCFI ports and registers*
-states the changes that the repairs make at the ports and registers:
+**Release 2.1 gives SIGNOFF PASS at both levels, the top's scan capture cycle included.** It lays
+out the top again from release 2.0's RTL with the capture clocking built into the top flow: test_clk
+takes a trunk of its own to the pix clock mux, the pclk and refclk muxes take their test clock from
+legs on taps of the pix trunk, a stage trims the legs in capture mode, and a stage on the routed top
+puts delay cells in front of the register inputs that still come near capture hold, where the
+functional setup slack has room (run record `runs/release-2.1.rst`). The RTL, the pins and the
+partition with every view of it are release 2.0's.
+
+Release 2.0 repaired five faults of release 1.1's RTL that runs at the top's ports showed (D-1 to D-5
+in `doc/design_review.rst`, `runs/release-2.0.rst`), and kept release 1.1's APB rule, under which an
+unused word address answers with `apb_pslverr` 1. *Chamois-MCFI ports and registers* states the
+changes that the repairs made at the ports and registers:
 - every quad of a frame is computed with that frame's PHASE, also the last quad of a frame that the
   next frame follows at once;
 - after `presetn` a PLL_CTRL write with enable 1 is refused until the PLL has been seen stopped with
@@ -25,61 +32,67 @@ states the changes that the repairs make at the ports and registers:
 - each reset is taken by one decision flop at the first edge of its clock, and the stream ports close
   on the second pix_clk edge, all on one edge.
 
-The partition gives SIGNOFF PASS. The top passes every group but three items of its capture mode,
-which the locked limits ask for and this layout does not clock for: in capture the pclk and refclk
-trees clock 1.07 ns and 0.57 ns ahead of the pix tree at SS, so capture hold fails by up to 1.10 ns.
-Those items stand in `signoff/pending`, so the top's run ends in SIGNOFF OPEN and a `--release` run
-cannot pass. Every own check passes on the release layouts. The partition's whole run gave SIGNOFF PASS (29 passed) and the top's SIGNOFF OPEN (28 passed, open only on the listed capture items), both with `--record` (`runs/signoff.csv`). The figures below come
-from the layouts that commit 9386b2a builds, in the whole sign-off runs of that commit (routed DEF MD5
-e14c67d4... for the partition and e4765be8... for the top, the same from a clean clone).
+Release 2.0's layout had no capture clocking, so its top stayed SIGNOFF OPEN on capture hold (-1101 ps
+at SS). In release 2.1 the partition's whole run gave SIGNOFF PASS (29 passed) and the top's SIGNOFF
+PASS (30 passed), both with `--record` (`runs/signoff.csv`) and without `--release`; `signoff/pending`
+is empty, and every own check passes on the release layouts, the flat timing check's three capture
+cases and the capture check among them. The figures below come from the layouts that commit 747d3c4
+builds, in the whole sign-off runs of that commit (routed DEF MD5 e14c67d4... for the partition, as in
+release 2.0, and 18caf687... for the top, the same from a second build folder). Later commits change
+only documents, run records and pictures.
 
-Earlier releases: release 1.0 is commit 3d81d80 (`runs/release-1.0.rst`), and release 1.1, an ECO of
-release 1.0's routed top, is commit 9b39d07 (`runs/release-1.1.rst`). Release 1.2, an ECO of release
-1.1 that times the capture cycle, was laid out but not released (`runs/eco-2.rst`). The ECOs' patches,
-scripts and configurations stay in the tree and are no longer built: `eco/`, `flow/eco/`,
-`flow/eco.mk`, `flow/capture.mk`, `signoff/mcfi_top_eco.toml`, `signoff/mcfi_top_capture.toml` and
-`designs/mcfi_top_eco.json` run at commit 3419249, where `make eco-final` builds release 1.1 on release
-1.0's routed top and `make capture-final` builds release 1.2 on release 1.1's.
+Earlier releases: release 1.0 is commit 3d81d80 (`runs/release-1.0.rst`), release 1.1, an ECO of
+release 1.0's routed top, is commit 9b39d07 (`runs/release-1.1.rst`), and release 2.0 is commit
+b346a15 (`runs/release-2.0.rst`). Release 1.2, an ECO of release 1.1 that timed the capture cycle, was
+laid out but not released (`runs/eco-2.rst`). The ECOs' patches, scripts and configurations stay in the
+tree and are no longer built: `eco/`, `flow/eco/`, `flow/eco.mk`, `flow/capture.mk`,
+`signoff/mcfi_top_eco.toml`, `signoff/mcfi_top_capture.toml` and `designs/mcfi_top_eco.json` run at
+commit 3419249, where `make eco-final` builds release 1.1 on release 1.0's routed top and `make
+capture-final` builds release 1.2 on release 1.1's. Release 1.2's room and hold scripts have since moved
+into the top flow (`flow/top/capture_room.tcl`, `flow/top/capture_hold.tcl`).
 
 ## Targets and results
 
-Every figure comes from release-2.0, the whole sign-off runs of both levels on commit 9386b2a
-(`runs/release-2.0.rst`), unless its row names another run. Slack is at SS (0.63 V, 100 C) with 5% OCV
+Every figure comes from release-2.1, the whole sign-off runs of both levels on commit 747d3c4
+(`runs/release-2.1.rst`), unless its row names another run. The partition's layout is release 2.0's, and
+its run of 747d3c4 gave the same figures as release 2.0's. Slack is at SS (0.63 V, 100 C) with 5% OCV
 unless a corner is named; hold is at FF (0.77 V, 0 C). SRAM timing, power and IR rest on the SRAMs'
 typical-only views and are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| throughput | 2 pixels per cycle | 2.000 pixels per cycle in the workload | release-2.0 |
+| throughput | 2 pixels per cycle | 2.000 pixels per cycle in the workload | release-2.1 |
 | quad latency, first fetch to partition port | at most 30 cycles | 28 cycles by the pipeline; every partition bench run asserts at most 62 cycles from a row start (two slots of wait, then 30) and measured 41 to 52 | release-2.0 (bench) |
-| partition setup at 842 ps | slack >= 0 | +38.6 ps | release-2.0 |
-| partition hold | slack >= 0 | +11.3 ps | release-2.0 |
-| partition static IR drop | 0.5% (share of 2%) | 0.285% VDD, 0.257% VSS | release-2.0 |
-| partition utilization, die area | 52%, at most 40,000 um2 | 52.6%, 39,742 um2 | release-2.0 |
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, the capture mode included | release-2.0 |
-| partition DRC | no marker | 0 markers judged in 83 of its 414 windows (one draw) | release-2.0 |
-| top setup, func and shift | slack >= 0 | +28.6 ps at SS (func) | release-2.0 |
-| top hold, func and shift | slack >= 0 | +14.8 ps func, +18.0 ps shift, at FF | release-2.0 |
-| top capture hold | slack >= 0 | -1101 ps at SS on 227 endpoints, and APB outputs -846 ps, open (`signoff/pending`) | release-2.0 |
-| stream ports from the forwarded clocks, flat | slack >= 0 | setup at SS: src +44.1, mv +100.8, sec +73.3 ps; hold at FF: src +15.1, mv +14.8, sec +31.2 ps | release-2.0 (flat timing) |
-| flat timing across both levels | slack >= 0 | func SS setup +26.2 ps, func FF hold +12.3 ps, shift SS hold +28.2 ps, shift FF hold +16.1 ps | release-2.0 (flat timing) |
-| reset assertion | one register decides each domain's reset | each of the 4 asynchronously cleared first stages feeds its decision flop alone (release 1.1: 14 to 107 registers) | release-2.0 (own check) |
-| top routing and DRC | no violation | 0 router violations; 0 DRC markers judged in 1,041 of 5,202 windows (one draw) | release-2.0 |
-| top electrical (slew, capacitance, port buffers) | Liberty and SDC limits | no pin over, every port behind a buffer | release-2.0 |
-| top static IR drop | 1.5% | 1.06% VDD (7.40 mV), 1.09% VSS (7.66 mV) at 1,038 mW | release-2.0 |
-| PLL pin drop | 1% | 0.888% VDD, 0.118% VSS | release-2.0 (own check) |
-| top die area | at most 520,000 um2 | 516,961 um2 | release-2.0 |
-| top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 groups pass, and slack and clocks are open only on the three capture items in `signoff/pending` | release-2.0 |
-| port-register skew | within 42 ps of the mean | 32.0 ps at worst (src, SS) | release-2.0 (clocks, own check) |
-| forwarded clock pins | within 42 ps of their interface's port registers | 19.1 ps at worst (pix_clk_out[0], SS) | release-2.0 (own check) |
-| coverage, lines and branches | 90% | top 99.8% and 99.7%, partition 100% and 100% | release-2.0 |
-| mutants caught, all and control | 85% and 70% | top 30/30 and 20/20, partition 30/30 and 19/20 | release-2.0 |
-| outline | L-shape, 2:1 bounding box | 1016.82 x 508.41 um, notch 40% by 50% | release-2.0 (floorplan check) |
-| channels between partitions | at most 12 um | within the limit | release-2.0 (floorplan check) |
-| PLL keep-out, notch | no cells, no foreign wires on M1-M7 | none (15 PLL nets cross the ring) | release-2.0 (own check) |
-| SLVT share | at most 32% of cells | partition 5.7%, top 23.0%, overall 7.9% | release-2.0 (own check) |
-| cells | 26,000 per partition, 14,000 top (estimates) | 16,704 per partition, 18,750 top, 152,382 in all | release-2.0 |
-| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | 24 files from release 2.0's layouts on a clean clone of 9386b2a; abstract check PASS, sampled model arcs within 1.0 ps of the routed timing | release-2.0 |
+| partition setup at 842 ps | slack >= 0 | +38.6 ps | release-2.1 |
+| partition hold | slack >= 0 | +11.3 ps | release-2.1 |
+| partition static IR drop | 0.5% (share of 2%) | 0.285% VDD, 0.257% VSS | release-2.1 |
+| partition utilization, die area | 52%, at most 40,000 um2 | 52.6%, 39,742 um2 | release-2.1 |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, the capture mode included | release-2.1 |
+| partition DRC | no marker | 0 markers judged in 83 of its 414 windows (one draw, release 2.0's layout) | release-2.0 |
+| top setup, func, shift and capture | slack >= 0 | +26.4 ps at SS (func) | release-2.1 |
+| top hold, func and shift | slack >= 0 | +14.9 ps func, +15.8 ps shift, at FF | release-2.1 |
+| top capture hold | slack >= 0 | +13.9 ps at SS, +15.4 ps at TT, +7.2 ps at FF; every crossing between the trees met | release-2.1 |
+| capture trees, flat | one clock on all three trees | mean test clock arrival of the pclk tree within 34 ps of the pix tree's at every corner, the refclk tree's about 58 ps ahead | release-2.1 (flat timing) |
+| stream ports from the forwarded clocks, flat | slack >= 0 | setup at SS: src +48.1, mv +33.7, sec +27.3 ps; hold at FF: src +76.3, mv +74.5, sec +54.8 ps | release-2.1 (flat timing) |
+| flat timing across both levels | slack >= 0 | func SS setup +22.2 ps, func FF hold +12.4 ps, shift SS hold +32.2 ps, shift FF hold +15.9 ps, capture hold +13.3, +15.7 and +7.3 ps at SS, TT and FF | release-2.1 (flat timing) |
+| capture function with the layout's delays | every flop as the RTL | 6 patterns through the chains without delays and 32 with the SS delays, 38 of 38 equal | release-2.1 (capture check) |
+| reset assertion | one register decides each domain's reset | each of the 4 asynchronously cleared first stages feeds its decision flop alone (release 1.1: 14 to 107 registers) | release-2.1 (own check) |
+| top routing and DRC | no violation | 0 router violations; 0 DRC markers judged in 1,041 of 5,202 windows (one draw) | release-2.1 |
+| top electrical (slew, capacitance, port buffers) | Liberty and SDC limits | no pin over, every port behind a buffer | release-2.1 |
+| top static IR drop | 1.5% | 1.02% VDD (7.14 mV), 1.13% VSS (7.91 mV) at 1,038 mW | release-2.1 |
+| PLL pin drop | 1% | 0.888% VDD, 0.118% VSS | release-2.1 (own check) |
+| top die area | at most 520,000 um2 | 516,961 um2 | release-2.1 |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 groups, the capture mode included | release-2.1 |
+| port-register skew | within 42 ps of the mean | 38.8 ps at worst (mv, SS, sign-off); 37.9 ps in the own check | release-2.1 (clocks, own check) |
+| forwarded clock pins | within 42 ps of their interface's port registers | 16.6 ps at worst (pix_clk_out[0], SS) | release-2.1 (own check) |
+| coverage, lines and branches | 90% | top 99.8% and 99.7%, partition 100% and 100% | release-2.1 |
+| mutants caught, all and control | 85% and 70% | top 30/30 and 20/20, partition 30/30 and 18/20 (control mutants 102 and 106 survive) | release-2.1 |
+| outline | L-shape, 2:1 bounding box | 1016.82 x 508.41 um, notch 40% by 50% | release-2.1 (floorplan check) |
+| channels between partitions | at most 12 um | within the limit | release-2.1 (floorplan check) |
+| PLL keep-out, notch | no cells, no foreign wires on M1-M7 | none (15 PLL nets cross the ring) | release-2.1 (own check) |
+| SLVT share | at most 32% of cells | partition 5.7%, top 26.2%, overall 8.4% | release-2.1 (own check) |
+| cells | 26,000 per partition, 14,000 top (estimates) | 16,704 per partition, 20,322 top (1,505 of them capture hold cells), 153,954 in all | release-2.1 |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | 26 files, the capture SDC of both levels among them; abstract check PASS, sampled model arcs within 1.1 ps of the routed timing | release-2.1 |
 
 ## What is closed and what is open
 
@@ -90,37 +103,40 @@ Closed:
   twelve runs each, among them the runs that fail on release 1.1's RTL (`+case=phase_change` on the
   partition, `pll_presetn`, `config_reset` and `handshake_presetn` at the top); coverage and mutants at
   both levels, all in CI.
-- Both levels through routing, GDS, extraction and views from that RTL, reproduced exactly from a clean
-  clone, with the partition at SIGNOFF PASS (capture mode included) and the top passing every group
-  but its capture items. The top's stream ports are timed from the forwarded clocks `pix_clk_out[0]`
-  to `[2]` at every corner, in sign-off and in flat timing.
+- Both levels through routing, GDS, extraction and views, both at SIGNOFF PASS with the capture mode.
+  The top flow builds the capture clocking itself: a test_clk trunk, legs from the pix trunk to the
+  pclk and refclk muxes, a trim of the legs in capture mode, and capture hold cells on the routed top.
+  The top's stream ports are timed from the forwarded clocks `pix_clk_out[0]` to `[2]` at every corner,
+  in sign-off and in flat timing.
 - The reset crossing entry names the synchronizers' first stages alone, and `make check-reset-top`
   shows that each asynchronously cleared register feeds one decision flop; both fail on release 1.1's
   netlist, and the check fails on its fault too.
-- The partition's `scan_en` port drives buffers alone, which closes the capture item that release 1.2
-  left open.
 - The shift mode's false path to the scan flops' D pins has an equivalence proof: every scan flop type
   of the routed netlists loads SI with scan enable tied high, and the same proof fails with scan enable
   tied low (`make check-scan-cells`, `make fault-scan-cells`).
-- Own checks on the release layouts: floorplan and chain tracing, routed keep-out and notch, scan shift
-  through all 36 chains, four-state outputs after reset, SLVT share, port-register skew with the
-  forwarded clock pins, PLL pin drop, flat timing of both levels in func and shift at SS and FF, reset
-  reach, and the scan cell proof; the equivalence of the placed partition in CI. Each has a fault that
-  makes it fail.
-- Hand-off (`make handoff`): GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC (func and shift)
-  of both levels, the PLL's views and the partition budgets, with a manifest.
+- Own checks on the release layouts, all passing: floorplan and chain tracing, routed keep-out and notch,
+  scan shift through all 36 chains, four-state outputs after reset, SLVT share, port-register skew with
+  the forwarded clock pins, PLL pin drop, flat timing of both levels in func and shift at SS and FF and in
+  capture at SS, TT and FF, the capture check (one capture pulse on random scan states, without delays
+  and with the layout's SS delays, against the RTL), reset reach, and the scan cell proof; the
+  equivalence of the placed partition in CI. Each has a fault that makes it fail. The capture check
+  fails on release 2.0's layout in 24 of its 32 timed patterns.
+- Hand-off (`make handoff`): GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC (func, shift and
+  capture) of both levels, the PLL's views and the partition budgets, with a manifest.
 
 Open and known weaknesses:
-- The top's capture cycle: this layout has no capture clocking, so capture hold fails on the crossings
-  from pclk and refclk and on the APB outputs, and the pclk port registers lie up to 993 ps from the
-  mean in capture. The three items are listed in `signoff/pending`, so the top is not signed off.
-  Release 1.2's ECO brought the trees within 31 ps of each other on release 1.1's layout, and still
-  missed capture hold on the source ports.
-- Each level's DRC had one draw of sign-off's deck on these layouts (1,041 of the top's 5,202 windows,
-  83 of the partition's 414), without a marker. The earlier releases' further draws covered other
-  layouts. The SRAMs are black boxes there.
-- Release 2.0 holds no spare cells, so an ECO would change every layer.
-- One control mutant of the partition survives its bench (19 of 20 caught).
+- No `--release` run has been made on release 2.1's layouts; the recorded runs above are without it.
+- Each level's DRC had one draw of sign-off's deck on its layout (1,041 of the top's 5,202 windows, 83
+  of the partition's 414), without a marker. The earlier releases' further draws covered other layouts.
+  The SRAMs are black boxes there.
+- Two control mutants of the partition survive its bench in release 2.1's run (18 of 20 caught): 102, a
+  stuck reset term of the vector store's landing register, as in earlier releases, and 106, a stuck
+  reset term of its reading flag, which CI's run of the same commit set aside and release 2.0's run
+  did not report as surviving. No test has been added for either.
+- In capture the refclk tree lies about 58 ps ahead of the pix tree at every corner in flat timing,
+  where the trim stage's placement estimate aimed within 16 ps; its crossings meet hold. The capture
+  hold stage planned 15 ps of margin and sign-off found 7.2 ps at FF.
+- The layout holds no spare cells, so an ECO would change every layer.
 - The SRAMs have typical-only timing views and the PLL abstract views written here from the analog
   team's figures, so paths into them, their power and the drop are estimates.
 - The top's LEF needs the `OVERLAP` layer in the chip's technology LEF; the kit's has it commented
@@ -131,6 +147,8 @@ Open and known weaknesses:
   sign-off's electrical check, which passes.
 - Sign-off's crossing check does not judge reset-domain crossings, so the spread of a reset over many
   flops rests on the own reset reach check.
+- The routed top was built twice from one checkout with the same result; no clean clone has built it
+  to the end in this release (CI's clean clone builds both levels through placement).
 
 ## Building and testing
 
@@ -139,7 +157,7 @@ installed, builds the partition to its routed views, and runs `make ci`: the mod
 the test cases, sign-off's lock, design and bench checks of both levels, both flows through placement,
 the mutants of both levels, the equivalence check of the placed partition, the scan cell proof, early
 sign-off of both levels (the top with all three modes), and the own checks on the placed netlists, the
-reset reach check and its fault among them. A clean checkout of 9386b2a passed it with an empty HOME in 39 minutes, beside a top-level sign-off run on the same machine (16 minutes alone in earlier releases); later commits change only documents, run records and pictures.
+reset reach check and its fault among them. A clean checkout of 747d3c4 passed it with an empty HOME in 39 minutes, beside the top's whole sign-off run on the same machine (16 minutes alone in earlier releases); later commits change only documents, run records and pictures.
 
 Other targets:
 - `make section-views`: the partition from RTL to routed database, GDS and timing views.
@@ -152,7 +170,7 @@ Other targets:
   check, and the models against the routed timing.
 - `make capture-sram-readers`: the partition's flops that take SRAM read data in a capture cycle.
 - `signoff run signoff/mcfi_section.toml`: the partition's whole sign-off run (about 15 minutes); the
-  top's takes about 110 minutes, most of it in the DRC deck.
+  top's takes about 115 minutes, most of it in the bench, the DRC deck and the timing groups.
 
 Tools needed: the `signoff` command, which is the project's sign-off; the synthesis, layout,
 simulation and equivalence tools named in `tools/README.rst` with their versions; OpenROAD and KLayout;
