@@ -320,10 +320,10 @@ Known weaknesses
   their first table point only, and at SS and FF, not at TT (*Views-1*).
 * Sign-off's DRC deck checks a sample of windows that favours windows with
   logic cells: 1,041 of the top's 5,202 and 83 of the partition's 414 in each
-  draw, without a marker in release-2.1 (the top) and release-2.0 (the
-  partition, unchanged since). Earlier releases' layouts had further draws
-  (every partition window at least once, *Drc-seeds-4*), but these layouts
-  have had one draw each. The SRAMs are black boxes there.
+  draw, without a marker in two draws of each level on its release 2.1 layout
+  (*Release-2.1*). Earlier releases' layouts had further draws (every
+  partition window at least once, *Drc-seeds-4*). The SRAMs are black boxes
+  there.
 * In capture the refclk tree lies about 58 ps ahead of the pix tree at every
   corner (flat timing, release-2.1), where the layout's trim aimed within
   16 ps; its crossings meet hold with the hold cells.

@@ -170,6 +170,10 @@ the vector store's reading flag), which CI's run of the same commit set aside; r
 reported 102 alone as surviving. The new fault of the capture check (a clock mux's selects
 swapped) failed the check as it should.
 
+The partition then passed a run with ``--release`` too (``SIGNOFF PASS mcfi_section: 30 passed``,
+its record compared 17 of 17), in the working checkout of ee97633, whose changes since 747d3c4 are
+documents alone. No ``--release`` run of the top was made.
+
 Flat timing of both levels on the sign-off parasitics (``make check-flat-timing``, every case):
 
 .. code-block:: text
@@ -208,8 +212,9 @@ timing (``apb_pready`` at SS).
 What was not run or not closed
 ------------------------------
 
-- The DRC deck ran once on the top, on its sample of 1,041 of 5,202 windows; the partition's layout is
-  release 2.0's, with its one draw of 83 of 414 windows. No seed draws were made.
+- The DRC deck ran twice on each level, each time on a sample: the top in the record run and with
+  ``--seed 2`` (1,041 of 5,202 windows each), the partition in release 2.0's run and with ``--seed 2``
+  (83 of 414 each), all without a marker. How far the draws overlap was not counted.
 - The routed top was built twice from the same checkout (two build folders) with the same DEF; no
   clean clone built it to the end. CI's clean clone built both levels through placement.
 - The refclk tree lies about 58 ps ahead of the pix tree in capture (above); its crossings meet hold.

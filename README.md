@@ -34,8 +34,8 @@ changes that the repairs made at the ports and registers:
 
 Release 2.0's layout had no capture clocking, so its top stayed SIGNOFF OPEN on capture hold (-1101 ps
 at SS). In release 2.1 the partition's whole run gave SIGNOFF PASS (29 passed) and the top's SIGNOFF
-PASS (30 passed), both with `--record` (`runs/signoff.csv`) and without `--release`; `signoff/pending`
-is empty, and every own check passes on the release layouts, the flat timing check's three capture
+PASS (30 passed), both with `--record` (`runs/signoff.csv`), and the partition also with `--release`
+(SIGNOFF PASS, 30 passed); `signoff/pending` is empty, and every own check passes on the release layouts, the flat timing check's three capture
 cases and the capture check among them. The figures below come from the layouts that commit 747d3c4
 builds, in the whole sign-off runs of that commit (routed DEF MD5 e14c67d4... for the partition, as in
 release 2.0, and 18caf687... for the top, the same from a second build folder). Later commits change
@@ -68,7 +68,7 @@ typical-only views and are estimates.
 | partition static IR drop | 0.5% (share of 2%) | 0.285% VDD, 0.257% VSS | release-2.1 |
 | partition utilization, die area | 52%, at most 40,000 um2 | 52.6%, 39,742 um2 | release-2.1 |
 | partition sign-off | SIGNOFF PASS | SIGNOFF PASS, the capture mode included | release-2.1 |
-| partition DRC | no marker | 0 markers judged in 83 of its 414 windows (one draw, release 2.0's layout) | release-2.0 |
+| partition DRC | no marker | 0 markers judged in 83 of its 414 windows, in each of two draws (release 2.0's draw and seed 2) | release-2.1 (drc, seed 2) |
 | top setup, func, shift and capture | slack >= 0 | +26.4 ps at SS (func) | release-2.1 |
 | top hold, func and shift | slack >= 0 | +14.9 ps func, +15.8 ps shift, at FF | release-2.1 |
 | top capture hold | slack >= 0 | +13.9 ps at SS, +15.4 ps at TT, +7.2 ps at FF; every crossing between the trees met | release-2.1 |
@@ -77,7 +77,7 @@ typical-only views and are estimates.
 | flat timing across both levels | slack >= 0 | func SS setup +22.2 ps, func FF hold +12.4 ps, shift SS hold +32.2 ps, shift FF hold +15.9 ps, capture hold +13.3, +15.7 and +7.3 ps at SS, TT and FF | release-2.1 (flat timing) |
 | capture function with the layout's delays | every flop as the RTL | 6 patterns through the chains without delays and 32 with the SS delays, 38 of 38 equal | release-2.1 (capture check) |
 | reset assertion | one register decides each domain's reset | each of the 4 asynchronously cleared first stages feeds its decision flop alone (release 1.1: 14 to 107 registers) | release-2.1 (own check) |
-| top routing and DRC | no violation | 0 router violations; 0 DRC markers judged in 1,041 of 5,202 windows (one draw) | release-2.1 |
+| top routing and DRC | no violation | 0 router violations; 0 DRC markers judged in 1,041 of 5,202 windows, in each of two draws (the record run's and seed 2) | release-2.1 |
 | top electrical (slew, capacitance, port buffers) | Liberty and SDC limits | no pin over, every port behind a buffer | release-2.1 |
 | top static IR drop | 1.5% | 1.02% VDD (7.14 mV), 1.13% VSS (7.91 mV) at 1,038 mW | release-2.1 |
 | PLL pin drop | 1% | 0.888% VDD, 0.118% VSS | release-2.1 (own check) |
@@ -125,10 +125,10 @@ Closed:
   capture) of both levels, the PLL's views and the partition budgets, with a manifest.
 
 Open and known weaknesses:
-- No `--release` run has been made on release 2.1's layouts; the recorded runs above are without it.
-- Each level's DRC had one draw of sign-off's deck on its layout (1,041 of the top's 5,202 windows, 83
-  of the partition's 414), without a marker. The earlier releases' further draws covered other layouts.
-  The SRAMs are black boxes there.
+- No `--release` run has been made on release 2.1's top (about two hours); the partition's passed.
+- Each level's DRC had two draws of sign-off's deck on its layout (1,041 of the top's 5,202 windows, 83
+  of the partition's 414, each time), without a marker; how far the two draws overlap was not counted,
+  so part of each die has not been checked. The SRAMs are black boxes there.
 - Two control mutants of the partition survive its bench in release 2.1's run (18 of 20 caught): 102, a
   stuck reset term of the vector store's landing register, as in earlier releases, and 106, a stuck
   reset term of its reading flag, which CI's run of the same commit set aside and release 2.0's run
